@@ -1,0 +1,188 @@
+=======================
+Raven-ROB design review
+=======================
+
+The plan of Raven-ROB was reviewed before any design work by reviewers who had
+no part in it and were given only the requirements and the plan. They worked
+concrete cases through it and recomputed its budgets. Each fault that they
+could show is listed below as DR-1 to DR-12, with the fix that the plan and
+the Raven-ROB specification now carry. A second review of the refined ordering
+rules found two more cases, listed as R2-1 and R2-2.
+
+The last column names the testbench runs, the Murphi models, the sign-off
+checks (with their mode and level) or the project's own scripts that cover
+each case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 30 22
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - A slot's last beat returns in the same cycle in which a later read of
+       the same line looks the slot up. The lookup records a wait, but the
+       release was an event that has already passed, so the later read never
+       issues and its ID hangs. Taking beat 1 as the last beat would also
+       release too early when beat 1 returns first.
+     - high
+     - The release is a level. A held request is released in any cycle in
+       which the slot it names is not outstanding, and a slot stays
+       outstanding until both beats, in either order, or its write
+       completion have returned. A lookup also sees entries inserted in the
+       cycles before it.
+     - ``model/chain.m``, run same_line (lookup meets the last return, beat
+       1 first)
+   * - DR-2
+     - A burst of returns to one bank keeps the header macro's only write
+       port busy. A header write made at allocation waits, the slot retires
+       first and its response carries the previous occupant's ID. With three
+       header writes per line, one bank at the port rate would need 1.5
+       writes a cycle.
+     - high
+     - The ID and write flag stay in slot flops from allocation and are
+       written with the first returned beat's source and code in one masked
+       write. The header takes at most one write per returned beat, and
+       allocation never writes it.
+     - Run mixed (all traffic to one bank with back-to-back returns, ID and
+       write flag of every response checked)
+   * - DR-3
+     - ``scan_en`` was held by case analysis in all four modes. The
+       sign-off constraint check rejects an enable that keeps one value in
+       every mode, and the enable net to about 30,000 flops is never timed.
+     - high
+     - Capture holds only ``test_mode`` and leaves ``scan_en`` free, so its
+       net and its 40% port budget are timed.
+     - Sign-off timing (sdc, constrained, slack), capture mode, both levels
+   * - DR-4
+     - Slot 0 of bank 2 issues line X and ``rst_n`` pulses while the tag
+       pipeline keeps X. After the reset slot 0 takes line Y, X's beats
+       arrive with the same tag, and Y's ID receives X's data, because the
+       tag has no generation.
+     - high
+     - The tag pipeline and the interconnect's response side must be reset
+       with ``rst_n``, as the interface states. A return to a free slot is
+       dropped and sets a sticky STATUS bit.
+     - Run reset_core (mid-traffic reset of the testbench's downstream and
+       interconnect models with ``rst_n``, first request after the reset,
+       return to a free slot and STATUS)
+   * - DR-5
+     - A request of an ID is steered in the cycle in which that ID's tail is
+       granted. If the clear is written last, the tail ends invalid and the
+       next request of the ID starts as a second head, which can overtake.
+       Separately, a request whose predecessor is granted while its
+       allocation is on its way reaches the slot state just in time, and one
+       more stage in the bank's allocation path would miss the grant and
+       hang the ID.
+     - medium
+     - Steering's tail write wins over the clear, and a request steered in
+       the grant cycle that reads the granted slot as its tail starts as a
+       head. Each bank compares the allocations in its input pipeline with
+       the grants received meanwhile.
+     - ``model/pipeline.m``, run same_id (same-ID request steered in the
+       grant cycle and one and two cycles before and after it)
+   * - DR-6
+     - Only bank 4 has a ready head. Its offer still reaches the arbiter
+       one and two cycles after the grant, which grants the same slot again.
+       The line leaves twice, the slot is freed twice, and two later requests
+       share one slot.
+     - medium
+     - The arbiter masks a granted bank for the two cycles after its grant.
+       One bank retires at most one line every three cycles, the port rate
+       of one line every two cycles comes from the eight banks together, and
+       the specification states both.
+     - ``model/pipeline.m``, runs mixed (single ready bank, every line
+       leaves once), reset_core (first line after the reset) and workload
+       (line rate)
+   * - DR-7
+     - The TAP, the SIBs and the sequencer's start bit power up at random
+       and nothing clears them. A start bit at 1 starts BIST once ``rst_n``
+       is released, ``req_ready`` is unknown after reset in four-state
+       simulation, and a start left set restarts BIST after every core
+       reset.
+     - medium
+     - The ``tap_trst_n`` port clears these flops asynchronously, and they
+       are off the chains. The core acts only on a rising edge of the
+       synchronized start that it sees after its own reset.
+     - The project's four-state reset simulation of control outputs, runs
+       reset_core (core reset with the start bit left set), reset_tap and
+       tap (``tap_trst_n`` and TMS reset)
+   * - DR-8
+     - BIST waits for an empty bank, but at one request a cycle each bank
+       receives a request about every eight cycles and never empties. With
+       all eight banks in the mask, run and done stay low.
+     - medium
+     - Steering holds back requests for a bank from the cycle of its start.
+       The bank drains, runs and is released at done, and its wait bit shows
+       the drain.
+     - Run bist (all eight banks started during the sustained workload, done
+       with go high, and the traffic's responses checked)
+   * - DR-9
+     - An 84 by 76 um bank gives 3,447 um2 at 54%. The macros take
+       1,038 um2 and about 3,000 scan flops 1,094 um2, which leaves
+       0.073 um2 for each of the other 18,000 cells, before 8 to 24% of
+       growth for hold buffers and repair.
+     - high
+     - The bank is sized from its synthesized area with scan, its macros and
+       an allowance for hold buffers and repair, which gives about 92 by
+       84 um for 21,000 cells. The top grows to about 416 by 260 um.
+     - ``scripts/check_floorplan.py`` (utilization of the placed bank), the
+       routed bank's utilization in the runs table
+   * - DR-10
+     - The plan gave the bank 0.875% and the top 2.125% at 1.25 times. An
+       estimate scaled from an ASAP7 grid puts the top at about 1.8 to 1.9%
+       at the workload's power, above its 1.7% share, while a block's own
+       drop is near 0.2%.
+     - medium
+     - The bank gets 0.5% and the top 2.5% at 1.25 times (0.4% and 2.0% at
+       the workload's power). The macros' clocks are gated by their enables,
+       and the SRAM power is set to the stated figures.
+     - Sign-off ir, both levels, and the project's IR script over the three
+       workloads at 1.25 times
+   * - DR-11
+     - The ``set_false_path -hold`` of each crossing also applied in shift
+       and capture, where ``clk`` and ``cfg_clk`` are pulsed in step, so
+       hold between the ``cfg_clk`` front end and the registers was never
+       checked.
+     - low
+     - The crossing exceptions apply in func and bist only.
+     - Sign-off timing (slack, hold at both corners), shift and capture
+       modes, both levels
+   * - DR-12
+     - The response sideband was counted as 24 bits, giving a 281-bit bus.
+       ID, source, code, write and last make 6 + 12 + 3 + 1 + 1 = 23 bits.
+     - low
+     - The response is 256 data bits, 23 sideband bits and the valid, 280
+       bits in all.
+     - Port list of the Raven-ROB interface, sign-off design at the top level
+   * - R2-1
+     - Request B waits behind slot A for the same line. A's returns arrive,
+       but B cannot issue yet, and A retires and its slot is given to C for
+       the same line. A release that holds only while A is not outstanding
+       now holds B behind C, while C, which is younger, waits behind B. The
+       line deadlocks.
+     - high
+     - The release is permanent. A wait bit, once cleared because its slot
+       was not outstanding, stays clear, and a later reuse of that slot has
+       no effect on it.
+     - ``model/chain.m``, run same_line (slot-reuse case)
+   * - R2-2
+     - A request is steered to a bank with no allocated slot, and the BIST
+       start reaches the bank before the allocation does. The bank looks
+       empty and starts March C-, so the request's slot is taken while the
+       test overwrites its words and its returns are lost.
+     - high
+     - The start travels the request path as a marker behind the last
+       request, and the bank starts only when the marker has arrived and no
+       slot is allocated.
+     - Run bist (start right after a request to an empty bank)
+
+The reviewers found the following sound: the same-ID loop (a gap of two cycles
+against five), back-to-back same-ID links within one bank and across banks,
+the response merge at about 500 ps of the 1,111 ps cycle, the macro read at
+240 ps with derate, the port budgets and their order in the limits, the pin
+counts per edge and on the bank's pin edge, the chain counts (about 250 flops
+per bank chain), the keep-out inside the spine, and the top's cell estimate.

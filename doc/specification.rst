@@ -1,0 +1,934 @@
+========================
+Raven-ROB specification
+========================
+
+Raven-ROB is the ordering point of one slice of the system-level cache. It
+takes one read or write per cycle from the interconnect, sends each request
+downstream to the tag pipeline, collects the returned lines in any order and
+hands them back to the interconnect in request order for each ID. Lines of
+different IDs pass each other. Write data never enters the block, but each
+write completion is ordered with the lines of its ID. The block is built in
+ASAP7 at 900 MHz, with about 184,000 cells and 40 SRAM macros.
+
+The design has two levels. The bank, ``rob_bank``, is one hardened partition
+that is placed eight times as ``u_bank0`` to ``u_bank7``. The top,
+``rob_top``, holds everything else. A request goes to the bank that its line
+address hashes to, and it keeps one slot of that bank until its line has left
+on the response port. Each bank holds 21,000 cells and five macros, and the
+top holds 16,000 cells of its own.
+
+Every port, register and protocol that you can observe from outside is given
+in the Raven-ROB interface. This document covers how the design meets it.
+
+Units
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 22 70
+
+   * - Level
+     - Unit
+     - Job
+   * - top
+     - ``rob_req_steer``
+     - Request port register and skid, hash of the line address to a bank,
+       slot tokens of each bank, steering
+   * - top
+     - ``rob_tail_table``
+     - Tail (valid, bank, slot) of each of the 64 IDs, written by steering and
+       cleared by grants in the same cycle, with bypass
+   * - top
+     - ``rob_retire_arb``
+     - Round-robin grant among banks with a ready head, two-cycle mask of a
+       granted bank, grant broadcast, tail clearing
+   * - top
+     - ``rob_rsp_merge``
+     - AND-OR merge of the eight 280-bit response buses into the response
+       port register
+   * - top
+     - ``rob_dn_merge``
+     - Round-robin merge of the eight downstream requests, port register and
+       skid
+   * - top
+     - ``rob_rtn_dist``
+     - Return port register and fan-out to the banks
+   * - top
+     - ``rob_cfg_port``, ``rob_csr``
+     - Register port front end in ``cfg_clk``, handshake crossing, registers in
+       ``clk``
+   * - top
+     - ``rob_tap``, ``rob_sib_net``
+     - IEEE 1149.1 controller, instruction register, BYPASS, IDCODE,
+       segment-insertion bits and test data registers
+   * - top
+     - ``rob_bist_seq``
+     - Starts the bank controllers together or one after another
+   * - bank
+     - ``rob_slot_alloc``
+     - Free slots and the tokens offered to the top
+   * - bank
+     - ``rob_scoreboard``
+     - Line-address CAM and the same-line hold
+   * - bank
+     - ``rob_slot_state``
+     - Per-slot state (ID, write flag, predecessor link, head, beats
+       returned, wait)
+   * - bank
+     - ``rob_dn_queue``
+     - Oldest-first downstream issue
+   * - bank
+     - ``rob_rtn_write``
+     - Return capture, data and header macro writes
+   * - bank
+     - ``rob_retire``
+     - Head pick, retirement offer, macro reads, response registers
+   * - bank
+     - ``rob_bist``
+     - March C- controller for the bank's five macros
+   * - both
+     - ``rob_sram_64x64``, ``rob_sram_32x46``, ``rob_clock_gate``,
+       ``rob_sync``
+     - Macro wrappers with the BIST input multiplexers, clock gates and
+       synchronizers
+
+Sizing
+======
+
+The parameter ``SLOTS`` sets the slots of one bank, and the block holds eight
+times as many outstanding lines. It is planned at 32. The requirements
+(section Function) accept 24 to 48, but any value above 32 would change the
+macro set, because a slot's data is two 256-bit beats in four 64x64 macros.
+``SLOTS`` is therefore set within 24 to 32. At the first synthesis you pick
+the value whose bank comes nearest 21,000 cells. If the count is still off at
+that value, the planned size (the cell estimate and the floorplan derived from
+it) is corrected, and no logic is added or removed to reach a number. Slot
+fields stay 5 bits wide and the macros keep 64 and 32 words at every value,
+and BIST tests every word.
+
+Clocks and resets
+=================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 64
+
+   * - Clock
+     - Period
+     - Domain
+   * - ``clk``
+     - 1.111 ns (900 MHz)
+     - Everything not listed below, including all eight banks
+   * - ``cfg_clk``
+     - 5.0 ns (200 MHz)
+     - Register port front end (``rob_cfg_port``)
+   * - ``tap_tck``
+     - 20 ns (50 MHz)
+     - ``rob_tap``, ``rob_sib_net`` and its test data registers
+
+The three clocks are asynchronous to each other. Every crossing goes through
+``rob_sync`` (two flops without reset) and is bounded in the constraints with
+``set_max_delay -ignore_clock_latency`` and ``set_false_path -hold``, never
+with clock groups. These exceptions apply in func and bist only. There is no
+divided or generated clock.
+
+``rst_n`` passes a two-flop ``rob_sync`` and one more register at the top,
+which drive ``core_rst_n``. Every ``clk`` flop of the top resets synchronously
+from it, and each bank registers it once more before use. In ``test_mode`` the
+synchronizer is bypassed and the tester drives the reset directly.
+``cfg_rst_n`` follows the same scheme in ``cfg_clk``. ``tap_trst_n`` clears
+every TAP, SIB and test data register flop asynchronously. These flops are off
+the scan chains, and no scan flop has an asynchronous reset. Five TCK cycles
+with TMS high also reset the TAP.
+
+The core acts on a BIST start from the TAP only on a rising edge that it sees
+after its own reset. The edge detector's previous-value flop resets to 1 and
+the synchronizer flops have no reset, so a start bit left at 1 in the TAP
+gives no edge after a core reset.
+
+Reset of one domain
+-------------------
+
+Each domain can be reset alone. The effect on the other two is as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Reset
+     - Own domain
+     - Other domains
+     - Outside the block
+   * - ``rst_n``
+     - Every request in flight is abandoned. All slots are free, the token
+       FIFOs and the tail table are empty, BIST controllers and the sequencer
+       stop, and the registers return to their reset values.
+     - The register port front end keeps its state, and an access waits until
+       the core reset ends. The TAP keeps its state, and its BIST status
+       segments capture zeros.
+     - The tag pipeline and the interconnect's response side must be reset
+       with ``rst_n``, because returns and responses of abandoned requests
+       cannot be told from new ones (the tag has no generation).
+   * - ``cfg_rst_n``
+     - The front end goes idle and an access in flight is dropped without
+       ``cfg_ack``.
+     - The core, its traffic, its registers and the TAP are unaffected.
+     - The host must issue the access again.
+   * - ``tap_trst_n`` or TMS reset
+     - The TAP enters Test-Logic-Reset with IDCODE selected, every SIB closes
+       and the sequencer segment's update bits clear.
+     - The falling TAP start bit starts nothing. A BIST that is running goes
+       on to done. Traffic and the register port are unaffected.
+     - None.
+
+The port-level behaviour of each reset, including register accesses that meet
+a reset, is given in the Raven-ROB interface, section Resets.
+
+Modes
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 32 30 26
+
+   * - Mode
+     - Clocks
+     - Held by case analysis
+     - Purpose
+   * - func
+     - ``clk`` 1.111 ns, ``cfg_clk`` 5.0 ns, ``tap_tck`` 20 ns
+     - ``test_mode`` 0, ``scan_en`` 0
+     - Mission mode
+   * - bist
+     - as func
+     - ``test_mode`` 0, ``scan_en`` 0, macro inputs from the BIST side
+     - Memory test at speed
+   * - shift
+     - ``clk`` and ``cfg_clk`` 10 ns from the tester, timed together,
+       ``tap_tck`` 20 ns
+     - ``test_mode`` 1, ``scan_en`` 1
+     - Scan load and unload
+   * - capture
+     - as shift
+     - ``test_mode`` 1 (``scan_en`` is left free and timed)
+     - Scan capture
+
+Every mode is timed at SS (0.63 V, 100 C) for setup and hold and at FF for
+hold, with 5% OCV derates and 30 ps setup and 10 ps hold uncertainty. The
+macros have a typical view only. They are derated by 10%, and their figures
+are estimates. In shift and capture the crossings are ordinary paths at 10 ns,
+hold included. ``scan_en`` is held only in shift, which lets capture time its
+net and its port budget.
+
+Ordering protocol
+=================
+
+Steering and slot tokens
+------------------------
+
+Each bank hands free slots to the top as tokens. A bank keeps at most four
+tokens out (offered and not yet come back as an allocation), and the top keeps
+a four-entry token FIFO per bank. After a core reset every slot is free and
+the FIFOs are empty.
+
+The request port register (``rob_req_steer``, with a skid, ``req_ready`` from
+a flop) holds a request in cycle p. In that cycle steering hashes the line
+address to a bank, checks that the bank has a token and is not held for BIST,
+and reads the tail table. The hash is the XOR fold of the line address given
+in the Raven-ROB interface, section Downstream port. The allocation (slot,
+line, ID, write flag and predecessor) is registered to the bank's ports at
+p+1, and the tail table is written at the same edge. A request that cannot be
+steered stays in the port register. A bank without a token therefore stalls
+the request port for every bank behind it.
+
+Tail table
+----------
+
+The tail table holds {valid, bank, slot} for each of the 64 IDs. A request
+whose ID has a valid tail carries that tail as its predecessor, and the tail
+table then names the new slot. Each slot is thus linked to the next slot of
+its ID, which may sit in another bank. The link is kept at the successor,
+which records its predecessor's bank and slot. No message therefore has to be
+written into a bank whose slot may be retiring in that same cycle.
+
+A grant decided in cycle g-1 is registered at g. At that edge the tail of the
+granted slot's ID (the offer carries it as ``ret_id``) is cleared if it still
+names the granted bank and slot. Two rules close the races around that edge:
+
+* If steering in cycle g-1 writes a tail for the same ID, its write wins over
+  the clear.
+* A request steered in cycle g-1 whose tail read names the slot being granted
+  in that cycle starts as a head (bypass).
+
+Grants and heads
+----------------
+
+Every grant of the arbiter is broadcast to all eight banks. A slot allocated
+without a predecessor is a head. A slot with a predecessor becomes the head of
+its ID when a grant names that predecessor. A bank also compares each
+allocation still in its input pipeline against the grants that arrived while
+the allocation was in flight, and a grant is never missed for lack of a cycle
+of slack.
+
+Same-line hold
+--------------
+
+The scoreboard is a CAM of the line address of every allocated slot. An
+allocation looks up its line, and if a slot of its bank holds the same line
+and is outstanding, the new request waits behind the youngest such slot. The
+lookup also sees entries inserted in the cycles before it. A slot is
+outstanding from allocation until both its beats, in either order, or its
+write completion have returned. Because a line always hashes to one bank, this
+keeps at most one request per line outstanding downstream.
+
+The release is a level and it is permanent. A waiting slot's wait bit is
+cleared in any cycle in which the slot that it names is not outstanding,
+whether or not the waiting slot can issue in that cycle. A lookup that meets
+the last return in the same cycle therefore cannot lose its release. Once
+cleared, the wait bit stays clear. A later reuse of the named slot by another
+request to the same line cannot hold the waiting request again.
+
+Downstream issue
+----------------
+
+Each bank issues the oldest of its allocated slots that have not issued and
+are not waiting. The request leaves the bank from flops. ``rob_dn_merge``
+keeps a two-entry buffer per bank and sends each bank a registered
+``dn_ready`` that guarantees room for a transfer in the cycle it is high. The
+banks are merged round-robin into the downstream port register and its skid.
+
+Returns
+-------
+
+The return port register in ``rob_rtn_dist`` takes a beat at edge r. The bank
+is decoded from ``rtn_tag[7:5]`` of that register, and its valid is sent with
+the common fields to every bank, buffered but without a further top register.
+The bank's input register takes the beat at r+1, the macros are written at
+r+2, and the slot's returned flag for that beat is set at r+2 at the latest. A
+slot keeps one flag per beat. A return to a slot that is not allocated changes
+no slot state and pulses ``rtn_stale``, which sets the bank's sticky bit in
+the STATUS register. Its data write into the free slot's words is harmless.
+
+Retirement and response
+-----------------------
+
+A slot may retire when it is the head of its ID and all its beats, or its
+write completion, have returned. Each bank offers one such slot at a time from
+flops. The arbiter grants one bank at a time, and it masks a granted bank for
+the two grants after its grant (g+1 and g+2) because that bank's offer is two
+cycles old when it reaches the arbiter. After a line grant at g the next grant
+to any bank comes at g+2 at the earliest, and after a write completion grant
+at g+1. The granted bank never offers the granted slot again.
+
+The granted bank reads the header macro and both data words of the slot and
+drives its response registers. The path from grant to response port is five
+cycles and the same for every bank.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 16 74
+
+   * - Edge
+     - Place
+     - Event
+   * - g
+     - top
+     - Grant {bank, slot} registered and broadcast
+   * - g+1
+     - every bank
+     - Grant registered at the bank input
+   * - g+2
+     - granted bank
+     - Macro read inputs registered (beat 0 and header)
+   * - g+3
+     - granted bank
+     - Macro read edge
+   * - g+4
+     - granted bank
+     - Response registers take the read data directly
+   * - g+5
+     - top
+     - Response port register holds beat 0 (or the write completion)
+   * - g+6
+     - top
+     - Response port register holds beat 1
+
+The slot is freed, and its token offered again, only after its last macro
+read. The response path can take a stage for timing only if every bank takes
+it. The earliest read edge of a slot comes at least four edges after the last
+write of its words (flag at r+2, offer at r+3, grant at r+4, read at r+7). A
+retirement read therefore never meets the write of its own slot.
+
+``rob_rsp_merge`` ANDs each bank's bus with that bank's ``rsp_valid``, ORs the
+north and south bank of each column, and chains the four column results west
+into the port register. The bank's data capture flops load only after a data
+read, and a write completion would otherwise carry the previous line's data.
+The merge therefore also gates the 256 data bits with ``rsp_write`` low, which
+gives a write completion the zero data that the interface requires.
+
+Rates and the same-ID loop
+--------------------------
+
+The masks set two rates. One bank retires at most one line every three cycles,
+since its next grant comes at g+3 at the earliest. The port carries one line
+every two cycles, and that rate comes from the eight banks together. Under the
+sustained workload the requests spread over the banks by the hash, so each
+bank needs far less than its own limit.
+
+The same-ID bound is a loop from one bank through the top to another bank (or
+the same bank). Line A of an ID is granted at g, and its successor B, with
+both lines returned and no contention, follows this path.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 18 72
+
+   * - Edge
+     - Place
+     - Event
+   * - g
+     - top
+     - Grant of A registered and broadcast
+   * - g+1
+     - every bank
+     - Grant registered at the bank input
+   * - g+2
+     - bank of B
+     - B matches its link, becomes head, is picked, and its offer is
+       registered
+   * - g+3
+     - top
+     - Grant of B registered
+   * - g+6
+     - port
+     - Last beat of A
+   * - g+8
+     - port
+     - First beat of B
+
+B's first beat leaves two cycles after A's last beat, against a limit of five,
+which leaves a margin of three cycles. The grant at g+3 also respects the mask
+when B sits in A's bank. The loop takes no added stage all the same, because
+each stage in it slows every single-bank stream and every same-ID stream by
+one cycle per line (a stream of one ID now retires one line every three
+cycles).
+
+Memories and BIST
+=================
+
+Macros
+------
+
+Each bank has four ``fakeregfile_64x64`` macros (``u_data0`` to ``u_data3``)
+and one ``fakeregfile_32x46`` (``u_header``). A beat is stored at word {slot,
+beat}, and macro k holds bits 64k+63 to 64k of the 256-bit beat. The header
+macro holds one word per slot.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Header bits
+     - Field
+   * - [5:0]
+     - ID
+   * - [6]
+     - Write flag
+   * - [18:7]
+     - Source of beat 0
+   * - [21:19]
+     - Code of beat 0
+   * - [33:22]
+     - Source of beat 1
+   * - [36:34]
+     - Code of beat 1
+   * - [45:37]
+     - Unused (never written)
+
+The ID and write flag are kept in slot flops from allocation. They are written
+into the header together with the first returned beat's source and code, in
+one masked write, and each later beat writes only its own fields. The header
+write port therefore takes at most one write per returned beat, which is at
+most one a cycle, and allocation never waits for it. The slot flops also give
+the ID for the tail clear.
+
+Macro inputs come from flops through the BIST multiplexer alone, and macro
+outputs go straight into flops, because the 218 ps access leaves no room for
+logic in that cycle. Each wrapper gates ``rclk`` and ``wclk`` with the
+selected read and write enables through ``rob_clock_gate``
+(``ICGx1_ASAP7_75t_R``, test enable on ``scan_en``), and the macros' clock
+power follows their accesses. When a read and a write meet on one word at one
+edge, the read returns the old contents.
+
+BIST
+----
+
+Each bank's ``rob_bist`` runs March C- on its five macros in parallel at the
+core clock, with the elements up(w0), up(r0,w1), up(r1,w0), down(r0,w1),
+down(r1,w0) and down(r0). The four data macros share one address and data
+stream, and the 32-word header macro walks its own words in the same elements
+and finishes earlier. A read whose inputs load at edge n is taken by the macro
+at n+1 and sits in the bank's capture flops from n+2, where the controller
+compares it. Any mismatch clears go until the next start. The controller
+reports run, go and done as the reference documents *Memory Built in
+Self-Test* and *Introduction Of Tessent MemoryBIST* describe for a memory BIST
+controller, and it adds a wait bit for the drain below.
+
+The start must not overtake a request. A request that was steered to an
+apparently empty bank may still be in the bank's input pipeline, and a BIST
+that started then would overwrite the slot's words while the request is live.
+The drain rule is therefore as follows.
+
+#. ``rob_bist_seq`` sends a one-cycle start for each bank of the mask.
+   Steering holds back requests for that bank from that cycle on.
+#. Steering then sends the ``bist_start`` marker through the bank's
+   allocation register, in a later cycle and never together with an
+   allocation, so the marker travels behind the last request.
+#. When the marker reaches the end of the bank's input pipeline, the
+   controller sets wait.
+#. The bank starts only when the marker has arrived and no slot is allocated
+   (tokens held by the top do not count). The earlier requests of the bank
+   complete and retire normally meanwhile.
+#. The controller clears wait, sets run and go, selects the BIST side of
+   every wrapper and runs the March elements.
+#. At the end it clears run, sets done and returns the macros to the
+   functional side. Steering releases the bank when the bank's wait or run
+   has risen after its start and fallen again.
+
+The macro contents after BIST are meaningless, but no slot is allocated at
+that point, so no data is lost. A return that reaches the bank during BIST
+finds no allocated slot and is dropped as stale. The sequencer starts every
+bank of its mask in the same cycle, or, in serial mode, one after another in
+ascending order, each after the previous bank's wait or run has risen and
+fallen. It is busy until every bank of the mask has finished in this way.
+
+Scan
+====
+
+Every flop of the ``clk`` and ``cfg_clk`` domains is on a chain, with
+synchronous resets. The TAP, the SIBs and the test data registers stay off the
+chains because they set up the test. Each bank has 12 chains ordered by
+placement, of at most 350 flops each and balanced within 5%, each ending in a
+lockup latch at its ``scan_out`` pin. A bank has about 3,000 flops, about 250
+per chain. The top has 12 chains of its own, balanced the same way, with a
+lockup latch wherever a chain changes clock domain. Top chain k uses
+``scan_in[k]`` and ``scan_out[k]``, and chain k of bank b uses index 12 + 12b
++ k. Clock gates pass the clock while ``scan_en`` is high.
+
+The chains are stitched in layout after the first global placement, and the
+RTL ties ``scan_out`` to zero.
+
+Floorplan
+=========
+
+Bank
+----
+
+The bank is sized from its synthesized area with scan, its macros and an
+allowance for hold buffers and repair, for a routed utilization of 54%.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Item
+     - Count
+     - Area (um2)
+   * - Scan flops (``SDFHx1``, 0.3645 um2)
+     - about 3,000
+     - 1,094
+   * - Other cells, taken at 0.09 um2 on average
+     - about 18,000
+     - 1,620
+   * - Synthesized cells with scan
+     - 21,000
+     - 2,714
+   * - Allowance for hold buffers and repair, 15%
+     -
+     - 407
+   * - Four 64x64 macros (8.36 by 28.0 um) and one 32x46 (6.08 by 16.8 um)
+     - 5
+     - 1,038
+   * - Placed area
+     -
+     - 4,159
+   * - Core area at 54%
+     -
+     - 7,702
+
+A bank of 92 by 84 um (7,728 um2, aspect 1.1:1) holds this. Growth of 8% to
+24% for hold buffers and repair would move the routed utilization between 51%
+and 57%.
+
+All bank pins lie on the south edge. The edge carries 720 signal pins (listed
+in section Bank ports), one every 0.13 um, against about 1,900 M5 tracks along
+its 92 um. The five macros stand in one row against the north edge, unrotated,
+mirrored in pairs (R0 and MY) so that two macros share one pin channel. Their
+pins are on M4 and they block M1 to M4 only. The bank's M5 and M6 wiring
+passes over them. The row is about 40 um of macros, and its 28 um height
+leaves 56 um between the macros and the pin edge for the data path, with the
+scoreboard and slot state near the pins. Bank signals use M1 to M6.
+
+Top
+---
+
+The top is a 1.6:1 rectangle of 416 by 260 um with a 6 um ring. Four banks
+form the north row (R0) and four the south row (MX), with 12 um channels
+between the banks of a row. Every bank's pin edge faces the horizontal spine
+through the middle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Dimension
+     - Derivation
+   * - Width 416 um
+     - 6 + 4 x 92 + 3 x 12 + 6
+   * - Height 260 um
+     - 6 + 84 + 80 (spine) + 84 + 6
+   * - Aspect
+     - 416 / 260 = 1.60
+   * - Spine
+     - 404 by 80 um, from y = 90 to 170 um
+   * - Bank columns
+     - x = 6 to 98, 110 to 202, 214 to 306 and 318 to 410 um
+   * - Sensor keep-out
+     - 25 by 25 um centered at (166.4, 130) um, that is 40% of the width and
+       half the height, spanning x = 153.9 to 178.9 and y = 117.5 to 142.5 um
+   * - Lanes beside the keep-out
+     - 27.5 um above and 27.5 um below it, inside the spine
+
+The keep-out lies inside the spine, between the two banks of the second
+column, and blocks placement and routing on M1 to M7. The top's 16,000 cells
+take about 2,400 um2 of the spine's 31,700 um2, at the bank's area per cell.
+The spine is therefore sized by its wiring, and its spare area takes decap
+cells. The request and response ports sit at the west end of the spine, and
+the downstream and return ports at the east end. The arbiter and the tail
+table sit in the middle, where the clock comes down the central channel. The
+register port, TAP and scan pins are on the north edge, and their signals
+reach the spine through the channels, each of which has about 250 M5 and 187
+M7 tracks.
+
+The response merge is laid along the spine. Each column first ORs its north
+and south bank, and the column results chain west past the keep-out into the
+port register, so no more than two 280-bit buses pass the keep-out. The return
+bus runs the other way, with one register stage at the east port and one at
+the banks. Together with the allocations, downstream requests, offers, grants
+and tokens that cross the same place, about 1,000 signals pass the keep-out.
+Its two lanes have about 2,000 tracks on M4 and M6 alone, which are about half
+used there before M2 is counted. Top signals use M1 to M7, and M8 and M9 carry
+power.
+
+Clocking
+========
+
+``clk`` enters at the middle of the north edge with ``rst_n`` and comes down
+the central channel (x = 202 to 214 um) into the spine. The top's tree spreads
+east and west along the spine to the top's registers and to the clock pin of
+each bank. Each bank has its own tree, built at the bank level, and the top's
+tree is balanced against the bank's insertion delay from its timing view, so
+that registers on both sides of a bank port see the clock near the same mean
+arrival. Port registers at each level are kept within 30 ps of their mean
+arrival. ``cfg_clk`` and ``tap_tck`` enter on the north edge and reach only
+the register port front end and the TAP, which sit in the spine below their
+pins.
+
+In shift and capture, ``clk`` and ``cfg_clk`` come from the tester in step and
+are timed together. The two trees are balanced to each other, and hold is
+repaired across the former crossings. ``scan_en`` gets its own buffer tree,
+which is timed in capture.
+
+Port budgets
+============
+
+Top ports
+---------
+
+Every port of the top is registered at its edge, and its budget counts from
+the mean clock arrival at the port registers. Port drivers are
+``BUFx2_ASAP7_75t_R`` with 5 fF loads.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 36 52
+
+   * - Edge
+     - Interface
+     - Budget in func and bist
+   * - west
+     - Request
+     - Inputs 500 ps, output ``req_ready`` 610 ps
+   * - west
+     - Response
+     - Outputs 610 ps
+   * - east
+     - Downstream request
+     - Outputs 445 ps, input ``dn_ready`` 555 ps
+   * - east
+     - Memory return
+     - Inputs 555 ps
+   * - north
+     - Register port
+     - 2.0 ns against ``cfg_clk``
+   * - north
+     - TAP
+     - 40% of 20 ns
+   * - north
+     - Scan, ``test_mode``, ``scan_en``
+     - 40% of 10 ns in shift and capture
+   * - north
+     - ``clk``, ``rst_n``
+     - Clock, and an asynchronous reset input
+
+In shift and capture every port is held to 40% of the 10 ns period.
+
+Bank ports
+----------
+
+``rob_bank`` has the single parameter ``SLOTS``. All of its ports lie on its
+south edge, and each is driven from a flop at one level and taken into a flop
+at the other.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 62 8 16
+
+   * - Group
+     - Signals
+     - Dir
+     - Bits
+   * - Clock, reset
+     - ``clk``, ``rst_n`` (from the top's ``core_rst_n``)
+     - in
+     - 2
+   * - Allocation
+     - ``req_valid``, ``req_slot[4:0]``, ``req_line[33:0]``, ``req_id[5:0]``,
+       ``req_write``, ``req_pred_valid``, ``req_pred_bank[2:0]``,
+       ``req_pred_slot[4:0]``, ``bist_start``
+     - in
+     - 57
+   * - Tokens
+     - ``tok_valid``, ``tok_slot[4:0]``
+     - out
+     - 6
+   * - Downstream
+     - ``dn_valid``, ``dn_addr[33:0]``, ``dn_slot[4:0]``, ``dn_write``
+     - out
+     - 41
+   * - Downstream
+     - ``dn_ready``
+     - in
+     - 1
+   * - Returns
+     - ``rtn_valid``, ``rtn_slot[4:0]``, ``rtn_beat``, ``rtn_data[255:0]``,
+       ``rtn_source[11:0]``, ``rtn_code[2:0]``, ``rtn_write``
+     - in
+     - 279
+   * - Offer
+     - ``ret_valid``, ``ret_slot[4:0]``, ``ret_id[5:0]``, ``ret_write``
+     - out
+     - 13
+   * - Grant
+     - ``grant_valid``, ``grant_bank[2:0]``, ``grant_slot[4:0]``,
+       ``grant_own``
+     - in
+     - 10
+   * - Response
+     - ``rsp_valid``, ``rsp_data[255:0]``, ``rsp_id[5:0]``,
+       ``rsp_source[11:0]``, ``rsp_code[2:0]``, ``rsp_write``, ``rsp_last``
+     - out
+     - 280
+   * - Status
+     - ``bist_run``, ``bist_go``, ``bist_done``, ``bist_wait``, ``rtn_stale``
+     - out
+     - 5
+   * - Test
+     - ``test_mode``, ``scan_en``, ``scan_in[11:0]``
+     - in
+     - 14
+   * - Test
+     - ``scan_out[11:0]``
+     - out
+     - 12
+
+Each bank port path runs from a register at one level, across the spine, to a
+register at the other. Both levels time their own part with the 30 ps setup
+uncertainty and the 5% derate, and every budget below is therefore a derated
+figure. Of the 1,111 ps cycle, 1,081 ps remain after the uncertainty, and they
+are split at the bank pin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item (ps)
+     - Top to bank
+     - Bank to top
+   * - Cycle less setup uncertainty
+     - 1,081
+     - 1,081
+   * - Top's part (the bank's input or output delay)
+     - 620
+     - 700
+   * - Bank's part, setup included
+     - 461
+     - 381
+   * - Top's estimated need, derated
+     - 336
+     - 550
+   * - Bank's estimated need, derated
+     - 105
+     - 137
+
+The bank's input delay is 620 ps. On the top side a bank input is driven from
+a top register (allocation, grant, ``dn_ready``, return) through up to 400 um
+of buffered spine wire and a fan-out to eight banks. That is about 60 ps of
+clock to output, 200 ps of wire and 60 ps of fan-out, 320 ps nominal and 336
+ps derated. The bank registers each input next to its pin, or in the macro
+write input flops, which needs about 100 ps of its 461 ps.
+
+The bank's output delay is 700 ps. Every bank output comes from a flop. On the
+top side the response merge takes about 500 ps from the bank pin to the port
+register, 525 ps derated plus 25 ps of setup. On the bank side the response
+registers sit under the macros, about 70 um from the pins, which needs about
+137 ps of its 381 ps. The arbiter, downstream merge and token FIFOs need less
+than the response merge on the top side.
+
+Each level may place its port registers up to 30 ps from its own mean, and the
+two sides may then differ by up to 60 ps, which the top's margins of 284 ps
+and 150 ps absorb. Hold is budgeted at 0 ps minimum input and output delay, so
+each level keeps its own hold margin, and the project's flat timing script
+checks the real paths across the hierarchy. In shift and capture every bank
+port is held to 40% of 10 ns, as at the top.
+
+Power
+=====
+
+Each bank has M1 and M2 rails, M5 and M6 straps, and M5 straps across the
+macros' M4 rails, with its supply pins on M6. The top has a full M8 and M9
+mesh over the die, joined to the banks' M6 through M7 vias, and its own lower
+grid in the spine. Each bank is fed where the top's grid lands on its M6 pins.
+Bumps sit every 50 um over the die, VDD and VSS alternating, which puts 18 to
+20 VDD bumps on the die depending on where the bump grid falls. Each bump is
+modeled as the M9 points under its pad.
+
+Static drop is limited to 3% per rail at 1.25 times the worst of three
+workloads: sustained traffic, all eight BIST controllers together, and scan
+shift with half the flops toggling. Drops of the two levels add, and the limit
+is divided between them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Share of the 3%
+     - At 1.25 times
+     - At the workload's power
+   * - Bank
+     - 0.5%
+     - 0.4%
+   * - Top
+     - 2.5%
+     - 2.0%
+
+A bank's own drop is small because its macros are fed within 30 um. An
+estimate scaled from an ASAP7 grid of this kind puts the top at about 1.8 to
+1.9% at the workload's power, for about 100 mW over the die, and a bank's own
+drop near 0.2%. The sign-off check analyses each level at the workload's own
+power and uses the right-hand column, and the project's IR script applies the
+1.25 factor to each of the three workloads.
+
+The macros' Liberty charges about 5 mW for a clock edge on both pins every
+cycle, far above the stated figures, and the sign-off command can only add
+power to a view. The IR script therefore sets each macro to exactly the stated
+power (1.8 mW per 64x64 and 1.0 mW per 32x46 macro, 65.6 mW for all 40) in all
+three workloads. In the sign-off run, ``[power] macro_mw`` brings each macro
+to the stated power, that is the stated figure less the view's own power in
+the same workload, never below zero. IR figures rest on these stated powers
+and are estimates.
+
+Protocol models
+===============
+
+The ordering protocol is model-checked in Murphi before its RTL is written, at
+the smallest size at which requests collide. ``make model`` runs both models
+outside CI. Each counterexample becomes a testbench run.
+
+Message model
+-------------
+
+``model/chain.m`` models the ID chains across banks and the same-line hold as
+messages between steering, the tail table, the banks and the arbiter: an
+allocation with its predecessor, return beats in either order, a retirement
+offer, a broadcast grant and the freeing of a slot. It runs two banks of two
+slots with two IDs and one common line, which is enough for a chain to cross
+banks, for two slots of one ID to share a bank, and for a held request to see
+its slot freed and reused by the same line. A message that arrives in a state
+that does not expect it is an error. The model checks ownership (a slot holds
+one request at a time and a token is never handed out twice), data (each
+response belongs to its own request), order (each ID's responses leave in
+request order) and freedom from deadlock (every request retires once its
+returns have arrived). It leaves out cycle timing, data values, the header and
+data macros, resets, BIST and the register port.
+
+Results are recorded in runs/.
+
+Cycle model
+-----------
+
+``model/pipeline.m`` models the pipeline cycle by cycle from steering through
+the tail table (with the write-wins rule and the bypass), the bank input
+pipeline with its in-flight grant compare, and the slot state, and back
+through the retirement offer and the arbiter with its two-cycle mask and the
+grant broadcast. Every register of these stages loads at each step, with only
+the stalls and bypasses stated in this document. It checks that every grant
+reaches the successor it names, that no slot is granted twice, that each ID
+retires in request order and that no ID hangs. It leaves out the same-line
+hold (checked in the message model), the data path after the grant (taken as
+the fixed five cycles), downstream back-pressure, data values, resets and
+BIST.
+
+Results are recorded in runs/.
+
+Targets
+=======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 24 30
+
+   * - Target
+     - Limit
+     - Measured by
+   * - Setup and hold in every mode, SS for setup, SS and FF for hold
+     - no negative slack
+     - sign-off timing, both levels
+   * - SLVT share of cells
+     - at most 35%
+     - project script
+   * - Hold-buffer area
+     - under 10% of cell area
+     - project script
+   * - Chains per level, length and balance
+     - 12, at most 350 flops, within 5%
+     - project script
+   * - Static IR drop per rail
+     - 3% at 1.25 times, split as above
+     - sign-off ir and the IR script
+   * - Routed bank utilization
+     - 54%
+     - floorplan check and runs table
+   * - Line rate in the sustained workload
+     - Raven-ROB interface, section Rates and latencies
+     - testbench run workload
+   * - Same-ID gap
+     - as above
+     - testbench run same_id
+   * - Synthesized cells
+     - at most 1.5 times the locked count (42,000 bank, 32,000 top)
+     - sign-off size
+
+The locked limits hold the clocks and modes, the top's port budgets, the
+planned cells (twice each level's estimate), the drop limits, the routing
+layers and the two testbench goals.
