@@ -1,0 +1,43 @@
+// 32x46 register file model
+
+module fakeregfile_32x46 (
+  input  logic        rclk,
+  input  logic        ren_in,
+  input  logic [4:0]  raddr_in,
+  output logic [45:0] rdata_out,
+  input  logic        wclk,
+  input  logic        wen_in,
+  input  logic [4:0]  waddr_in,
+  input  logic [45:0] wdata_in,
+  input  logic [45:0] wmask_in
+);
+
+  import rob_macro_fault_pkg::*;
+
+  logic [45:0] mem [32];
+
+  // Force the selected bit when injection is on
+  function automatic logic [45:0] observed(input logic [45:0] stored, input logic [4:0] address);
+    logic [45:0] word;
+    word = stored;
+    if (fault_on_32x46 && (32'(address) == fault_word) && (fault_bit >= 0) && (fault_bit < 46)) begin
+      word[fault_bit] = fault_value;
+    end
+    return word;
+  endfunction
+
+  // Read the old word on a same-edge write
+  always_ff @(posedge rclk) begin
+    if (ren_in) begin
+      rdata_out <= observed(mem[raddr_in], raddr_in);
+    end
+  end
+
+  // Write the bits whose mask is set
+  always_ff @(posedge wclk) begin
+    if (wen_in) begin
+      mem[waddr_in] <= (mem[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+    end
+  end
+
+endmodule
