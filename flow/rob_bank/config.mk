@@ -1,0 +1,52 @@
+# Bank partition
+
+export DESIGN_NAME = rob_bank
+export DESIGN_NICKNAME = rob_bank
+export PLATFORM = asap7
+
+# Libraries
+export ASAP7_USE_VT = RVT LVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export MACRO_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef $(PLATFORM_DIR)/lef/fakeregfile_32x46.lef
+export MACRO_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_32x46.lib
+export ADDITIONAL_LEFS = $(MACRO_LEFS)
+export ADDITIONAL_LIBS = $(MACRO_LIBS)
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
+export GDS_ALLOW_EMPTY = fake.*
+
+# Floorplan
+export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/bank_size.tcl
+export FLOORPLAN_TARGET_UTIL = 0.54
+export FLOORPLAN_GROWTH = 0.20
+export FLOORPLAN_ASPECT = 0.91
+export FLOORPLAN_MAX_ASPECT = 2.0
+export IO_CONSTRAINTS = $(FLOW_SCRIPTS)/bank_pins.tcl
+export PRE_IO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/bank_pins.tcl
+export IO_PLACER_H = M4
+export IO_PLACER_V = M5
+export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/bank_macros.tcl
+export MACRO_CHANNEL_GAP = 4
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export PDN_TCL = $(FLOW_SCRIPTS)/bank_pdn.tcl
+
+# Routing layers
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+
+# Scan
+export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export SCAN_CLOCKS = clk
+export SCAN_CHAINS = 12
+export SCAN_PORT_OFFSET = 0
+export SCAN_LOCKUP_AT_END = 1
+export SCAN_CHAIN_FILE = $(WORK_HOME)/scan_chains.txt
+
+# Placement
+export PLACE_DENSITY = 0.62
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
+export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 0
+export SKIP_REPORT_METRICS = 1

@@ -1,0 +1,55 @@
+# Top level
+
+export DESIGN_NAME = rob_top
+export DESIGN_NICKNAME = rob_top
+export PLATFORM = asap7
+
+# Libraries, with the placed bank's abstract
+export ASAP7_USE_VT = RVT LVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export ADDITIONAL_LEFS = $(BANK_ABSTRACT)/rob_bank.lef
+export ADDITIONAL_LIBS = $(BANK_ABSTRACT)/rob_bank_slow.lib
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(BANK_ABSTRACT)/rob_bank_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(BANK_ABSTRACT)/rob_bank_fast.lib
+export GDS_ALLOW_EMPTY = rob_bank
+
+# Floorplan
+export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/top_size.tcl
+export FLOORPLAN_ASPECT = 1.6
+export FLOORPLAN_RING = 6
+export FLOORPLAN_CHANNEL = 12
+export FLOORPLAN_MIN_SPINE = 60
+export IO_CONSTRAINTS = $(FLOW_SCRIPTS)/top_pins.tcl
+export PRE_IO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/top_pins.tcl
+export IO_PLACER_H = M4
+export IO_PLACER_V = M5
+export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/top_banks.tcl
+export MACRO_ROWS_HALO_X = 1
+export MACRO_ROWS_HALO_Y = 1
+export PRE_TAPCELL_TCL = $(FLOW_SCRIPTS)/top_keepout.tcl
+export KEEPOUT_SIZE = 25
+export KEEPOUT_X = 0.4
+export KEEPOUT_Y = 0.5
+export KEEPOUT_LAYERS = M1 M2 M3 M4 M5 M6 M7
+export PDN_TCL = $(FLOW_SCRIPTS)/top_pdn.tcl
+
+# Routing layers
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# Scan
+export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export SCAN_CLOCKS = clk cfg_clk
+export SCAN_ASYNC_INPUTS = rst_n cfg_rst_n
+export SCAN_CHAINS = 12
+export SCAN_PORT_OFFSET = 0
+export SCAN_LOCKUP_AT_END = 0
+export SCAN_CHAIN_FILE = $(WORK_HOME)/scan_chains.txt
+
+# Placement
+export PLACE_DENSITY = 0.60
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
+export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 0
+export SKIP_REPORT_METRICS = 1

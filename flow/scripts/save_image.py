@@ -1,0 +1,15 @@
+# Layout picture
+
+import os
+import klayout.db as db
+import klayout.lay as lay
+
+options = db.LoadLayoutOptions()
+options.lefdef_config.lef_files = os.environ["LEF_FILES"].split()
+options.lefdef_config.read_lef_with_def = False
+view = lay.LayoutView()
+view.load_layout(os.environ["DEF_FILE"], options, True)
+view.max_hier()
+view.zoom_fit()
+view.save_image(os.environ["IMAGE_FILE"], 1600, 1600)
+print("image: wrote", os.environ["IMAGE_FILE"])

@@ -1,0 +1,49 @@
+# Sensor keep-out
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set size [expr {round($::env(KEEPOUT_SIZE) * $dbu)}]
+set center_x [expr {round([$die dx] * $::env(KEEPOUT_X))}]
+set center_y [expr {round([$die dy] * $::env(KEEPOUT_Y))}]
+set x1 [expr {$center_x - $size / 2}]
+set y1 [expr {$center_y - $size / 2}]
+set x2 [expr {$x1 + $size}]
+set y2 [expr {$y1 + $size}]
+
+# Block placement
+set blockage [odb::dbBlockage_create $block $x1 $y1 $x2 $y2]
+
+# Block routing on every signal layer
+set tech [[ord::get_db] getTech]
+foreach name $::env(KEEPOUT_LAYERS) {
+  odb::dbObstruction_create $block [$tech findLayer $name] $x1 $y1 $x2 $y2
+}
+
+# Cut the rows under the keep-out
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] >= $y2 || [$box yMax] <= $y1 || [$box xMin] >= $x2 || [$box xMax] <= $x1} {
+    continue
+  }
+  set name [$row getName]
+  set site [$row getSite]
+  set orient [$row getOrient]
+  set site_width [$site getWidth]
+  set row_left [$box xMin]
+  set row_right [$box xMax]
+  set row_y [$box yMin]
+  odb::dbRow_destroy $row
+  set west_sites [expr {($x1 - $row_left) / $site_width}]
+  if {$west_sites > 0} {
+    odb::dbRow_create $block ${name}_west $site $row_left $row_y $orient HORIZONTAL $west_sites $site_width
+  }
+  set east_left [expr {$row_left + int(ceil(($x2 - $row_left) / double($site_width))) * $site_width}]
+  set east_sites [expr {($row_right - $east_left) / $site_width}]
+  if {$east_sites > 0} {
+    odb::dbRow_create $block ${name}_east $site $east_left $row_y $orient HORIZONTAL $east_sites $site_width
+  }
+}
+
+puts [format "Top keep-out: %.3f %.3f %.3f %.3f um on $::env(KEEPOUT_LAYERS)" \
+  [expr {$x1 / double($dbu)}] [expr {$y1 / double($dbu)}] [expr {$x2 / double($dbu)}] [expr {$y2 / double($dbu)}]]
