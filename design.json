@@ -100,6 +100,10 @@
     "macros/rob_macro_fault_pkg.sv",
     "macros/fakeregfile_32x46.sv"
    ]
+  },
+  {
+   "name": "rob_bank",
+   "hardened": "signoff/rob_bank.toml"
   }
  ],
  "platform": "asap7",
