@@ -7,6 +7,44 @@ synth = "build/rob_bank/synth/rob_bank.v"
 def = "build/rob_bank/flow/results/asap7/rob_bank/base/6_final.def"
 gds = "build/rob_bank/flow/results/asap7/rob_bank/base/6_final.gds"
 
+# Port budgets of the bank, derived in the specification (60/40 with the top, dn_ready 40/60)
+[[timing.port]]
+name = "dn_ready"
+modes = ["func", "bist"]
+input_ns = [0.025, 0.444]
+
+[[timing.port]]
+name = ["rst_n", "test_mode", "scan_en", "scan_in"]
+modes = ["func", "bist"]
+input_ns = [0.0, 0.667]
+
+[[timing.port]]
+name = "scan_out"
+modes = ["func", "bist"]
+output_ns = [0.0, 0.300]
+
+[[timing.port]]
+name = "*"
+modes = ["func", "bist"]
+input_ns = [0.025, 0.667]
+output_ns = [0.0, 0.667]
+
+[[timing.port]]
+name = ["rst_n", "test_mode", "scan_en", "scan_in"]
+modes = ["shift", "capture"]
+input_ns = [0.0, 4.5]
+
+[[timing.port]]
+name = "*"
+modes = ["shift", "capture"]
+input_ns = [0.025, 4.5]
+output_ns = [0.0, 4.5]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
 # Modes
 [[mode]]
 name = "func"

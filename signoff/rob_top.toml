@@ -7,6 +7,23 @@ synth = "build/rob_top/synth/rob_top.v"
 def = "build/rob_top/flow/results/asap7/rob_top/base/6_final.def"
 gds = "build/rob_top/flow/results/asap7/rob_top/base/6_final.gds"
 
+# Ports that the locked budgets leave open
+# tap_trst_n is released in step with tap_tck, like tap_tms
+[[timing.port]]
+name = "tap_trst_n"
+input_pct = [0, 40]
+
+# Scan ports in func and bist
+[[timing.port]]
+name = "scan_in"
+modes = ["func", "bist"]
+input_pct = [0, 40]
+
+[[timing.port]]
+name = "scan_out"
+modes = ["func", "bist"]
+output_ns = [0.0, 0.1]
+
 # Modes
 [[mode]]
 name = "func"
