@@ -15,8 +15,8 @@ function-top:
 	$(SIGNOFF) run signoff/rob_top.toml --only $(FUNCTION_CHECKS) --out build/ci/function_top
 
 # Constraint checks before routing
-early-bank: gpl-bank
-	$(SIGNOFF) run signoff/rob_bank.toml --early $(BANK_GPL_DEF) --out build/ci/early_bank
+early-bank: place-bank
+	$(SIGNOFF) run signoff/rob_bank.toml --early $(BANK_PLACED_DEF) --out build/ci/early_bank
 
 early-top: synth-top
 	$(SIGNOFF) run signoff/rob_top.toml --early build/rob_top/synth/rob_top.v --out build/ci/early_top
@@ -33,7 +33,7 @@ signoff-top: signoff-bank
 	$(SIGNOFF) run signoff/rob_top.toml
 
 # Landing checks
-CI_STAGES ?= function-bank function-top synth-bank gpl-bank eqcheck-gpl-bank early-bank synth-top early-top check-floorplan
+CI_STAGES ?= function-bank function-top synth-bank check-placed-bank eqcheck-placed-bank early-bank synth-top early-top place-top check-floorplan
 
 ci:
 	scripts/ci.sh $(CI_STAGES)
@@ -41,3 +41,4 @@ ci:
 -include tools/tools.mk
 -include tools/pnr.mk
 -include flow/flow.mk
+-include flow/ci.mk

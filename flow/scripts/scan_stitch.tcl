@@ -258,6 +258,9 @@ for {set k 0} {$k < $chain_count} {incr k} {
 }
 close $chain_file
 
+# Tie the new latches to the supply nets
+global_connect
+
 # Keep the lockup latches through later repair
 foreach inst [$block getInsts] {
   if {[string match scan_lockup_* [$inst getName]]} {

@@ -1,0 +1,4 @@
+# Stage netlist
+
+read_db $::env(ODB_FILE)
+write_verilog $::env(NETLIST_FILE)
