@@ -40,5 +40,6 @@ ci:
 
 -include tools/tools.mk
 -include tools/pnr.mk
+-include tools/reset_xcheck.mk
 -include flow/flow.mk
 -include flow/ci.mk
