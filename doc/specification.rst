@@ -861,35 +861,52 @@ Message model
 ``model/chain.m`` models the ID chains across banks and the same-line hold as
 messages between steering, the tail table, the banks and the arbiter: an
 allocation with its predecessor, return beats in either order, a retirement
-offer, a broadcast grant and the freeing of a slot. It runs two banks of two
-slots with two IDs and one common line, which is enough for a chain to cross
-banks, for two slots of one ID to share a bank, and for a held request to see
-its slot freed and reused by the same line. A message that arrives in a state
-that does not expect it is an error. The model checks ownership (a slot holds
-one request at a time and a token is never handed out twice), data (each
-response belongs to its own request), order (each ID's responses leave in
-request order) and freedom from deadlock (every request retires once its
-returns have arrived). It leaves out cycle timing, data values, the header and
-data macros, resets, BIST and the register port.
+offer, a broadcast grant and the freeing and reuse of a slot. It runs two banks
+of two slots with two IDs and two lines (one in each bank), reads and writes,
+and a second run with three lines (two in bank 0) and reads only. A message
+that arrives in a state that does not expect it is an error. The model checks
+ownership (a slot holds one request at a time), data (each response belongs to
+its own request), order (each ID's responses leave in request order) and
+freedom from deadlock. It leaves out cycle timing, data values, the macros,
+resets, stale returns, BIST and the register port, and it lets any slot that is
+not held issue where the bank issues oldest first.
 
-Results are recorded in runs/.
+The models pass with the rules of this document (2.6 million states in 75 s,
+and 1.6 million in 48 s with three lines). With the release taken as an event,
+or as a level that does not clear the wait bit for good, the model finds the
+lost release of DR-1 and the two requests that wait on each other after a slot
+is reused, within two seconds.
 
 Cycle model
 -----------
 
 ``model/pipeline.m`` models the pipeline cycle by cycle from steering through
-the tail table (with the write-wins rule and the bypass), the bank input
-pipeline with its in-flight grant compare, and the slot state, and back
-through the retirement offer and the arbiter with its two-cycle mask and the
-grant broadcast. Every register of these stages loads at each step, with only
-the stalls and bypasses stated in this document. It checks that every grant
-reaches the successor it names, that no slot is granted twice, that each ID
-retires in request order and that no ID hangs. It leaves out the same-line
-hold (checked in the message model), the data path after the grant (taken as
-the fixed five cycles), downstream back-pressure, data values, resets and
-BIST.
+the tail table (with the write-wins rule and the bypass), the token FIFO, the
+bank input pipeline with its in-flight grant compare and line lookup, the slot
+state with its hold, and back through the retirement offer and the arbiter
+with its two-cycle mask and the grant broadcast. Every register of these
+stages loads at each step, with only the stalls and bypasses stated in this
+document, and the arbiter may grant any unmasked offer. It runs two banks of
+two slots with one ID and one line per bank, reads and writes. It checks that
+every grant reaches the successor it names, that no slot is granted twice,
+that the ID retires in request order, that no request hangs, and that an
+isolated same-ID successor is granted three cycles after its predecessor. It
+leaves out a second ID (covered by the message model), different lines in one
+bank, the data path after the grant (taken as the fixed five cycles),
+downstream back-pressure, data values, resets and BIST. Liveness is checked as
+stuck states, not under fairness, so an arbiter that starves a bank would not
+be found.
 
-Results are recorded in runs/.
+The model passes with the rules of this document (794,031 states in 61 s with
+two bank registers before the slot state, 549,983 with one). Without the
+in-flight grant compare it finds the missed grant of DR-5, with the clear
+winning over the write it finds a second head for one ID, and without the mask
+it grants a slot twice (DR-6). With the gap bound set to two cycles it fails,
+so the three-cycle grant gap is exact.
+
+The counterexamples are listed as directed tests in ``model/README.rst``, and
+the testbench runs ``same_line`` and ``same_id`` cover them. The figures above
+come from the run recorded in ``runs/models.rst``.
 
 Targets
 =======
