@@ -1,0 +1,1855 @@
+// Raven-ROB top-level testbench
+`timescale 1ns/1ps
+
+module rob_tb;
+  import rob_ref_pkg::*;
+
+  // Ports of the block
+  logic         clk = 0;
+  logic         rst_n = 0;
+  logic         cfg_clk = 0;
+  logic         cfg_rst_n = 0;
+  logic         tap_tck = 0;
+  logic         tap_trst_n = 0;
+  logic         req_valid = 0;
+  logic         req_write = 0;
+  logic [39:0]  req_addr = '0;
+  logic [5:0]   req_id = '0;
+  logic         req_ready;
+  logic         rsp_valid;
+  logic         rsp_write;
+  logic         rsp_last;
+  logic [255:0] rsp_data;
+  logic [5:0]   rsp_id;
+  logic [11:0]  rsp_source;
+  logic [2:0]   rsp_code;
+  logic         dn_valid;
+  logic         dn_write;
+  logic         dn_ready = 0;
+  logic [33:0]  dn_addr;
+  logic [7:0]   dn_tag;
+  logic         rtn_valid = 0;
+  logic         rtn_beat = 0;
+  logic         rtn_write = 0;
+  logic [7:0]   rtn_tag = '0;
+  logic [255:0] rtn_data = '0;
+  logic [11:0]  rtn_source = '0;
+  logic [2:0]   rtn_code = '0;
+  logic         cfg_req = 0;
+  logic         cfg_write = 0;
+  logic [15:0]  cfg_addr = '0;
+  logic [31:0]  cfg_wdata = '0;
+  logic         cfg_ack;
+  logic         cfg_error;
+  logic [31:0]  cfg_rdata;
+  logic         tap_tms = 1;
+  logic         tap_tdi = 0;
+  logic         tap_tdo;
+  logic         test_mode = 0;
+  logic         scan_en = 0;
+  logic [107:0] scan_in = '0;
+  logic [107:0] scan_out;
+
+  rob_top dut (
+    .clk(clk), .rst_n(rst_n), .cfg_clk(cfg_clk), .cfg_rst_n(cfg_rst_n),
+    .tap_tck(tap_tck), .tap_trst_n(tap_trst_n),
+    .req_valid(req_valid), .req_write(req_write), .req_addr(req_addr), .req_id(req_id), .req_ready(req_ready),
+    .rsp_valid(rsp_valid), .rsp_write(rsp_write), .rsp_last(rsp_last), .rsp_data(rsp_data),
+    .rsp_id(rsp_id), .rsp_source(rsp_source), .rsp_code(rsp_code),
+    .dn_valid(dn_valid), .dn_write(dn_write), .dn_ready(dn_ready), .dn_addr(dn_addr), .dn_tag(dn_tag),
+    .rtn_valid(rtn_valid), .rtn_beat(rtn_beat), .rtn_write(rtn_write), .rtn_tag(rtn_tag),
+    .rtn_data(rtn_data), .rtn_source(rtn_source), .rtn_code(rtn_code),
+    .cfg_req(cfg_req), .cfg_write(cfg_write), .cfg_addr(cfg_addr), .cfg_wdata(cfg_wdata),
+    .cfg_ack(cfg_ack), .cfg_error(cfg_error), .cfg_rdata(cfg_rdata),
+    .tap_tms(tap_tms), .tap_tdi(tap_tdi), .tap_tdo(tap_tdo),
+    .test_mode(test_mode), .scan_en(scan_en), .scan_in(scan_in), .scan_out(scan_out));
+
+  rob_reference reference = new();
+  rob_registers registers = new();
+
+  string       test_name = "workload";
+  int unsigned seed = 1;
+  longint      cyc = 0;
+  bit          bench_started = 0;
+
+  // Clocks
+  real      clk_period_ns = 1.111;
+  realtime  clk_high = 0.556ns;
+  realtime  clk_low = 0.555ns;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", clk_period_ns));
+    clk_high = ($floor(clk_period_ns * 500.0 + 0.5) / 1000.0) * 1ns;
+    clk_low = clk_period_ns * 1ns - clk_high;
+    clk_skew = clk_high / 4;
+    #0.2ns;
+    forever begin
+      clk = 1;
+      #(clk_high);
+      clk = 0;
+      #(clk_low);
+    end
+  end
+
+  initial begin
+    #0.37ns;
+    forever begin
+      cfg_clk = 1;
+      #2.5ns;
+      cfg_clk = 0;
+      #2.5ns;
+    end
+  end
+
+  initial begin
+    #3.1ns;
+    forever begin
+      tap_tck = 1;
+      #10ns;
+      tap_tck = 0;
+      #10ns;
+    end
+  end
+
+  // Inputs change a quarter of the high phase after their clock edge, so a
+  // netlist whose clock passes buffers still samples the previous values.
+  realtime  clk_skew = 0.139ns;
+  realtime  cfg_skew = 0.5ns;
+
+  logic         next_rst_n = 0;
+  logic         next_req_valid = 0;
+  logic         next_req_write = 0;
+  logic [39:0]  next_req_addr = '0;
+  logic [5:0]   next_req_id = '0;
+  logic         next_dn_ready = 0;
+  logic         next_rtn_valid = 0;
+  logic         next_rtn_beat = 0;
+  logic         next_rtn_write = 0;
+  logic [7:0]   next_rtn_tag = '0;
+  logic [255:0] next_rtn_data = '0;
+  logic [11:0]  next_rtn_source = '0;
+  logic [2:0]   next_rtn_code = '0;
+
+  always @(posedge clk) begin
+    #(clk_skew);
+    rst_n = next_rst_n;
+    req_valid = next_req_valid;
+    req_write = next_req_write;
+    req_addr = next_req_addr;
+    req_id = next_req_id;
+    dn_ready = next_dn_ready;
+    rtn_valid = next_rtn_valid;
+    rtn_beat = next_rtn_beat;
+    rtn_write = next_rtn_write;
+    rtn_tag = next_rtn_tag;
+    rtn_data = next_rtn_data;
+    rtn_source = next_rtn_source;
+    rtn_code = next_rtn_code;
+  end
+
+  function automatic void bench_error(string text);
+    reference.fail(cyc, text);
+  endfunction
+
+  // Interconnect request side
+  typedef struct {
+    int          handle;
+    logic [5:0]  id;
+    logic [33:0] line;
+    bit          write;
+    longint      at_edge;
+  } planned_t;
+
+  planned_t    plan_q [$];
+  planned_t    presented;
+  bit          presenting = 0;
+  bit          presented_planned = 0;
+  int          next_handle = 1;
+  longint      plan_accept_edge [int];
+  int unsigned plan_serial [int];
+
+  bit          gen_on = 0;
+  int          gen_write_pct = 0;
+  int          gen_bank = -1;
+  logic [33:0] gen_pool [$];
+  int          gen_id_low = 0;
+  int          gen_id_high = 63;
+
+  int          core_reset_left = 24;
+  int          reset_age = 0;
+
+  // Tag pipeline model
+  localparam longint HOLD = 64'h0FFF_FFFF_FFFF_FFFF;
+
+  typedef struct {
+    longint      ready;
+    int unsigned serial;
+    logic [7:0]  tag;
+    bit          beat;
+    bit          write;
+  } pending_t;
+
+  typedef struct {
+    int d0;
+    int d1;
+  } delay_t;
+
+  typedef struct {
+    logic [7:0] tag;
+    bit         beat;
+    bit         write;
+  } inject_t;
+
+  pending_t    pending_q [$];
+  delay_t      line_delay [logic [33:0]];
+  inject_t     inject_q [$];
+  int          dn_mode = 0;
+  int          dn_pct = 80;
+  int          latency_low = 20;
+  int          latency_high = 60;
+  bit          hold_returns = 0;
+  int unsigned dn_count = 0;
+  bit          booked [longint];
+  int          latency_worst = 0;
+  int unsigned late_beats = 0;
+  logic [7:0]  tag_of [int unsigned];
+  longint      issued_log [int unsigned];
+
+  function automatic void release_held();
+    foreach (pending_q[i])
+      if (pending_q[i].ready == HOLD)
+        pending_q[i].ready = cyc + 2;
+  endfunction
+
+  function automatic void release_request(int unsigned serial, int first_beat, int gap);
+    foreach (pending_q[i])
+      if (pending_q[i].serial == serial)
+        pending_q[i].ready = cyc + 2 + ((pending_q[i].beat == first_beat[0]) ? 0 : gap);
+  endfunction
+
+  // Per-cycle port activity
+  function automatic void watch_response();
+    reference.response(cyc - 1, rsp_valid === 1'b1, rsp_id, rsp_write === 1'b1, rsp_last === 1'b1,
+                       rsp_data, rsp_source, rsp_code);
+  endfunction
+
+  function automatic void watch_request();
+    int unsigned serial;
+    if (!(req_valid && req_ready === 1'b1))
+      return;
+    serial = reference.accept(cyc, req_id, req_addr[39:6], req_write);
+    if (presented_planned) begin
+      plan_accept_edge[presented.handle] = cyc;
+      plan_serial[presented.handle] = serial;
+    end
+    presenting = 0;
+  endfunction
+
+  // Book a return cycle near the target, filling earlier holes first
+  function automatic longint book(longint low, longint high, longint target);
+    for (longint slot = target; slot >= low; slot--)
+      if (!booked.exists(slot)) begin
+        booked[slot] = 1;
+        return slot;
+      end
+    for (longint slot = target + 1; slot < high + 4096; slot++)
+      if (!booked.exists(slot)) begin
+        booked[slot] = 1;
+        return slot;
+      end
+    return high;
+  endfunction
+
+  function automatic int free_return_cycles(longint low, longint high);
+    int count;
+    count = 0;
+    for (longint slot = low; slot <= high; slot++)
+      if (!booked.exists(slot))
+        count++;
+    return count;
+  endfunction
+
+  bit          dn_offered = 0;
+  logic [42:0] dn_offer;
+
+  function automatic void watch_downstream();
+    int unsigned serial;
+    delay_t delay;
+    pending_t entry;
+    if (dn_offered && (dn_valid !== 1'b1 || {dn_addr, dn_tag, dn_write} !== dn_offer))
+      bench_error($sformatf("downstream request %h tag %h withdrawn or changed before its transfer", dn_offer[42:9], dn_offer[8:1]));
+    dn_offered = dn_valid === 1'b1 && !dn_ready;
+    dn_offer = {dn_addr, dn_tag, dn_write};
+    if (!(dn_ready && dn_valid === 1'b1))
+      return;
+    dn_count++;
+    serial = reference.issue(cyc, dn_addr, dn_tag, dn_write === 1'b1);
+    if (serial == 0)
+      return;
+    tag_of[serial] = dn_tag;
+    issued_log[serial] = cyc;
+    if (line_delay.exists(dn_addr)) begin
+      delay = line_delay[dn_addr];
+      line_delay.delete(dn_addr);
+      delay.d0 = int'(book(cyc + delay.d0, cyc + delay.d0, cyc + delay.d0) - cyc);
+      if (!dn_write)
+        delay.d1 = int'(book(cyc + delay.d1, cyc + delay.d1, cyc + delay.d1) - cyc);
+    end else if (!hold_returns) begin
+      delay.d0 = int'(book(cyc + latency_low, cyc + latency_high, cyc + random_range(latency_low, latency_high)) - cyc);
+      if (!dn_write)
+        delay.d1 = int'(book(cyc + latency_low, cyc + latency_high, cyc + random_range(latency_low, latency_high)) - cyc);
+    end
+    entry.serial = serial;
+    entry.tag = dn_tag;
+    entry.write = dn_write;
+    entry.beat = 0;
+    entry.ready = hold_returns ? HOLD : cyc + delay.d0;
+    pending_q.push_back(entry);
+    if (!dn_write) begin
+      entry.beat = 1;
+      entry.ready = hold_returns ? HOLD : cyc + delay.d1;
+      pending_q.push_back(entry);
+    end
+  endfunction
+
+  function automatic void quiet_in_reset();
+    if (reset_age < 8)
+      return;
+    if (req_ready !== 1'b0)
+      bench_error($sformatf("req_ready is %b during core reset", req_ready));
+    if (dn_valid !== 1'b0)
+      bench_error($sformatf("dn_valid is %b during core reset", dn_valid));
+    if (rsp_valid !== 1'b0)
+      bench_error($sformatf("rsp_valid is %b during core reset", rsp_valid));
+  endfunction
+
+  function automatic void drive_request(bit next_reset);
+    if (next_reset) begin
+      presenting = 0;
+    end else if (!presenting) begin
+      if (plan_q.size() > 0 && plan_q[0].at_edge <= cyc + 1) begin
+        presented = plan_q.pop_front();
+        presenting = 1;
+        presented_planned = 1;
+      end else if (gen_on) begin
+        presented.handle = 0;
+        presented.id = 6'(random_range(gen_id_low, gen_id_high));
+        presented.line = gen_pool.size() > 0 ? gen_pool[random_range(0, gen_pool.size() - 1)] : random_line();
+        if (gen_bank >= 0)
+          presented.line = line_in_bank(presented.line, 3'(gen_bank));
+        presented.write = random_percent(gen_write_pct);
+        presenting = 1;
+        presented_planned = 0;
+      end
+    end
+    if (presenting) begin
+      next_req_valid = 1;
+      next_req_id = presented.id;
+      next_req_write = presented.write;
+      next_req_addr = {presented.line, 6'(random32())};
+    end else begin
+      next_req_valid = 0;
+      next_req_id = 6'(random32());
+      next_req_write = random32() % 2;
+      next_req_addr = {random32(), random32()};
+    end
+  endfunction
+
+  // The tag pipeline takes a request only while two return cycles are free in its window
+  function automatic void drive_downstream(bit next_reset);
+    bit room;
+    room = hold_returns || free_return_cycles(cyc + 1 + latency_low, cyc + 1 + latency_high) >= 2;
+    if (next_reset || dn_mode == 2)
+      next_dn_ready = 0;
+    else if (dn_mode == 1)
+      next_dn_ready = room;
+    else
+      next_dn_ready = room && random_percent(dn_pct);
+  endfunction
+
+  function automatic void drive_return(bit next_reset);
+    longint earliest;
+    int chosen [$];
+    int pick;
+    pending_t entry;
+    beat_t payload;
+    inject_t stale;
+    booked.delete(cyc - 2);
+    if (inject_q.size() > 0) begin
+      stale = inject_q.pop_front();
+      next_rtn_valid = 1;
+      next_rtn_tag = stale.tag;
+      next_rtn_beat = stale.beat;
+      next_rtn_write = stale.write;
+      next_rtn_data = random256();
+      next_rtn_source = 12'(random32());
+      next_rtn_code = 3'(random32());
+      return;
+    end
+    earliest = HOLD;
+    if (!next_reset)
+      foreach (pending_q[i])
+        if (pending_q[i].ready < earliest)
+          earliest = pending_q[i].ready;
+    if (earliest > cyc + 1) begin
+      next_rtn_valid = 0;
+      next_rtn_tag = 8'(random32());
+      next_rtn_beat = random32() % 2;
+      next_rtn_write = random32() % 2;
+      next_rtn_data = random256();
+      next_rtn_source = 12'(random32());
+      next_rtn_code = 3'(random32());
+      return;
+    end
+    foreach (pending_q[i])
+      if (pending_q[i].ready == earliest)
+        chosen.push_back(i);
+    pick = chosen[random_range(0, chosen.size() - 1)];
+    entry = pending_q[pick];
+    pending_q.delete(pick);
+    if (entry.serial != 0 && issued_log.exists(entry.serial)) begin
+      if (cyc + 1 - issued_log[entry.serial] > latency_worst)
+        latency_worst = int'(cyc + 1 - issued_log[entry.serial]);
+      if (!hold_returns && cyc + 1 - issued_log[entry.serial] > latency_high)
+        late_beats++;
+    end
+    payload = make_beat(reference.requests.exists(entry.serial) ? reference.requests[entry.serial].nonce : 0,
+                        entry.tag, entry.beat);
+    next_rtn_valid = 1;
+    next_rtn_tag = entry.tag;
+    next_rtn_beat = entry.beat;
+    next_rtn_write = entry.write;
+    next_rtn_data = entry.write ? random256() : payload.data;
+    next_rtn_source = payload.source;
+    next_rtn_code = payload.code;
+    reference.returned(cyc + 1, entry.serial, entry.beat);
+  endfunction
+
+  always @(posedge clk) begin
+    bit next_reset;
+    cyc = cyc + 1;
+
+    // Follow the core reset
+    if (rst_n === 1'b0) begin
+      reset_age = reset_age + 1;
+      reference.flush();
+      pending_q.delete();
+      line_delay.delete();
+      booked.delete();
+      dn_offered = 0;
+      if (bench_started)
+        quiet_in_reset();
+    end else begin
+      reset_age = 0;
+      if (bench_started) begin
+        if ($isunknown({req_ready, rsp_valid, dn_valid}))
+          bench_error($sformatf("unknown control output: req_ready %b rsp_valid %b dn_valid %b", req_ready, rsp_valid, dn_valid));
+        watch_response();
+        watch_request();
+        watch_downstream();
+        if (reference.outstanding() > 0 && cyc - reference.last_progress > 30000) begin
+          bench_error("no response for 30000 cycles while requests are outstanding");
+          reference.last_progress = cyc;
+        end
+      end
+    end
+
+    // Drive the next cycle
+    next_reset = core_reset_left > 0;
+    if (next_reset)
+      core_reset_left = core_reset_left - 1;
+    next_rst_n = !next_reset;
+    drive_request(next_reset);
+    drive_downstream(next_reset);
+    drive_return(next_reset);
+  end
+
+  // Sequencing in the clk domain
+  task automatic cycles(int count);
+    repeat (count) @(negedge clk);
+  endtask
+
+  function automatic int plan_request(logic [5:0] id, logic [33:0] line, bit write, longint at_edge);
+    planned_t entry;
+    entry.handle = next_handle++;
+    entry.id = id;
+    entry.line = line;
+    entry.write = write;
+    entry.at_edge = at_edge;
+    plan_q.push_back(entry);
+    return entry.handle;
+  endfunction
+
+  task automatic wait_accepted(int handle, string what);
+    int waited;
+    waited = 0;
+    while (!plan_accept_edge.exists(handle)) begin
+      cycles(1);
+      if (++waited > 20000) begin
+        bench_error($sformatf("%s: request never accepted", what));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_issued(int unsigned serial, string what);
+    int waited;
+    waited = 0;
+    while (!tag_of.exists(serial)) begin
+      cycles(1);
+      if (++waited > 20000) begin
+        bench_error($sformatf("%s: request %0d never went downstream", what, serial));
+        return;
+      end
+    end
+  endtask
+
+  // Cycles of a core reset of at least 20 ns, the shortest the block takes
+  function automatic int reset_length(int extra);
+    return int'($ceil(20.0 / clk_period_ns)) + 1 + extra;
+  endfunction
+
+  task automatic core_reset(int length);
+    core_reset_left = length;
+    cycles(length + 1);
+  endtask
+
+  task automatic drain(string what, int limit = 40000);
+    int waited;
+    gen_on = 0;
+    waited = 0;
+    while (plan_q.size() > 0 || presenting || reference.outstanding() > 0 || pending_q.size() > 0) begin
+      cycles(1);
+      if (++waited > limit) begin
+        $display("%s: drain timed out after %0d cycles", what, limit);
+        reference.report_open(cyc);
+        return;
+      end
+    end
+    cycles(12);
+    if (reference.second_due)
+      cycles(2);
+  endtask
+
+  function automatic void traffic_defaults();
+    gen_write_pct = 0;
+    gen_bank = -1;
+    gen_pool.delete();
+    gen_id_low = 0;
+    gen_id_high = 63;
+    dn_mode = 0;
+    dn_pct = 80;
+    latency_low = 20;
+    latency_high = 60;
+    hold_returns = 0;
+  endfunction
+
+  function automatic logic [33:0] fresh_line(int bank);
+    return line_in_bank(random_line(), 3'(bank));
+  endfunction
+
+  // Register port host (cfg_clk)
+  bit     cfg_waiting = 0;
+  bit     cfg_abort = 0;
+  int     cfg_reset_age = 0;
+  int     cfg_accesses = 0;
+
+  task automatic cfg_access(input bit write, input logic [15:0] address, input logic [31:0] wdata,
+                            output logic [31:0] rdata, output bit error, output bit aborted,
+                            input bit at_once = 0);
+    int waited;
+    aborted = 0;
+    rdata = '0;
+    error = 1;
+    if (!at_once) begin
+      @(posedge cfg_clk);
+      #(cfg_skew);
+    end
+    cfg_req = 1;
+    cfg_write = write;
+    cfg_addr = address;
+    cfg_wdata = wdata;
+    cfg_waiting = 1;
+    waited = 0;
+    forever begin
+      @(posedge cfg_clk);
+      if (cfg_abort) begin
+        cfg_waiting = 0;
+        aborted = 1;
+        return;
+      end
+      if (cfg_ack === 1'b1)
+        break;
+      if (++waited > 4000) begin
+        bench_error($sformatf("register access to %h never acknowledged", address));
+        cfg_waiting = 0;
+        #(cfg_skew);
+        cfg_req = 0;
+        return;
+      end
+    end
+    rdata = cfg_rdata;
+    error = cfg_error === 1'b1;
+    cfg_waiting = 0;
+    cfg_accesses++;
+    #(cfg_skew);
+    cfg_req = 0;
+    cfg_write = random32() % 2;
+    cfg_addr = 16'(random32());
+    cfg_wdata = random32();
+    @(posedge cfg_clk);
+  endtask
+
+  task automatic cfg_write_reg(logic [15:0] address, logic [31:0] data);
+    logic [31:0] rdata;
+    bit error, aborted;
+    cfg_access(1, address, data, rdata, error, aborted);
+    if (error != !registers.mapped(address))
+      bench_error($sformatf("write to %h: cfg_error %0d, expected %0d", address, error, !registers.mapped(address)));
+    registers.write(address, data);
+  endtask
+
+  task automatic cfg_read_reg(logic [15:0] address, output logic [31:0] data);
+    bit error, aborted;
+    cfg_access(0, address, '0, data, error, aborted);
+    if (error != !registers.mapped(address))
+      bench_error($sformatf("read of %h: cfg_error %0d, expected %0d", address, error, !registers.mapped(address)));
+    if (error && data != '0)
+      bench_error($sformatf("read of %h with error returned %h, expected 0", address, data));
+  endtask
+
+  task automatic cfg_check_reg(logic [15:0] address);
+    logic [31:0] data, mask;
+    cfg_read_reg(address, data);
+    mask = registers.checked_bits(address);
+    if ((data & mask) !== (registers.expected(address) & mask))
+      bench_error($sformatf("register %h reads %h, expected %h (checked bits %h)", address, data, registers.expected(address), mask));
+  endtask
+
+  // Acknowledge stays a single-cycle pulse, and quiet in reset
+  always @(negedge cfg_clk) begin
+    if (cfg_rst_n === 1'b0)
+      cfg_reset_age = cfg_reset_age + 1;
+    else
+      cfg_reset_age = 0;
+    if (bench_started) begin
+      if (cfg_reset_age >= 5 && cfg_ack !== 1'b0)
+        bench_error($sformatf("cfg_ack is %b during cfg_rst_n", cfg_ack));
+      if (cfg_reset_age == 0 && $isunknown(cfg_ack))
+        bench_error("cfg_ack is unknown");
+      if (cfg_reset_age == 0 && cfg_ack === 1'b1 && !cfg_waiting)
+        bench_error("cfg_ack without a request");
+    end
+  end
+
+  task automatic cfg_reset(int length);
+    @(posedge cfg_clk);
+    cfg_abort = 1;
+    #(cfg_skew);
+    cfg_rst_n = 0;
+    cfg_req = 0;
+    repeat (length) @(posedge cfg_clk);
+    cfg_abort = 0;
+    #(cfg_skew);
+    cfg_rst_n = 1;
+  endtask
+
+  // Run BIST from the registers and wait until busy falls
+  task automatic bist_by_register(logic [7:0] mask, bit serial, output logic [31:0] status, input bit watch_order = 0);
+    logic [31:0] control;
+    int polls;
+    int last_bank;
+    cfg_write_reg(REG_BIST_CTRL, {15'd0, 1'b1, 7'd0, serial, mask});
+    cfg_read_reg(REG_BIST_CTRL, control);
+    if (!control[31] && mask != 0)
+      bench_error($sformatf("BIST_CTRL busy not set after a start with mask %h (read %h)", mask, control));
+    if (control[16])
+      bench_error("BIST_CTRL start bit reads back as 1");
+    polls = 0;
+    last_bank = -1;
+    while (control[31]) begin
+      cfg_read_reg(REG_BIST_STATUS, status);
+      if (watch_order) begin
+        logic [7:0] active;
+        active = status[7:0] | status[31:24];
+        if ($countones(active) > 1)
+          bench_error($sformatf("serial BIST has banks %b active together", active));
+        for (int b = 0; b < 8; b++)
+          if (active[b]) begin
+            if (b < last_bank)
+              bench_error($sformatf("serial BIST ran bank %0d after bank %0d", b, last_bank));
+            last_bank = b;
+          end
+      end
+      cfg_read_reg(REG_BIST_CTRL, control);
+      if (++polls > 3000) begin
+        bench_error($sformatf("BIST with mask %h never finished", mask));
+        break;
+      end
+    end
+    cfg_read_reg(REG_BIST_STATUS, status);
+    $display("[%0d] BIST mask %h serial %0d finished: status %h", cyc, mask, serial, status);
+  endtask
+
+  function automatic void expect_bist_pass(logic [31:0] status, logic [7:0] mask, string what);
+    if ((status[23:16] & mask) != mask || (status[15:8] & mask) != mask || status[7:0] != 0 || status[31:24] != 0)
+      bench_error($sformatf("%s: BIST_STATUS %h, expected done and go for %h, no run or wait", what, status, mask));
+  endfunction
+
+  // TAP host (tap_tck)
+  bit tap_abort = 0;
+  bit sib_open [9];
+  localparam logic [15:0] MARKER = 16'b1011_0011_1000_1101;
+
+  task automatic tap_step(input bit tms, input bit tdi, output bit tdo);
+    @(negedge tap_tck);
+    tap_tms = tms;
+    tap_tdi = tdi;
+    @(posedge tap_tck);
+    tdo = tap_tdo === 1'b1;
+  endtask
+
+  task automatic tap_idle(int count);
+    bit tdo;
+    repeat (count) tap_step(0, 0, tdo);
+  endtask
+
+  function automatic void sibs_closed();
+    foreach (sib_open[k])
+      sib_open[k] = 0;
+  endfunction
+
+  task automatic tap_reset_by_tms();
+    bit tdo;
+    repeat (5) tap_step(1, 0, tdo);
+    tap_step(0, 0, tdo);
+    sibs_closed();
+  endtask
+
+  task automatic tap_reset_by_trst();
+    @(negedge tap_tck);
+    tap_trst_n = 0;
+    tap_tms = 1;
+    @(negedge tap_tck);
+    @(negedge tap_tck);
+    tap_trst_n = 1;
+    tap_tms = 0;
+    @(posedge tap_tck);
+    sibs_closed();
+  endtask
+
+  // Shift a register of the given length, with a marker ahead of the new contents
+  task automatic tap_shift(input bit instruction, input int length, input bit [127:0] contents,
+                           output bit [127:0] captured, output bit ok);
+    bit tdo;
+    bit [127:0] stream;
+    bit [127:0] seen;
+    int total;
+    total = length + 16;
+    stream = '0;
+    stream[15:0] = MARKER;
+    for (int j = 0; j < length; j++)
+      stream[16 + j] = contents[j];
+    tap_step(1, 0, tdo);
+    if (instruction)
+      tap_step(1, 0, tdo);
+    tap_step(0, 0, tdo);
+    tap_step(0, 0, tdo);
+    seen = '0;
+    for (int j = 0; j < total; j++) begin
+      tap_step(j == total - 1, stream[j], tdo);
+      seen[j] = tdo;
+      if ($isunknown(tap_tdo))
+        bench_error("tap_tdo is unknown while shifting");
+      if (tap_abort) begin
+        ok = 0;
+        captured = '0;
+        return;
+      end
+    end
+    tap_step(1, 0, tdo);
+    tap_step(0, 0, tdo);
+    captured = seen;
+    ok = seen[length +: 16] == MARKER;
+  endtask
+
+  task automatic tap_instruction(logic [3:0] code);
+    bit [127:0] captured;
+    bit ok;
+    tap_shift(1, 4, 128'(code), captured, ok);
+    if (!ok)
+      bench_error($sformatf("instruction register is not 4 bits long (code %b)", code));
+    if (captured[3:0] != 4'b0001)
+      bench_error($sformatf("Capture-IR loaded %b, expected 0001", captured[3:0]));
+  endtask
+
+  task automatic tap_check_idcode(string what);
+    bit [127:0] captured;
+    bit ok;
+    tap_shift(0, 32, '0, captured, ok);
+    if (tap_abort)
+      return;
+    if (!ok || captured[31:0] != IDCODE_VALUE)
+      bench_error($sformatf("%s: IDCODE read %h (length ok %0d), expected %h", what, captured[31:0], ok, IDCODE_VALUE));
+  endtask
+
+  task automatic tap_check_bypass(logic [3:0] code);
+    bit [127:0] captured;
+    bit ok;
+    tap_instruction(code);
+    tap_shift(0, 1, '0, captured, ok);
+    if (!ok || captured[0] != 0)
+      bench_error($sformatf("instruction %b: register is not a one-bit bypass (captured %b, length ok %0d)", code, captured[0], ok));
+  endtask
+
+  // Read IDCODE with a pause in the middle of Shift-DR
+  task automatic tap_idcode_with_pause();
+    bit tdo;
+    bit [31:0] seen;
+    tap_step(1, 0, tdo);
+    tap_step(0, 0, tdo);
+    tap_step(0, 0, tdo);
+    for (int j = 0; j < 10; j++) begin
+      tap_step(j == 9, 0, tdo);
+      seen[j] = tdo;
+    end
+    repeat (3) tap_step(0, 0, tdo);
+    tap_step(1, 0, tdo);
+    tap_step(0, 0, tdo);
+    for (int j = 10; j < 32; j++) begin
+      tap_step(j == 31, 0, tdo);
+      seen[j] = tdo;
+    end
+    tap_step(0, 0, tdo);
+    tap_step(1, 0, tdo);
+    tap_step(1, 0, tdo);
+    tap_step(0, 0, tdo);
+    if (seen != IDCODE_VALUE)
+      bench_error($sformatf("IDCODE read across Pause-DR gave %h", seen));
+  endtask
+
+  // Load an instruction with a pause between its halves, then leave through Exit2-IR
+  task automatic tap_instruction_with_pause(logic [3:0] code);
+    bit tdo;
+    bit [3:0] seen;
+    tap_step(1, 0, tdo);
+    tap_step(1, 0, tdo);
+    tap_step(0, 0, tdo);
+    tap_step(0, 0, tdo);
+    tap_step(0, code[0], tdo);
+    seen[0] = tdo;
+    tap_step(1, code[1], tdo);
+    seen[1] = tdo;
+    repeat (2) tap_step(0, 0, tdo);
+    tap_step(1, 0, tdo);
+    tap_step(0, 0, tdo);
+    tap_step(0, code[2], tdo);
+    seen[2] = tdo;
+    tap_step(1, code[3], tdo);
+    seen[3] = tdo;
+    tap_step(0, 0, tdo);
+    tap_step(1, 0, tdo);
+    tap_step(1, 0, tdo);
+    tap_step(0, 0, tdo);
+    if (seen != 4'b0001)
+      bench_error($sformatf("Capture-IR across Pause-IR shifted out %b", seen));
+  endtask
+
+  // Pass Capture-DR straight to Exit1-DR and Update-DR
+  task automatic tap_empty_scan();
+    bit tdo;
+    tap_step(1, 0, tdo);
+    tap_step(0, 0, tdo);
+    tap_step(1, 0, tdo);
+    tap_step(1, 0, tdo);
+    tap_step(0, 0, tdo);
+  endtask
+
+  // One scan of the segment-insertion network under MBIST
+  task automatic tap_mbist_scan(input bit [9:0] sequencer, input bit [8:0] sib_next,
+                                output bit [9:0] sequencer_seen, output bit [2:0] bank_seen [8], output bit ok);
+    int position;
+    int segment_at [9];
+    int sib_at [9];
+    bit [127:0] contents;
+    bit [127:0] captured;
+    position = 0;
+    for (int k = 8; k >= 0; k--) begin
+      segment_at[k] = position;
+      if (sib_open[k])
+        position += (k == 0) ? 10 : 3;
+      sib_at[k] = position;
+      position++;
+    end
+    contents = '0;
+    for (int k = 0; k <= 8; k++)
+      contents[sib_at[k]] = sib_next[k];
+    if (sib_open[0])
+      for (int j = 0; j < 10; j++)
+        contents[segment_at[0] + j] = sequencer[j];
+    tap_shift(0, position, contents, captured, ok);
+    sequencer_seen = '0;
+    foreach (bank_seen[b])
+      bank_seen[b] = '0;
+    if (sib_open[0])
+      for (int j = 0; j < 10; j++)
+        sequencer_seen[j] = captured[segment_at[0] + j];
+    for (int b = 0; b < 8; b++)
+      if (sib_open[b + 1])
+        for (int j = 0; j < 3; j++)
+          bank_seen[b][j] = captured[segment_at[b + 1] + j];
+    if (!ok)
+      bench_error($sformatf("segment network is not %0d bits long with SIBs %b open", position,
+                            {sib_open[8], sib_open[7], sib_open[6], sib_open[5], sib_open[4], sib_open[3], sib_open[2], sib_open[1], sib_open[0]}));
+    for (int k = 0; k <= 8; k++)
+      sib_open[k] = sib_next[k];
+  endtask
+
+  // Run BIST through the TAP; poll the bank segments, and busy until it falls
+  task automatic bist_by_tap(logic [7:0] mask, bit serial, output bit [2:0] bank_seen [8]);
+    bit [9:0] sequencer_seen;
+    bit ok, finished, busy_seen;
+    int polls, last_bank;
+    logic [31:0] control;
+    tap_mbist_scan({1'b1, serial, mask}, 9'h1FF, sequencer_seen, bank_seen, ok);
+    polls = 0;
+    last_bank = -1;
+    finished = 0;
+    busy_seen = 0;
+    while (!finished) begin
+      tap_mbist_scan({1'b1, serial, mask}, 9'h1FF, sequencer_seen, bank_seen, ok);
+      if (sequencer_seen != {1'b1, serial, mask})
+        bench_error($sformatf("sequencer segment captured %b, expected %b", sequencer_seen, {1'b1, serial, mask}));
+      for (int b = 0; b < 8; b++)
+        if (bank_seen[b][2]) begin
+          if (serial && b < last_bank)
+            bench_error($sformatf("serial BIST through the TAP ran bank %0d after bank %0d", b, last_bank));
+          last_bank = b;
+        end
+      cfg_read_reg(REG_BIST_CTRL, control);
+      busy_seen |= control[31];
+      finished = !control[31];
+      for (int b = 0; b < 8; b++)
+        if (mask[b] && (!bank_seen[b][0] || bank_seen[b][2]))
+          finished = 0;
+      polls++;
+      if (polls > 400) begin
+        bench_error($sformatf("BIST through the TAP with mask %h never finished", mask));
+        break;
+      end
+    end
+    if (serial && !busy_seen)
+      bench_error("serial BIST through the TAP never showed busy");
+    tap_mbist_scan({1'b0, serial, mask}, 9'h1FF, sequencer_seen, bank_seen, ok);
+    $display("[%0d] TAP BIST mask %h serial %0d finished after %0d polls", cyc, mask, serial, polls);
+  endtask
+
+  // Background activity of the other domains
+  bit cfg_background_on = 0;
+  bit cfg_background_busy = 0;
+  bit tap_background_on = 0;
+  bit tap_background_busy = 0;
+
+  task automatic cfg_background(bit scratch);
+    logic [31:0] value, data;
+    cfg_background_busy = 1;
+    while (cfg_background_on) begin
+      if (scratch) begin
+        value = random32();
+        cfg_write_reg(REG_SCRATCH, value);
+        cfg_check_reg(REG_SCRATCH);
+      end else begin
+        cfg_read_reg(REG_ID, data);
+        if (data != ID_VALUE)
+          bench_error($sformatf("ID reads %h", data));
+      end
+    end
+    cfg_background_busy = 0;
+  endtask
+
+  task automatic tap_background();
+    tap_background_busy = 1;
+    while (tap_background_on) begin
+      tap_check_idcode("background");
+      tap_check_bypass(IR_BYPASS);
+      tap_instruction(IR_IDCODE);
+    end
+    tap_background_busy = 0;
+  endtask
+
+  task automatic start_background(bit cfg_on, bit scratch, bit tap_on);
+    if (cfg_on) begin
+      cfg_background_on = 1;
+      fork
+        cfg_background(scratch);
+      join_none
+    end
+    if (tap_on) begin
+      tap_background_on = 1;
+      fork
+        tap_background();
+      join_none
+    end
+  endtask
+
+  task automatic stop_background();
+    cfg_background_on = 0;
+    tap_background_on = 0;
+    wait (!cfg_background_busy && !tap_background_busy);
+  endtask
+
+  // Runs
+  task automatic run_workload();
+    int unsigned lines_start, lines_end;
+    longint window_start, window_end;
+    int warmup, window;
+    real rate;
+    warmup = 600;
+    window = 10000;
+    void'($value$plusargs("window=%d", window));
+    traffic_defaults();
+    dn_pct = 85;
+    gen_on = 1;
+    $display("[%0d] workload: reads every cycle over 64 IDs, warm-up %0d cycles", cyc, warmup);
+    cycles(warmup);
+    lines_start = reference.lines_done;
+    window_start = cyc;
+    for (int step = 0; step < window; step += 1000) begin
+      cycles((window - step) < 1000 ? (window - step) : 1000);
+      $display("[%0d] workload: %0d lines delivered, %0d outstanding", cyc, reference.lines_done, reference.outstanding());
+    end
+    lines_end = reference.lines_done;
+    window_end = cyc;
+    drain("workload");
+    rate = 100.0 * 2.0 * real'(lines_end - lines_start) / real'(window_end - window_start);
+    $display("[%0d] workload: %0d lines in %0d cycles of the window, %0d lines in all",
+             cyc, lines_end - lines_start, window_end - window_start, reference.lines_done);
+    $display("[%0d] workload: return latency at most %0d cycles, %0d beats later than %0d", cyc, latency_worst, late_beats, latency_high);
+    $display("FIGURE line_rate_pct %0.1f", rate);
+  endtask
+
+  // Gap of a same-ID pair, both lines returned before the first one leaves
+  task automatic same_id_pair(int bank_a, int bank_b, bit write_a, bit write_b, output int gap);
+    logic [5:0] id;
+    logic [33:0] line_a, line_b;
+    int handle_a, handle_b;
+    int unsigned serial_a, serial_b;
+    id = 6'(random_range(0, 63));
+    line_a = fresh_line(bank_a);
+    line_b = fresh_line(bank_b);
+    line_delay[line_a] = '{d0: 34, d1: 35};
+    line_delay[line_b] = '{d0: 8, d1: 9};
+    handle_a = plan_request(id, line_a, write_a, cyc + 2);
+    handle_b = plan_request(id, line_b, write_b, cyc + 3);
+    drain("same_id pair");
+    serial_a = plan_serial[handle_a];
+    serial_b = plan_serial[handle_b];
+    gap = int'(reference.first_beat_at[serial_b] - reference.last_beat_at[serial_a]);
+    $display("[%0d] same_id: ID %0d banks %0d->%0d writes %0d%0d gap %0d cycles", cyc, id, bank_a, bank_b, write_a, write_b, gap);
+  endtask
+
+  // A's first beat leaves at g+5; a request taken at edge g-1 is steered in the grant cycle
+  task automatic same_id_steer(int bank_a, int bank_b, int offset, int latency, output int reached);
+    logic [5:0] id;
+    logic [33:0] line_a, line_b, line_c;
+    int handle_a, handle_b, handle_c;
+    int unsigned serial_a;
+    longint grant, edge_b;
+    id = 6'(random_range(0, 63));
+    line_a = fresh_line(bank_a);
+    line_b = fresh_line(bank_b);
+    line_c = fresh_line((bank_a + 3) % 8);
+    line_delay[line_a] = '{d0: 16, d1: 17};
+    line_delay[line_b] = '{d0: 70, d1: 71};
+    line_delay[line_c] = '{d0: 2, d1: 3};
+    handle_a = plan_request(id, line_a, 0, cyc + 2);
+    wait_accepted(handle_a, "same_id steer");
+    serial_a = plan_serial[handle_a];
+    wait_issued(serial_a, "same_id steer");
+    grant = reference.requests[serial_a].issued_at + 17 + latency - 5;
+    edge_b = grant - 1 + offset;
+    if (edge_b <= cyc + 1)
+      bench_error($sformatf("same_id steer: edge %0d for offset %0d is already past", edge_b, offset));
+    handle_b = plan_request(id, line_b, 0, edge_b);
+    handle_c = plan_request(id, line_c, 0, edge_b + 2);
+    drain("same_id steer");
+    reached = int'(plan_accept_edge[handle_b] - (reference.first_beat_at[serial_a] - 5) + 1);
+    $display("[%0d] same_id: ID %0d banks %0d,%0d, successor steered at grant %0d (aimed %0d)",
+             cyc, id, bank_a, bank_b, reached, offset);
+  endtask
+
+  task automatic run_same_id();
+    int gap, worst, latency, reached;
+    int unsigned serial;
+    longint issued;
+    int handle;
+    bit seen [int];
+    logic [33:0] line;
+    int pair_banks [7][2] = '{'{1, 6}, '{4, 4}, '{0, 7}, '{2, 5}, '{3, 3}, '{6, 6}, '{5, 2}};
+    bit pair_writes [7][2] = '{'{0, 0}, '{0, 0}, '{0, 1}, '{1, 0}, '{1, 1}, '{0, 1}, '{0, 0}};
+    traffic_defaults();
+    dn_mode = 1;
+    worst = 0;
+    $display("[%0d] same_id: pairs with both lines returned", cyc);
+    foreach (pair_banks[i]) begin
+      same_id_pair(pair_banks[i][0], pair_banks[i][1], pair_writes[i][0], pair_writes[i][1], gap);
+      if (gap > worst)
+        worst = gap;
+    end
+
+    // Time the last return to first beat on an idle block
+    line = fresh_line(1);
+    line_delay[line] = '{d0: 16, d1: 17};
+    handle = plan_request(6'd9, line, 0, cyc + 2);
+    wait_accepted(handle, "same_id calibration");
+    serial = plan_serial[handle];
+    wait_issued(serial, "same_id calibration");
+    issued = reference.requests[serial].issued_at;
+    drain("same_id calibration");
+    latency = int'(reference.first_beat_at[serial] - issued) - 17;
+    $display("[%0d] same_id: first beat leaves %0d cycles after the last return", cyc, latency);
+    if (latency > 9)
+      bench_error($sformatf("uncontended line left %0d cycles after its last return, more than 9", latency));
+
+    for (int relation = 0; relation < 2; relation++) begin
+      seen.delete();
+      for (int offset = -4; offset <= 4; offset++) begin
+        same_id_steer(1, relation == 0 ? 5 : 1, offset, latency, reached);
+        seen[reached] = 1;
+      end
+      for (int offset = -2; offset <= 2; offset++)
+        if (!seen.exists(offset))
+          bench_error($sformatf("same_id: no case steered the successor at grant %0d (%s bank)", offset,
+                                relation == 0 ? "other" : "same"));
+    end
+    $display("FIGURE same_id_gap_cycles %0d", worst);
+  endtask
+
+  task automatic run_same_line();
+    logic [33:0] line;
+    int handle_first;
+    int unsigned serial_first;
+    longint last_return;
+    traffic_defaults();
+    dn_mode = 1;
+    for (int order = 0; order < 2; order++) begin
+      $display("[%0d] same_line: second lookup against the last return, %s returned first", cyc, order == 0 ? "beat 1" : "beat 0");
+      for (int offset = -8; offset <= 8; offset++) begin
+        line = fresh_line(random_range(0, 7));
+        line_delay[line] = order == 0 ? '{d0: 12, d1: 11} : '{d0: 11, d1: 12};
+        handle_first = plan_request(6'(offset + 20), line, 0, cyc + 2);
+        wait_accepted(handle_first, "same_line");
+        serial_first = plan_serial[handle_first];
+        wait_issued(serial_first, "same_line");
+        line_delay[line] = '{d0: 5, d1: 4};
+        last_return = reference.requests[serial_first].issued_at + 12;
+        if (last_return + offset <= cyc + 1)
+          bench_error($sformatf("same_line: edge for offset %0d is already past", offset));
+        void'(plan_request(6'(offset + 40), line, 0, last_return + offset));
+        drain("same_line");
+      end
+    end
+    slot_reuse();
+  endtask
+
+  // Slot A holds an issued read of X, B a read of X waiting on A; A retires and a new read of X takes A
+  task automatic slot_reuse();
+    int bank, slots, stalled;
+    int unsigned dn_before, accepted_before;
+    logic [33:0] line;
+    int handle_first, handle_third;
+    int unsigned serial_first, serial_third;
+    bank = 3;
+
+    // Count the slots of the bank, all held
+    $display("[%0d] same_line: counting the slots of bank %0d", cyc, bank);
+    traffic_defaults();
+    dn_mode = 1;
+    hold_returns = 1;
+    gen_bank = bank;
+    dn_before = dn_count;
+    gen_on = 1;
+    stalled = 0;
+    while (stalled < 60) begin
+      accepted_before = reference.accepted_count;
+      cycles(1);
+      stalled = reference.accepted_count == accepted_before ? stalled + 1 : 0;
+    end
+    gen_on = 0;
+    slots = int'(dn_count - dn_before);
+    $display("[%0d] same_line: bank %0d took %0d requests with nothing returned", cyc, bank, slots);
+    if (slots < 24 || slots > 32)
+      bench_error($sformatf("bank took %0d requests, outside 24 to 32 slots", slots));
+    hold_returns = 0;
+    release_held();
+    drain("slot count");
+
+    // Fill the bank around the two reads of X, with the downstream port stopped
+    $display("[%0d] same_line: slot reuse with dn_ready held low", cyc);
+    hold_returns = 1;
+    line = fresh_line(bank);
+    handle_first = plan_request(6'd1, line, 0, cyc + 2);
+    wait_accepted(handle_first, "slot reuse");
+    serial_first = plan_serial[handle_first];
+    wait_issued(serial_first, "slot reuse");
+    dn_mode = 2;
+    cycles(2);
+    void'(plan_request(6'd2, line, 0, cyc + 2));
+    for (int i = 0; i < slots - 2; i++)
+      void'(plan_request(6'(4 + i), fresh_line(bank), 0, cyc + 3 + i));
+    handle_third = plan_request(6'd3, line, 0, cyc + 3 + slots);
+    cycles(slots + 40);
+
+    // Return A beat 1 first; A retires and its slot goes to the third read
+    release_request(serial_first, 1, 3);
+    wait_accepted(handle_third, "slot reuse");
+    serial_third = plan_serial[handle_third];
+    while (!reference.last_beat_at.exists(serial_first))
+      cycles(1);
+    cycles(40);
+    dn_mode = 1;
+    hold_returns = 0;
+    release_held();
+    drain("slot reuse");
+    if (!tag_of.exists(serial_third) || tag_of[serial_third] != tag_of[serial_first])
+      bench_error($sformatf("slot reuse: third read went out with tag %h, not slot A's tag %h",
+                            tag_of.exists(serial_third) ? tag_of[serial_third] : 8'hxx, tag_of[serial_first]));
+    else
+      $display("[%0d] same_line: third read reused tag %h and completed", cyc, tag_of[serial_third]);
+  endtask
+
+  // Hold every return until the whole burst is downstream, then return it back to back
+  task automatic single_bank_burst(int bank, int count, int write_pct, int id);
+    int last;
+    int waited;
+    hold_returns = 1;
+    dn_mode = 1;
+    for (int i = 0; i < count; i++)
+      last = plan_request(id == -2 ? 6'(i) : id == -1 ? 6'(random_range(0, 63)) : 6'(id),
+                          fresh_line(bank), random_percent(write_pct), cyc + 2 + i);
+    wait_accepted(last, "burst");
+    waited = 0;
+    while (reference.unissued() > 0 && waited < 2000) begin
+      cycles(1);
+      waited++;
+    end
+    cycles(10);
+    hold_returns = 0;
+    release_held();
+    drain("burst");
+  endtask
+
+  task automatic run_mixed();
+    traffic_defaults();
+    $display("[%0d] mixed: reads and writes over a pool of 40 lines", cyc);
+    gen_write_pct = 30;
+    dn_pct = 70;
+    for (int i = 0; i < 40; i++)
+      gen_pool.push_back(random_line());
+    gen_on = 1;
+    cycles(3000);
+    drain("mixed pool");
+    $display("[%0d] mixed: %0d lines and %0d writes so far", cyc, reference.lines_done, reference.writes_done);
+
+    $display("[%0d] mixed: bursts to bank 3 with back-to-back returns", cyc);
+    traffic_defaults();
+    for (int round = 0; round < 4; round++)
+      single_bank_burst(3, 24, 40, -1);
+
+    $display("[%0d] mixed: sustained traffic to bank 3 with fast returns", cyc);
+    traffic_defaults();
+    gen_bank = 3;
+    gen_write_pct = 30;
+    dn_mode = 1;
+    latency_low = 2;
+    latency_high = 6;
+    gen_on = 1;
+    cycles(2500);
+    drain("mixed single bank");
+
+    $display("[%0d] mixed: single ready bank, 24 IDs, then one ID", cyc);
+    traffic_defaults();
+    single_bank_burst(5, 24, 30, -2);
+    single_bank_burst(5, 16, 30, 12);
+    $display("[%0d] mixed: %0d lines and %0d writes in all", cyc, reference.lines_done, reference.writes_done);
+  endtask
+
+  // Returns to in-flight tags sent in the middle of the reset must be ignored
+  task automatic reset_with_returns(int length);
+    logic [7:0] tags [$];
+    foreach (reference.by_tag[tag])
+      if (tags.size() < 6)
+        tags.push_back(tag);
+    core_reset_left = length;
+    cycles(length / 2);
+    foreach (tags[i])
+      inject_q.push_back('{tag: tags[i], beat: i % 2, write: 0});
+    cycles(length - length / 2 + 1);
+  endtask
+
+  task automatic run_reset_core();
+    logic [31:0] data, value;
+    bit error, aborted;
+    bit [2:0] bank_seen [8];
+    bit [9:0] sequencer_seen;
+    bit ok;
+    traffic_defaults();
+    gen_write_pct = 20;
+    gen_on = 1;
+    start_background(1, 0, 1);
+    for (int pulse = 0; pulse < 3; pulse++) begin
+      cycles(700);
+      $display("[%0d] reset_core: core reset %0d in mid-traffic, %0d outstanding", cyc, pulse, reference.outstanding());
+      reset_with_returns(reset_length(4 * pulse));
+    end
+    cycles(500);
+    stop_background();
+    cfg_check_reg(REG_STATUS);
+
+    // A register write during the core reset completes after it
+    $display("[%0d] reset_core: register write held across a core reset", cyc);
+    core_reset_left = reset_length(2);
+    cycles(4);
+    value = random32();
+    cfg_access(1, REG_SCRATCH, value, data, error, aborted);
+    if (error)
+      bench_error("SCRATCH write across the core reset returned an error");
+    if (core_reset_left > 0 || reset_age > 0)
+      bench_error("SCRATCH write across the core reset was acknowledged during the reset");
+    registers.reset();
+    registers.write(REG_SCRATCH, value);
+    cfg_check_reg(REG_SCRATCH);
+    cycles(300);
+    drain("reset_core traffic");
+
+    // BIST start bit left set in the TAP across a core reset
+    $display("[%0d] reset_core: BIST from the TAP, start bit left set across a core reset", cyc);
+    tap_instruction(IR_MBIST);
+    tap_mbist_scan('0, 9'h001, sequencer_seen, bank_seen, ok);
+    tap_mbist_scan({1'b1, 1'b0, 8'hFF}, 9'h001, sequencer_seen, bank_seen, ok);
+    do begin
+      cycles(200);
+      cfg_read_reg(REG_BIST_STATUS, data);
+    end while (data[23:16] != 8'hFF);
+    expect_bist_pass(data, 8'hFF, "TAP start before the core reset");
+    core_reset(reset_length(0));
+    registers.reset();
+    cfg_read_reg(REG_BIST_STATUS, data);
+    if (data != 0)
+      bench_error($sformatf("BIST_STATUS %h right after the core reset, expected 0", data));
+    gen_on = 1;
+    cycles(1500);
+    cfg_read_reg(REG_BIST_STATUS, data);
+    if (data != 0)
+      bench_error($sformatf("BIST restarted after the core reset with the TAP start bit set: BIST_STATUS %h", data));
+    cfg_check_reg(REG_BIST_CTRL);
+    drain("reset_core after BIST");
+    tap_mbist_scan({1'b0, 1'b0, 8'hFF}, 9'h000, sequencer_seen, bank_seen, ok);
+
+    // Returns to free slots set the sticky bits
+    $display("[%0d] reset_core: returns to free slots", cyc);
+    inject_q.push_back('{tag: {3'd1, 5'd3}, beat: 0, write: 0});
+    inject_q.push_back('{tag: {3'd6, 5'd0}, beat: 0, write: 1});
+    cycles(30);
+    registers.stale = 8'h42;
+    cfg_check_reg(REG_STATUS);
+    cfg_write_reg(REG_STATUS, 32'h0000_0002);
+    cfg_check_reg(REG_STATUS);
+    inject_q.push_back('{tag: {3'd2, 5'd17}, beat: 1, write: 0});
+    cycles(30);
+    registers.stale |= 8'h04;
+    cfg_check_reg(REG_STATUS);
+    cfg_write_reg(REG_STATUS, 32'h0000_00FF);
+    cfg_check_reg(REG_STATUS);
+
+    // A core reset clears a sticky bit; the first request follows at once
+    inject_q.push_back('{tag: {3'd4, 5'd9}, beat: 0, write: 0});
+    cycles(30);
+    core_reset_left = reset_length(0);
+    gen_on = 1;
+    cycles(200);
+    registers.reset();
+    cfg_check_reg(REG_STATUS);
+    drain("reset_core end");
+
+    // In test mode the core reset comes straight from the pin
+    $display("[%0d] reset_core: core reset in test mode", cyc);
+    test_mode = 1;
+    cycles(2);
+    core_reset_left = reset_length(0);
+    cycles(3);
+    if (req_ready !== 1'b0)
+      bench_error("req_ready still high two cycles into a core reset in test mode");
+    cycles(reset_length(0) + 8);
+    test_mode = 0;
+    cycles(10);
+    gen_on = 1;
+    cycles(100);
+    drain("reset_core test mode");
+  endtask
+
+  task automatic run_reset_cfg();
+    logic [31:0] value, data;
+    bit error, aborted;
+    traffic_defaults();
+    gen_write_pct = 20;
+    gen_on = 1;
+    start_background(0, 0, 1);
+    value = random32();
+    cfg_write_reg(REG_SCRATCH, value);
+    for (int point = 0; point < 10; point++) begin
+      $display("[%0d] reset_cfg: reset %0d cycles into an access", cyc, point);
+      fork
+        cfg_access(0, 16'h0040, '0, data, error, aborted);
+        begin
+          repeat (point) @(posedge cfg_clk);
+          cfg_reset(3 + point % 3);
+        end
+      join
+      cfg_access(0, REG_SCRATCH, '0, data, error, aborted, 1);
+      if (error || data != value)
+        bench_error($sformatf("first read after cfg_rst_n: SCRATCH %h error %0d, expected %h", data, error, value));
+      value = random32();
+      cfg_write_reg(REG_SCRATCH, value);
+      cfg_check_reg(REG_SCRATCH);
+      cfg_check_reg(REG_ID);
+      repeat (point * 7) @(posedge cfg_clk);
+    end
+
+    // A write in the first cycle after the reset
+    cfg_reset(4);
+    value = random32();
+    cfg_access(1, REG_SCRATCH, value, data, error, aborted, 1);
+    registers.write(REG_SCRATCH, value);
+    cfg_check_reg(REG_SCRATCH);
+    stop_background();
+    drain("reset_cfg");
+
+    // In test mode the register port reset comes straight from the pin
+    test_mode = 1;
+    cfg_reset(3);
+    test_mode = 0;
+    cfg_check_reg(REG_SCRATCH);
+    cfg_check_reg(REG_ID);
+  endtask
+
+  task automatic run_reset_tap();
+    logic [31:0] status;
+    bit [2:0] bank_seen [8];
+    bit [9:0] sequencer_seen;
+    bit ok;
+    traffic_defaults();
+    gen_write_pct = 20;
+    gen_on = 1;
+    start_background(1, 1, 0);
+    tap_reset_by_trst();
+
+    // Start BIST on bank 2 through the TAP, then reset the TAP in the middle of a scan
+    tap_instruction(IR_MBIST);
+    tap_mbist_scan('0, 9'h001, sequencer_seen, bank_seen, ok);
+    tap_mbist_scan({1'b1, 1'b0, 8'h04}, 9'h1FF, sequencer_seen, bank_seen, ok);
+    for (int pulse = 0; pulse < 3; pulse++) begin
+      $display("[%0d] reset_tap: tap_trst_n in the middle of a scan", cyc);
+      fork
+        begin
+          bit [127:0] captured;
+          bit shifted;
+          tap_shift(0, 43, '0, captured, shifted);
+        end
+        begin
+          #(200ns + 37ns * pulse);
+          tap_abort = 1;
+          tap_trst_n = 0;
+        end
+      join
+      #(31ns);
+      if (tap_tdo !== 1'b0)
+        bench_error($sformatf("tap_tdo is %b while tap_trst_n is low", tap_tdo));
+      @(negedge tap_tck);
+      tap_trst_n = 1;
+      tap_abort = 0;
+      tap_tms = 0;
+      @(posedge tap_tck);
+      sibs_closed();
+      tap_check_idcode("first scan after tap_trst_n");
+      tap_instruction(IR_MBIST);
+      tap_mbist_scan('0, 9'h000, sequencer_seen, bank_seen, ok);
+      tap_instruction(IR_IDCODE);
+      cycles(300);
+    end
+    stop_background();
+    cfg_read_reg(REG_BIST_STATUS, status);
+    if (status[18] != 1 || status[10] != 1)
+      bench_error($sformatf("BIST of bank 2 started before tap_trst_n did not finish with go: BIST_STATUS %h", status));
+    drain("reset_tap");
+  endtask
+
+  task automatic run_regs();
+    logic [31:0] data, status;
+    logic [15:0] unmapped [] = '{16'h0014, 16'h0018, 16'h001C, 16'h0020, 16'h0040, 16'h0100, 16'h1000,
+                                 16'h1004, 16'h100C, 16'h8000, 16'hFFFC, 16'hFFF0};
+    logic [15:0] misaligned [] = '{16'h0001, 16'h0002, 16'h0003, 16'h0005, 16'h0006, 16'h0007,
+                                   16'h0009, 16'h000A, 16'h000D, 16'h000E, 16'h0011, 16'h0013};
+    $display("[%0d] regs: reset values", cyc);
+    for (logic [15:0] address = 0; address <= REG_BIST_STATUS; address += 4)
+      cfg_check_reg(address);
+    cfg_read_reg(REG_BIST_STATUS, data);
+    if (data != 0)
+      bench_error($sformatf("BIST_STATUS reset value %h", data));
+
+    $display("[%0d] regs: SCRATCH patterns", cyc);
+    for (int i = 0; i < 6; i++) begin
+      cfg_write_reg(REG_SCRATCH, i == 0 ? 32'hFFFF_FFFF : i == 1 ? 32'h0 : i == 2 ? 32'hA5A5_5A5A : random32());
+      cfg_check_reg(REG_SCRATCH);
+    end
+
+    $display("[%0d] regs: read-only and write-one-to-clear fields", cyc);
+    cfg_write_reg(REG_ID, 32'h0);
+    cfg_check_reg(REG_ID);
+    cfg_write_reg(REG_BIST_STATUS, 32'hFFFF_FFFF);
+    cfg_read_reg(REG_BIST_STATUS, data);
+    if (data != 0)
+      bench_error($sformatf("BIST_STATUS took a write: %h", data));
+    cfg_write_reg(REG_STATUS, 32'hFFFF_FFFF);
+    cfg_check_reg(REG_STATUS);
+    inject_q.push_back('{tag: {3'd5, 5'd7}, beat: 0, write: 0});
+    inject_q.push_back('{tag: {3'd0, 5'd20}, beat: 1, write: 0});
+    cycles(30);
+    registers.stale = 8'h21;
+    cfg_check_reg(REG_STATUS);
+    cfg_write_reg(REG_STATUS, 32'hFFFF_FF00);
+    cfg_check_reg(REG_STATUS);
+    cfg_write_reg(REG_STATUS, 32'h0000_0020);
+    cfg_check_reg(REG_STATUS);
+    cfg_write_reg(REG_STATUS, 32'h0000_0001);
+    cfg_check_reg(REG_STATUS);
+
+    $display("[%0d] regs: BIST_CTRL fields", cyc);
+    cfg_write_reg(REG_BIST_CTRL, 32'h7F7E_FE00);
+    cfg_check_reg(REG_BIST_CTRL);
+    cfg_write_reg(REG_BIST_CTRL, 32'h0000_015A);
+    cfg_check_reg(REG_BIST_CTRL);
+    cfg_write_reg(REG_BIST_CTRL, 32'h0001_0000);
+    cfg_check_reg(REG_BIST_CTRL);
+    cycles(100);
+    cfg_read_reg(REG_BIST_STATUS, data);
+    if (data != 0)
+      bench_error($sformatf("a start with a zero mask changed BIST_STATUS to %h", data));
+    bist_by_register(8'h10, 0, status);
+    expect_bist_pass(status, 8'h10, "regs");
+    if (status[23:16] != 8'h10)
+      bench_error($sformatf("BIST of bank 4 alone left done %h", status[23:16]));
+    cfg_check_reg(REG_BIST_CTRL);
+
+    $display("[%0d] regs: unmapped and misaligned addresses", cyc);
+    cfg_write_reg(REG_SCRATCH, 32'h1234_5678);
+    foreach (unmapped[i]) begin
+      cfg_write_reg(unmapped[i], 32'hDEAD_BEEF);
+      cfg_read_reg(unmapped[i], data);
+    end
+    foreach (misaligned[i]) begin
+      cfg_write_reg(misaligned[i], 32'h0001_00FF);
+      cfg_read_reg(misaligned[i], data);
+    end
+    cfg_check_reg(REG_SCRATCH);
+    cfg_check_reg(REG_STATUS);
+    cfg_check_reg(REG_BIST_CTRL);
+    cycles(100);
+    cfg_read_reg(REG_BIST_STATUS, data);
+    if (data != 32'h0010_1000)
+      bench_error($sformatf("a misaligned write changed BIST_STATUS to %h", data));
+  endtask
+
+  task automatic run_tap();
+    bit [2:0] bank_seen [8];
+    bit [9:0] sequencer_seen;
+    bit ok;
+    logic [31:0] status;
+    $display("[%0d] tap: IDCODE after tap_trst_n and after a TMS reset", cyc);
+    tap_idle(2);
+    tap_check_idcode("after tap_trst_n");
+    tap_check_bypass(IR_BYPASS);
+    tap_reset_by_tms();
+    tap_check_idcode("after TMS reset");
+    tap_instruction(IR_IDCODE);
+    tap_check_idcode("IDCODE instruction");
+
+    $display("[%0d] tap: BYPASS and unused codes", cyc);
+    tap_check_bypass(IR_BYPASS);
+    tap_check_bypass(4'b0101);
+    tap_check_bypass(4'b0000);
+    tap_check_bypass(4'b1110);
+    tap_reset_by_trst();
+    tap_check_idcode("after a second tap_trst_n");
+
+    $display("[%0d] tap: pauses in Shift-IR and Shift-DR", cyc);
+    tap_empty_scan();
+    tap_idcode_with_pause();
+    tap_instruction_with_pause(IR_BYPASS);
+    tap_check_bypass(IR_BYPASS);
+    tap_instruction_with_pause(IR_IDCODE);
+    tap_idcode_with_pause();
+
+    $display("[%0d] tap: segment network", cyc);
+    tap_instruction(IR_MBIST);
+    tap_mbist_scan('0, 9'h000, sequencer_seen, bank_seen, ok);
+    tap_mbist_scan('0, 9'h009, sequencer_seen, bank_seen, ok);
+    tap_mbist_scan('0, 9'h009, sequencer_seen, bank_seen, ok);
+    if (bank_seen[2] != 0)
+      bench_error($sformatf("bank 2 segment captured %b before any BIST", bank_seen[2]));
+    tap_mbist_scan({1'b0, 1'b1, 8'h3C}, 9'h1FF, sequencer_seen, bank_seen, ok);
+    tap_mbist_scan({1'b0, 1'b1, 8'h3C}, 9'h1FF, sequencer_seen, bank_seen, ok);
+    if (sequencer_seen != {1'b0, 1'b1, 8'h3C})
+      bench_error($sformatf("sequencer segment captured %b after an update", sequencer_seen));
+    tap_reset_by_tms();
+    tap_instruction(IR_MBIST);
+    tap_mbist_scan('0, 9'h001, sequencer_seen, bank_seen, ok);
+    tap_mbist_scan({1'b0, 1'b1, 8'h5A}, 9'h001, sequencer_seen, bank_seen, ok);
+    if (sequencer_seen != 0)
+      bench_error($sformatf("sequencer segment captured %b after Test-Logic-Reset, expected 0", sequencer_seen));
+    tap_reset_by_trst();
+    tap_instruction(IR_MBIST);
+    tap_mbist_scan('0, 9'h001, sequencer_seen, bank_seen, ok);
+    tap_mbist_scan('0, 9'h001, sequencer_seen, bank_seen, ok);
+    if (sequencer_seen != 0)
+      bench_error($sformatf("sequencer segment captured %b after tap_trst_n, expected 0", sequencer_seen));
+
+    $display("[%0d] tap: BIST of all banks together through the SIBs", cyc);
+    tap_mbist_scan('0, 9'h1FF, sequencer_seen, bank_seen, ok);
+    bist_by_tap(8'hFF, 0, bank_seen);
+    for (int b = 0; b < 8; b++)
+      if (bank_seen[b] != 3'b011)
+        bench_error($sformatf("TAP: bank %0d segment %b after BIST, expected run 0 go 1 done 1", b, bank_seen[b]));
+    cfg_read_reg(REG_BIST_STATUS, status);
+    expect_bist_pass(status, 8'hFF, "TAP together");
+
+    $display("[%0d] tap: BIST of banks 0, 5 and 7 one after another", cyc);
+    bist_by_tap(8'hA1, 1, bank_seen);
+    for (int b = 0; b < 8; b++)
+      if (bank_seen[b] != 3'b011)
+        bench_error($sformatf("TAP: bank %0d segment %b after serial BIST", b, bank_seen[b]));
+    tap_mbist_scan('0, 9'h000, sequencer_seen, bank_seen, ok);
+    tap_mbist_scan('0, 9'h000, sequencer_seen, bank_seen, ok);
+    tap_instruction(IR_IDCODE);
+    tap_check_idcode("after BIST");
+  endtask
+
+  // A request to an empty bank followed closely by a BIST start on that bank
+  task automatic bist_after_request();
+    logic [31:0] data, status;
+    bit error, aborted;
+    longint asked, planned;
+    int span, bank, handle, blocked_run, prompt;
+    asked = cyc;
+    cfg_access(1, REG_SCRATCH, 32'h0, data, error, aborted);
+    span = int'(cyc - asked);
+    $display("[%0d] bist: a register write takes about %0d cycles", cyc, span);
+    blocked_run = 0;
+    prompt = 0;
+    for (int offset = 2; offset <= span && blocked_run < 3; offset++) begin
+      bank = offset % 8;
+      traffic_defaults();
+      dn_mode = 1;
+      handle = 0;
+      planned = 0;
+      fork
+        bist_by_register(8'(1 << bank), 0, status);
+        begin
+          @(posedge cfg_clk);
+          @(negedge clk);
+          planned = cyc + 2 + offset;
+          handle = plan_request(6'(offset), fresh_line(bank), offset % 4 == 3, planned);
+        end
+      join
+      drain("bist after request");
+      expect_bist_pass(status, 8'(1 << bank), "start after a request");
+      if (issued_log[plan_serial[handle]] < plan_accept_edge[handle] + 100) begin
+        prompt++;
+        blocked_run = 0;
+      end else begin
+        blocked_run++;
+      end
+      if (blocked_run == 0)
+        $display("[%0d] bist: request %0d cycles after the register write went ahead of the start", cyc, offset);
+      else
+        $display("[%0d] bist: request %0d cycles after the register write was held until done", cyc, offset);
+    end
+    if (prompt == 0 || blocked_run == 0)
+      bench_error($sformatf("bist: the requests never straddled the start (%0d taken ahead)", prompt));
+  endtask
+
+  task automatic run_bist();
+    logic [31:0] status, control;
+    $display("[%0d] bist: all eight controllers together, returns to banks under test", cyc);
+    fork
+      bist_by_register(8'hFF, 0, status);
+      begin
+        cycles(150);
+        inject_q.push_back('{tag: {3'd2, 5'd5}, beat: 0, write: 0});
+        inject_q.push_back('{tag: {3'd2, 5'd6}, beat: 1, write: 0});
+        inject_q.push_back('{tag: {3'd5, 5'd0}, beat: 0, write: 1});
+        cycles(150);
+        inject_q.push_back('{tag: {3'd7, 5'd23}, beat: 1, write: 0});
+      end
+    join
+    expect_bist_pass(status, 8'hFF, "together");
+    registers.stale = 8'hA4;
+    cfg_check_reg(REG_STATUS);
+    cfg_write_reg(REG_STATUS, 32'hFF);
+
+    $display("[%0d] bist: a start while busy is ignored", cyc);
+    cfg_write_reg(REG_BIST_CTRL, 32'h0001_00FF);
+    cfg_write_reg(REG_BIST_CTRL, 32'h0001_0101);
+    cfg_check_reg(REG_BIST_CTRL);
+    do
+      cfg_read_reg(REG_BIST_CTRL, control);
+    while (control[31]);
+    cycles(200);
+    cfg_read_reg(REG_BIST_CTRL, control);
+    cfg_read_reg(REG_BIST_STATUS, status);
+    if (control[31] || status != 32'h00FF_FF00)
+      bench_error($sformatf("start while busy was not ignored: BIST_CTRL %h BIST_STATUS %h", control, status));
+    $display("[%0d] bist: all eight one after another", cyc);
+    bist_by_register(8'hFF, 1, status, 1);
+    expect_bist_pass(status, 8'hFF, "serial");
+
+    $display("[%0d] bist: start during the sustained workload", cyc);
+    traffic_defaults();
+    gen_write_pct = 10;
+    gen_on = 1;
+    cycles(600);
+    bist_by_register(8'hFF, 0, status);
+    expect_bist_pass(status, 8'hFF, "during workload");
+    cycles(600);
+    drain("bist workload");
+    $display("[%0d] bist: %0d lines and %0d writes checked around BIST", cyc, reference.lines_done, reference.writes_done);
+
+    $display("[%0d] bist: start right after a request to an empty bank", cyc);
+    bist_after_request();
+  endtask
+
+  task automatic run_bist_fault();
+    logic [31:0] status;
+    bit [2:0] bank_seen [8];
+    bit [9:0] sequencer_seen;
+    bit ok;
+    $display("[%0d] bist_fault: clean run", cyc);
+    bist_by_register(8'hFF, 0, status);
+    expect_bist_pass(status, 8'hFF, "before the fault");
+
+    $display("[%0d] bist_fault: data macro bit stuck at 1", cyc);
+    rob_macro_fault_pkg::fault_word = 0;
+    rob_macro_fault_pkg::fault_bit = 21;
+    rob_macro_fault_pkg::fault_value = 1;
+    rob_macro_fault_pkg::fault_on_64x64 = 1;
+    bist_by_register(8'hFF, 0, status);
+    if (status[23:16] != 8'hFF || status[15:8] != 8'h00 || status[7:0] != 0)
+      bench_error($sformatf("stuck data bit: BIST_STATUS %h, expected done FF and go 00", status));
+    tap_instruction(IR_MBIST);
+    tap_mbist_scan('0, 9'h1FE, sequencer_seen, bank_seen, ok);
+    tap_mbist_scan('0, 9'h1FE, sequencer_seen, bank_seen, ok);
+    for (int b = 0; b < 8; b++)
+      if (bank_seen[b] != 3'b001)
+        bench_error($sformatf("stuck data bit: bank %0d segment %b, expected done without go", b, bank_seen[b]));
+    rob_macro_fault_pkg::fault_on_64x64 = 0;
+    bist_by_register(8'hFF, 0, status);
+    expect_bist_pass(status, 8'hFF, "after the data fault");
+
+    $display("[%0d] bist_fault: header macro bit stuck at 0", cyc);
+    rob_macro_fault_pkg::fault_word = 30;
+    rob_macro_fault_pkg::fault_bit = 40;
+    rob_macro_fault_pkg::fault_value = 0;
+    rob_macro_fault_pkg::fault_on_32x46 = 1;
+    bist_by_register(8'h5A, 1, status);
+    if (status[23:16] != 8'hFF || status[15:8] != 8'hA5 || status[7:0] != 0)
+      bench_error($sformatf("stuck header bit: BIST_STATUS %h, expected done FF and go A5", status));
+    rob_macro_fault_pkg::fault_on_32x46 = 0;
+
+    $display("[%0d] bist_fault: fault removed, go returns", cyc);
+    bist_by_register(8'hFF, 0, status);
+    expect_bist_pass(status, 8'hFF, "after the fault");
+    tap_mbist_scan('0, 9'h000, sequencer_seen, bank_seen, ok);
+    tap_instruction(IR_IDCODE);
+  endtask
+
+  // Main sequence
+  task automatic finish_bench();
+    if (reference.errors == 0) begin
+      $display("[%0d] %s: %0d lines, %0d writes, %0d register accesses checked", cyc, test_name,
+               reference.lines_done, reference.writes_done, cfg_accesses);
+      $display("BENCH PASS");
+    end else begin
+      $display("[%0d] %s: %0d errors", cyc, test_name, reference.errors);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+  int watchdog_cycles = 200000;
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    seed_random(seed);
+    foreach (sib_open[k])
+      sib_open[k] = 0;
+    case (test_name)
+      "workload": watchdog_cycles = 60000;
+      "bist": watchdog_cycles = 150000;
+      "tap", "bist_fault", "reset_tap": watchdog_cycles = 120000;
+      default: watchdog_cycles = 80000;
+    endcase
+    void'($value$plusargs("watchdog=%d", watchdog_cycles));
+    $display("[0] %s: seed %0d, clk period %0.3f ns, watchdog %0d cycles", test_name, seed, clk_period_ns, watchdog_cycles);
+
+    // Reset every domain
+    fork
+      begin
+        repeat (6) @(posedge cfg_clk);
+        #(cfg_skew);
+        cfg_rst_n = 1;
+      end
+      begin
+        #1ns;
+        tap_trst_n = 0;
+        @(negedge tap_tck);
+        @(negedge tap_tck);
+        tap_trst_n = 1;
+        tap_tms = 0;
+      end
+    join
+    wait (core_reset_left == 0);
+    bench_started = 1;
+    cycles(30);
+    $display("[%0d] %s: out of reset", cyc, test_name);
+
+    case (test_name)
+      "workload": run_workload();
+      "same_id": run_same_id();
+      "same_line": run_same_line();
+      "mixed": run_mixed();
+      "reset_core": run_reset_core();
+      "reset_cfg": run_reset_cfg();
+      "reset_tap": run_reset_tap();
+      "regs": run_regs();
+      "tap": run_tap();
+      "bist": run_bist();
+      "bist_fault": run_bist_fault();
+      default: bench_error($sformatf("unknown test %s", test_name));
+    endcase
+    drain("end of run");
+    if (reference.outstanding() != 0 || pending_q.size() != 0)
+      reference.report_open(cyc);
+    finish_bench();
+  end
+
+  // Watchdog
+  initial begin
+    wait (bench_started);
+    repeat (watchdog_cycles) @(posedge clk);
+    bench_error($sformatf("watchdog: %s still running after %0d cycles", test_name, watchdog_cycles));
+    reference.report_open(cyc);
+    finish_bench();
+  end
+
+endmodule
