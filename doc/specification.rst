@@ -14,8 +14,10 @@ The design has two levels. The bank, ``rob_bank``, is one hardened partition
 that is placed eight times as ``u_bank0`` to ``u_bank7``. The top,
 ``rob_top``, holds everything else. A request goes to the bank that its line
 address hashes to, and it keeps one slot of that bank until its line has left
-on the response port. Each bank holds 21,000 cells and five macros, and the
-top holds 16,000 cells of its own.
+on the response port. Each bank holds about 17,500 cells and five macros, and
+the top holds about 11,500 cells of its own, about 151,500 in all (section
+Sizing gives the first synthesis, which corrected the planned 21,000 and
+16,000).
 
 Every port, register and protocol that you can observe from outside is given
 in the Raven-ROB interface. This document covers how the design meets it.
@@ -105,6 +107,13 @@ that value, the planned size (the cell estimate and the floorplan derived from
 it) is corrected, and no logic is added or removed to reach a number. Slot
 fields stay 5 bits wide and the macros keep 64 and 32 words at every value,
 and BIST tests every word.
+
+The first synthesis of the complete RTL (``runs/synthesis.rst``) gave 12,232
+cells per bank at 24 slots and 17,347 at 32, about 640 cells a slot, so no
+value in the range reaches 21,000. ``SLOTS`` is 32, the value nearest the
+estimate, and the planned size is corrected to about 17,500 cells per bank and
+about 11,500 at the top (11,138 at the first synthesis). The locked cell
+limits, twice the original estimates, hold both with room.
 
 Clocks and resets
 =================
@@ -525,7 +534,9 @@ Bank
 ----
 
 The bank is sized from its synthesized area with scan, its macros and an
-allowance for hold buffers and repair, for a routed utilization of 54%.
+allowance for hold buffers and repair, for a routed utilization of 54%. The
+figures below are those of the first synthesis at ``SLOTS`` = 32, which the
+floorplan script reads from the netlist.
 
 .. list-table::
    :header-rows: 1
@@ -534,31 +545,29 @@ allowance for hold buffers and repair, for a routed utilization of 54%.
    * - Item
      - Count
      - Area (um2)
-   * - Scan flops (``SDFHx1``, 0.3645 um2)
-     - about 3,000
-     - 1,094
-   * - Other cells, taken at 0.09 um2 on average
-     - about 18,000
-     - 1,620
-   * - Synthesized cells with scan
-     - 21,000
-     - 2,714
-   * - Allowance for hold buffers and repair, 15%
+   * - Synthesized cells (3,507 flops)
+     - 17,347
+     - 2,394
+   * - Scan flops in place of plain ones (``SDFHx1``, 0.3645 um2)
+     - 3,507
+     - 255 more
+   * - Allowance for hold buffers and repair, 20%
      -
-     - 407
+     - 530
    * - Four 64x64 macros (8.36 by 28.0 um) and one 32x46 (6.08 by 16.8 um)
      - 5
-     - 1,038
+     - 1,039
    * - Placed area
      -
-     - 4,159
+     - 4,218
    * - Core area at 54%
      -
-     - 7,702
+     - 7,808
 
-A bank of 92 by 84 um (7,728 um2, aspect 1.1:1) holds this. Growth of 8% to
-24% for hold buffers and repair would move the routed utilization between 51%
-and 57%.
+A core of 92.66 by 84.78 um inside a 0.54 um margin (an outline of 93.74 by
+85.86 um, aspect 1.09:1) holds this. Growth of 8% to 24% for hold buffers and
+repair, against the 20% allowed, moves the routed utilization between 50% and
+56%.
 
 All bank pins lie on the south edge. The edge carries 720 signal pins (listed
 in section Bank ports), one every 0.13 um, against about 1,900 M5 tracks along
@@ -572,10 +581,11 @@ scoreboard and slot state near the pins. Bank signals use M1 to M6.
 Top
 ---
 
-The top is a 1.6:1 rectangle of 416 by 260 um with a 6 um ring. Four banks
-form the north row (R0) and four the south row (MX), with 12 um channels
+The top is a 1.6:1 rectangle of about 423 by 265 um with a 6 um ring. Four
+banks form the north row (R0) and four the south row (MX), with 12 um channels
 between the banks of a row. Every bank's pin edge faces the horizontal spine
-through the middle.
+through the middle. The floorplan script derives the outline from the bank's
+placed outline (93.744 by 85.860 um), as below.
 
 .. list-table::
    :header-rows: 1
@@ -583,25 +593,22 @@ through the middle.
 
    * - Dimension
      - Derivation
-   * - Width 416 um
-     - 6 + 4 x 92 + 3 x 12 + 6
-   * - Height 260 um
-     - 6 + 84 + 80 (spine) + 84 + 6
-   * - Aspect
-     - 416 / 260 = 1.60
+   * - Width 423.04 um
+     - 6 + 4 x 93.744 + 3 x 11.988 + 6, the channel rounded to the placement grid
+   * - Height 264.60 um
+     - the width over 1.6, rounded to the row grid
    * - Spine
-     - 404 by 80 um, from y = 90 to 170 um
-   * - Bank columns
-     - x = 6 to 98, 110 to 202, 214 to 306 and 318 to 410 um
+     - 264.60 - 2 x 6 - 2 x 85.86 = 80.46 um
    * - Sensor keep-out
-     - 25 by 25 um centered at (166.4, 130) um, that is 40% of the width and
-       half the height, spanning x = 153.9 to 178.9 and y = 117.5 to 142.5 um
+     - 25 by 25 um centered at 40% of the width and half the height, spanning
+       x = 156.7 to 181.7 and y = 119.8 to 144.8 um
    * - Lanes beside the keep-out
-     - 27.5 um above and 27.5 um below it, inside the spine
+     - about 27.7 um above and below it, inside the spine
 
 The keep-out lies inside the spine, between the two banks of the second
-column, and blocks placement and routing on M1 to M7. The top's 16,000 cells
-take about 2,400 um2 of the spine's 31,700 um2, at the bank's area per cell.
+column, and blocks placement and routing on M1 to M7. The top's 11,138 cells
+(1,630 um2 at the first synthesis) take a small part of the spine's
+31,700 um2.
 The spine is therefore sized by its wiring, and its spare area takes decap
 cells. The request and response ports sit at the west end of the spine, and
 the downstream and return ports at the east end. The arbiter and the tail
