@@ -1,7 +1,7 @@
 # Raven-ROB build
 
 SIGNOFF ?= signoff
-FUNCTION_CHECKS ?= lock,design,bench
+FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 .PHONY: all ci model function-bank function-top early-bank early-top signoff-bank signoff-top
 
