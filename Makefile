@@ -41,5 +41,6 @@ ci:
 -include tools/tools.mk
 -include tools/pnr.mk
 -include tools/reset_xcheck.mk
+-include tools/netlist_sims.mk
 -include flow/flow.mk
 -include flow/ci.mk
