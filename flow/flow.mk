@@ -28,7 +28,7 @@ BANK_ORFS = $(MAKE) $(ORFS_ARGS) DESIGN_CONFIG=$(CURDIR)/flow/rob_bank/config.mk
     WORK_HOME=$(BANK_WORK) SYNTH_NETLIST_FILES=$(BANK_NETLIST) SDC_FILE=$(BANK_SDC)
 TOP_ORFS = $(MAKE) $(ORFS_ARGS) DESIGN_CONFIG=$(CURDIR)/flow/rob_top/config.mk \
     WORK_HOME=$(TOP_WORK) SYNTH_NETLIST_FILES=$(TOP_NETLIST) SDC_FILE=$(TOP_SDC) \
-    BANK_ABSTRACT=$(BANK_WORK)/abstract
+    BANK_ABSTRACT=$(TOP_WORK)/bank
 
 STAGES := 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_4_floorplan_pdn \
     3_1_place_gp_skip_io 3_2_place_iop 3_3_place_gp 3_4_place_resized 3_5_place_dp
@@ -103,13 +103,10 @@ abstract-bank: place-bank
 	    ABSTRACT_CORNER=$$corner ABSTRACT_DIR=$(BANK_WORK)/abstract run > /dev/null; \
 	done
 
-place-top: abstract-bank
+place-top: $(CURDIR)/build/rob_bank/views/rob_bank.lef
 	$(call take_netlist,$(TOP_RESULTS),$(TOP_NETLIST),$(TOP_SDC))
 	$(call drop_stale,$(TOP_RESULTS),$(TOP_HOOKS),$(CURDIR)/flow/rob_top/config.mk)
-	@if [ -f $(TOP_RESULTS)/2_1_floorplan.odb ] && \
-	    [ $(BANK_WORK)/abstract/rob_bank.lef -nt $(TOP_RESULTS)/2_1_floorplan.odb ]; then \
-	  echo "flow: bank abstract changed, rerunning the top from the floorplan"; \
-	  rm -f $(TOP_RESULTS)/2_1_floorplan.odb; fi
+	$(call take_views,$(BANK_VIEWS),$(TOP_WORK)/bank,$(TOP_RESULTS))
 	$(TOP_ORFS) -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc place
 	$(call write_defs,$(TOP_ORFS),$(TOP_RESULTS))
 	$(call judge_modes,$(TOP_ORFS),$(TOP_MODE_SDC),$(TOP_WORK)/reports/asap7/rob_top/base)
@@ -129,7 +126,7 @@ check-floorplan:
 	    --lef $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef \
 	    --lef $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef \
 	    --lef $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
-	    --lef $(BANK_WORK)/abstract/rob_bank.lef
+	    --lef $(TOP_WORK)/bank/rob_bank.lef
 
 # Pictures of the placed levels, drawn from their DEFs
 PLATFORM_LEF := $(FLOW_HOME)/platforms/asap7/lef
@@ -141,5 +138,138 @@ images:
 	    LEF_FILES="$(CELL_LEFS) $(PLATFORM_LEF)/fakeregfile_64x64.lef $(PLATFORM_LEF)/fakeregfile_32x46.lef" \
 	    $(PYTHON) $(FLOW_SCRIPTS)/save_image.py
 	DEF_FILE=$(TOP_RESULTS)/3_5_place_dp.def IMAGE_FILE=$(TOP_WORK)/rob_top_placed.png \
-	    LEF_FILES="$(CELL_LEFS) $(BANK_WORK)/abstract/rob_bank.lef" \
+	    LEF_FILES="$(CELL_LEFS) $(TOP_WORK)/bank/rob_bank.lef" \
 	    $(PYTHON) $(FLOW_SCRIPTS)/save_image.py
+
+# Bank clock tree, routing, ECO and views
+
+BANK_REPORTS := $(BANK_WORK)/reports/asap7/rob_bank/base
+BANK_LOGS := $(BANK_WORK)/logs/asap7/rob_bank/base
+BANK_VIEWS := $(CURDIR)/build/rob_bank/views
+BANK_STAGE_HOOKS := 4_1_cts:bank_cts_pre.tcl 4_1_cts:bank_cts.tcl 4_1_cts:bank_cts_modes.tcl \
+    4_1_cts:bank_route_report.tcl 5_1_grt:bank_route_grt.tcl 5_1_grt:bank_route_grt_report.tcl \
+    5_2_route:bank_route_fill.tcl
+BANK_KEEP = -o $(BANK_RESULTS)/1_2_yosys.v -o $(BANK_RESULTS)/1_2_yosys.sdc
+
+# The ECO mends what misses these margins (ps) on extracted wires, and aims at
+# them. Hold keeps 6 ps because a bank's hold reads up to that much worse when
+# the top is timed flat.
+ECO_SETUP_MARGIN ?= 0
+ECO_HOLD_MARGIN ?= 6
+
+.PHONY: route-bank eco-bank gds-bank gds views-bank
+
+# Clock tree, global and detailed route, and the report on extracted wires
+route-bank: place-bank
+	$(call drop_stale,$(BANK_RESULTS),$(BANK_STAGE_HOOKS),$(CURDIR)/flow/rob_bank/config.mk)
+	@if [ -f $(BANK_LOGS)/6_report.log ] && [ $(FLOW_SCRIPTS)/bank_route_final.tcl -nt $(BANK_LOGS)/6_report.log ]; then \
+	  echo "flow: bank_route_final.tcl changed, reporting again"; rm -f $(BANK_LOGS)/6_report.log; fi
+	$(BANK_ORFS) $(BANK_KEEP) route $(BANK_LOGS)/6_report.log
+	@cat $(BANK_REPORTS)/bank_grt.summary $(BANK_REPORTS)/bank_final.summary
+
+# ECO on the routed bank, written in place of the fill stage's database
+eco-bank: route-bank
+	@stamp=$(BANK_RESULTS)/6_0_eco.done; \
+	if [ ! -f $$stamp ] || [ $(BANK_RESULTS)/5_route.odb -nt $$stamp ] || [ $(FLOW_SCRIPTS)/bank_eco.tcl -nt $$stamp ]; then \
+	  echo "flow: bank ECO at setup $(ECO_SETUP_MARGIN) ps, hold $(ECO_HOLD_MARGIN) ps"; \
+	  rm -f $$stamp $(BANK_RESULTS)/6_1_fill.odb; \
+	  $(BANK_ORFS) RUN_SCRIPT=$(FLOW_SCRIPTS)/bank_eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
+	    ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) run > /dev/null; \
+	  grep -h "^Bank ECO" $(BANK_LOGS)/6_0_eco.log; \
+	  test -f $(BANK_RESULTS)/6_1_fill.odb || { echo "flow: the ECO wrote no database, see $(BANK_LOGS)/6_0_eco.log"; exit 1; }; \
+	  touch $$stamp; \
+	fi
+	$(BANK_ORFS) $(BANK_KEEP) $(BANK_LOGS)/6_report.log
+	@cat $(BANK_REPORTS)/bank_final.summary
+
+# Stream the final bank
+gds-bank: eco-bank
+	$(BANK_ORFS) $(BANK_KEEP) gds
+	@test -s $(BANK_RESULTS)/6_final.gds || { echo "flow: no bank GDS"; exit 1; }
+
+gds: gds-bank
+
+# Abstract and timing views of the final bank, one session a corner. A view
+# is written again only when the final bank or the script is newer, so that
+# the top does not start again for nothing.
+views-bank: gds-bank
+	@mkdir -p $(BANK_VIEWS)
+	@set -e; for corner in lef slow typical fast; do \
+	  view=$(BANK_VIEWS)/rob_bank$$(test $$corner = lef && echo .lef || echo _$$corner.lib); \
+	  if [ -f $$view ] && [ $$view -nt $(BANK_RESULTS)/6_final.odb ] && [ $$view -nt $(BANK_RESULTS)/6_final.spef ] \
+	      && [ $$view -nt $(FLOW_SCRIPTS)/bank_views.tcl ]; then continue; fi; \
+	  echo "flow: bank view $$view"; rm -f $$view; \
+	  $(BANK_ORFS) RUN_SCRIPT=$(FLOW_SCRIPTS)/bank_views.tcl RUN_LOG_NAME_STEM=views_$$corner \
+	    VIEW_CORNER=$$corner VIEW_DIR=$(BANK_VIEWS) run > /dev/null; \
+	  test -s $$view || { echo "flow: no $$view, see $(BANK_LOGS)/views_$$corner.log"; exit 1; }; \
+	done
+
+# Top clock tree, routing, ECO and GDS
+
+TOP_REPORTS := $(TOP_WORK)/reports/asap7/rob_top/base
+TOP_LOGS := $(TOP_WORK)/logs/asap7/rob_top/base
+TOP_STAGE_HOOKS := 4_1_cts:top_cts_pre.tcl 4_1_cts:top_cts.tcl 4_1_cts:top_cts_modes.tcl \
+    4_1_cts:top_route_report.tcl 5_1_grt:top_route_grt.tcl 5_1_grt:top_route_grt_report.tcl \
+    5_2_route:top_route_fill.tcl
+TOP_REPORT_HOOKS := top_route_rc.tcl top_route_final.tcl top_cts_modes.tcl top_route_report.tcl
+TOP_KEEP = -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
+TOP_FINAL_ORFS = $(TOP_ORFS) BANK_GDS=$(BANK_RESULTS)/6_final.gds
+
+# Margins (ps) of the top's ECO on extracted wires
+TOP_ECO_SETUP_MARGIN ?= 0
+TOP_ECO_HOLD_MARGIN ?= 5
+
+.PHONY: route-top eco-top gds-top
+
+# Build the bank's views once, when the top finds none
+$(BANK_VIEWS)/rob_bank.lef:
+	$(MAKE) --no-print-directory views-bank
+
+# Copy the bank's views in for the top. A new LEF reruns the top from the
+# floorplan, and a new timing view reruns it from the clock tree, which is
+# balanced against the bank's insertion delay.
+define take_views
+	@mkdir -p $(2)
+	@for view in rob_bank.lef rob_bank_slow.lib rob_bank_fast.lib; do \
+	  test -s $(1)/$$view || { echo "flow: missing bank view $(1)/$$view"; exit 1; }; \
+	  cmp -s $(1)/$$view $(2)/$$view && continue; \
+	  echo "flow: new bank view $$view"; cp $(1)/$$view $(2)/$$view; \
+	  case $$view in \
+	    *.lef) rm -f $(3)/2_1_floorplan.odb ;; \
+	    *) rm -f $(3)/4_1_cts.odb ;; \
+	  esac; \
+	done
+endef
+
+# Clock tree, global and detailed route, and the report on extracted wires
+route-top: place-top
+	$(call drop_stale,$(TOP_RESULTS),$(TOP_STAGE_HOOKS),$(CURDIR)/flow/rob_top/config.mk)
+	@for hook in $(TOP_REPORT_HOOKS); do \
+	  if [ -f $(TOP_LOGS)/6_report.log ] && [ $(FLOW_SCRIPTS)/$$hook -nt $(TOP_LOGS)/6_report.log ]; then \
+	    echo "flow: $$hook changed, reporting again"; rm -f $(TOP_LOGS)/6_report.log; fi; \
+	done
+	$(TOP_FINAL_ORFS) $(TOP_KEEP) route $(TOP_LOGS)/6_report.log
+	@cat $(TOP_REPORTS)/top_grt.summary $(TOP_REPORTS)/top_final.summary
+
+# ECO on the routed top, written in place of the fill stage's database
+eco-top: route-top
+	@stamp=$(TOP_RESULTS)/6_0_eco.done; \
+	if [ ! -f $$stamp ] || [ $(TOP_RESULTS)/5_route.odb -nt $$stamp ] || [ $(FLOW_SCRIPTS)/top_eco.tcl -nt $$stamp ]; then \
+	  echo "flow: top ECO at setup $(TOP_ECO_SETUP_MARGIN) ps, hold $(TOP_ECO_HOLD_MARGIN) ps"; \
+	  rm -f $$stamp $(TOP_RESULTS)/6_1_fill.odb; \
+	  $(TOP_FINAL_ORFS) RUN_SCRIPT=$(FLOW_SCRIPTS)/top_eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
+	    ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) run > /dev/null; \
+	  grep -h "^Top ECO" $(TOP_LOGS)/6_0_eco.log; \
+	  test -f $(TOP_RESULTS)/6_1_fill.odb || { echo "flow: the ECO wrote no database, see $(TOP_LOGS)/6_0_eco.log"; exit 1; }; \
+	  touch $$stamp; \
+	fi
+	$(TOP_FINAL_ORFS) $(TOP_KEEP) $(TOP_LOGS)/6_report.log
+	@cat $(TOP_REPORTS)/top_final.summary
+
+# Stream the final top with the bank's GDS merged in
+gds-top: eco-top
+	@test -s $(BANK_RESULTS)/6_final.gds || { echo "flow: no bank GDS"; exit 1; }
+	$(TOP_FINAL_ORFS) $(TOP_KEEP) gds
+	@test -s $(TOP_RESULTS)/6_final.gds || { echo "flow: no top GDS"; exit 1; }
+
+gds: gds-top

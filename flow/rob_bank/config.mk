@@ -14,6 +14,7 @@ export ADDITIONAL_LEFS = $(MACRO_LEFS)
 export ADDITIONAL_LIBS = $(MACRO_LIBS)
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(MACRO_LIBS)
 export GDS_ALLOW_EMPTY = fake.*
 
 # Floorplan
@@ -50,3 +51,25 @@ export PLACE_DENSITY = 0.62
 export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
 export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 0
 export SKIP_REPORT_METRICS = 1
+
+# Clock tree and repair. The flow's own repair after the tree is skipped, so that
+# the hook can read every mode's constraints against the built tree first.
+export BANK_CONSTRAINTS = $(dir $(DESIGN_CONFIG))../sdc/rob_bank.sdc
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/bank_cts_pre.tcl
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/bank_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+
+# Margins in ps for repair from the tree on. They have names of their own,
+# since the flow's margins would also reach the repair in the floorplan stage.
+# Sign-off reads the register nets without their wires and then finds up to
+# 16 ps less hold on some macro data pins, which the ECO closes.
+export BANK_SETUP_MARGIN = 10
+export BANK_HOLD_MARGIN = 15
+
+# Global route, with the same repair in every mode
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/bank_route_grt.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/bank_route_grt_report.tcl
+
+# Detailed route and final report
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/bank_route_fill.tcl
+export POST_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/bank_route_final.tcl
