@@ -25,6 +25,11 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
+# Join flattened names with an underscore. A dot in an instance name makes the
+# SPEF round trip lose every net on that instance's pins, so the layout's
+# parasitics would miss most register nets.
+set_flatten_separator _
+
 # Read the RTL
 set rtl_options [list -top $top]
 foreach parameter [setting SYNTH_PARAMETERS] {
