@@ -323,7 +323,8 @@ Retirement and response
 
 A slot may retire when it is the head of its ID and all its beats, or its
 write completion, have returned. Each bank offers one such slot at a time from
-flops. The arbiter grants one bank at a time, and it masks a granted bank for
+flops: first the slot that the current grant promotes, and otherwise the oldest
+of its ready slots in allocation order. The arbiter grants one bank at a time, and it masks a granted bank for
 the two grants after its grant (g+1 and g+2) because that bank's offer is two
 cycles old when it reaches the arbiter. After a line grant at g the next grant
 to any bank comes at g+2 at the earliest, and after a write completion grant
@@ -466,7 +467,9 @@ outputs go straight into flops, because the 218 ps access leaves no room for
 logic in that cycle. Each wrapper gates ``rclk`` and ``wclk`` with the
 selected read and write enables through ``rob_clock_gate``
 (``ICGx1_ASAP7_75t_R``, test enable on ``scan_en``), and the macros' clock
-power follows their accesses. When a read and a write meet on one word at one
+power follows their accesses. A macro's ``rclk`` therefore pulses only in a
+cycle in which its ``ren_in`` is high, and ``wclk`` only with ``wen_in`` high,
+except while ``scan_en`` is high. When a read and a write meet on one word at one
 edge, the read returns the old contents.
 
 BIST
@@ -476,7 +479,8 @@ Each bank's ``rob_bist`` runs March C- on its five macros in parallel at the
 core clock, with the elements up(w0), up(r0,w1), up(r1,w0), down(r0,w1),
 down(r1,w0) and down(r0). The four data macros share one address and data
 stream, and the 32-word header macro walks its own words in the same elements
-and finishes earlier. A read whose inputs load at edge n is taken by the macro
+and finishes earlier. One run makes exactly 320 reads and 320 writes on each
+data macro and 160 of each on the header macro. A read whose inputs load at edge n is taken by the macro
 at n+1 and sits in the bank's capture flops from n+2, where the controller
 compares it. Any mismatch clears go until the next start. The controller
 reports run, go and done as the reference documents *Memory Built in

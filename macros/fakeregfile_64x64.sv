@@ -40,4 +40,29 @@ module fakeregfile_64x64 (
     end
   end
 
+  // Count accesses and check that each clock pulse has its enable
+  // The wrapper gates rclk and wclk with ren_in and wen_in, so a pulse with the
+  // enable low comes from a faulty gate.
+  string instance_name;
+
+  initial instance_name = $sformatf("%m");
+
+  always @(posedge rclk) begin
+    if (ren_in) begin
+      reads_64x64[instance_name] = reads_64x64.exists(instance_name) ? reads_64x64[instance_name] + 1 : 1;
+    end else if (clock_check_on) begin
+      clock_errors = clock_errors + 1;
+      $error("rclk pulsed with ren_in low");
+    end
+  end
+
+  always @(posedge wclk) begin
+    if (wen_in) begin
+      writes_64x64[instance_name] = writes_64x64.exists(instance_name) ? writes_64x64[instance_name] + 1 : 1;
+    end else if (clock_check_on) begin
+      clock_errors = clock_errors + 1;
+      $error("wclk pulsed with wen_in low");
+    end
+  end
+
 endmodule

@@ -5,6 +5,13 @@ package rob_ref_pkg;
 
   localparam int IDS = 64;
   localparam int BANKS = 8;
+  localparam int SLOTS = 32;
+
+  // March C- writes in five elements and reads in five, on every word
+  localparam int DATA_WORDS = 64;
+  localparam int HEADER_WORDS = 32;
+  localparam int MARCH_WRITES = 5;
+  localparam int MARCH_READS = 5;
 
   localparam logic [15:0] REG_ID = 16'h0000;
   localparam logic [15:0] REG_SCRATCH = 16'h0004;

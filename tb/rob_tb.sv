@@ -227,6 +227,12 @@ module rob_tb;
         pending_q[i].ready = cyc + 2 + ((pending_q[i].beat == first_beat[0]) ? 0 : gap);
   endfunction
 
+  function automatic void schedule_beat(int unsigned serial, bit beat, longint at);
+    foreach (pending_q[i])
+      if (pending_q[i].serial == serial && pending_q[i].beat == beat)
+        pending_q[i].ready = at;
+  endfunction
+
   // Per-cycle port activity
   function automatic void watch_response();
     reference.response(cyc - 1, rsp_valid === 1'b1, rsp_id, rsp_write === 1'b1, rsp_last === 1'b1,
@@ -548,6 +554,90 @@ module rob_tb;
     return line_in_bank(random_line(), 3'(bank));
   endfunction
 
+  typedef logic [5:0] id_list_t [$];
+
+  // Distinct IDs in random order
+  function automatic id_list_t distinct_ids(int count);
+    id_list_t ids;
+    for (int k = 0; k < IDS; k++)
+      ids.push_back(6'(k));
+    for (int k = IDS - 1; k > 0; k--) begin
+      int other;
+      logic [5:0] held;
+      other = random_range(0, k);
+      held = ids[k];
+      ids[k] = ids[other];
+      ids[other] = held;
+    end
+    while (ids.size() > count)
+      void'(ids.pop_back());
+    return ids;
+  endfunction
+
+  // Send held reads to the given banks back to back
+  function automatic void plan_held(int banks [$], logic [5:0] ids [$], output int handles [$]);
+    handles.delete();
+    foreach (ids[k])
+      handles.push_back(plan_request(ids[k], fresh_line(banks[k]), 0, cyc + 2 + k));
+  endfunction
+
+  // Wait until the planned held reads are taken and downstream
+  task automatic collect_held(int handles [$], output int unsigned serials [$], output bit ok);
+    int waited, taken;
+    serials.delete();
+    waited = 0;
+    while (!plan_accept_edge.exists(handles[$]) && waited < handles.size() + 400) begin
+      cycles(1);
+      waited++;
+    end
+    taken = 0;
+    foreach (handles[k])
+      if (plan_accept_edge.exists(handles[k])) begin
+        taken++;
+        serials.push_back(plan_serial[handles[k]]);
+      end
+    ok = taken == handles.size();
+    if (!ok) begin
+      bench_error($sformatf("only %0d of %0d held requests were taken", taken, handles.size()));
+      return;
+    end
+    waited = 0;
+    foreach (serials[k])
+      while (!tag_of.exists(serials[k]) && waited < 400) begin
+        cycles(1);
+        waited++;
+      end
+    foreach (serials[k])
+      if (!tag_of.exists(serials[k])) begin
+        bench_error($sformatf("held request %0d never went downstream", serials[k]));
+        ok = 0;
+        return;
+      end
+  endtask
+
+  task automatic send_held(int banks [$], logic [5:0] ids [$], output int unsigned serials [$], output bit ok);
+    int handles [$];
+    hold_returns = 1;
+    dn_mode = 1;
+    plan_held(banks, ids, handles);
+    collect_held(handles, serials, ok);
+  endtask
+
+  // Check that the held requests of one bank took every slot once
+  function automatic bit took_every_slot(int bank, int unsigned serials [$]);
+    int owner [int];
+    foreach (serials[k]) begin
+      logic [7:0] tag;
+      tag = tag_of[serials[k]];
+      if (tag[7:5] != 3'(bank) || int'(tag[4:0]) >= SLOTS || owner.exists(int'(tag[4:0]))) begin
+        bench_error($sformatf("bank %0d: request %0d went out with tag %h", bank, serials[k], tag));
+        return 0;
+      end
+      owner[int'(tag[4:0])] = k;
+    end
+    return owner.num() == SLOTS;
+  endfunction
+
   // Register port host (cfg_clk)
   bit     cfg_waiting = 0;
   bit     cfg_abort = 0;
@@ -800,6 +890,17 @@ module rob_tb;
     tap_shift(0, 1, '0, captured, ok);
     if (!ok || captured[0] != 0)
       bench_error($sformatf("instruction %b: register is not a one-bit bypass (captured %b, length ok %0d)", code, captured[0], ok));
+  endtask
+
+  // Pass Capture-IR straight to Exit1-IR and Update-IR, which loads IDCODE
+  task automatic tap_empty_instruction_scan();
+    bit tdo;
+    tap_step(1, 0, tdo);
+    tap_step(1, 0, tdo);
+    tap_step(0, 0, tdo);
+    tap_step(1, 0, tdo);
+    tap_step(1, 0, tdo);
+    tap_step(0, 0, tdo);
   endtask
 
   // Read IDCODE with a pause in the middle of Shift-DR
@@ -1078,6 +1179,113 @@ module rob_tb;
              cyc, id, bank_a, bank_b, reached, offset);
   endtask
 
+  // Same-ID pairs whose successors fill every slot of bank 0
+  // Each successor has all its returns before its predecessor in another bank
+  // is granted, so its offer is the promoted one. A third request of each ID
+  // follows once the pair has left, and it starts as a head only if the
+  // promoted offer carried the right ID to clear the tail. Rounds vary the ID
+  // of each slot until every ID bit has been 0 and 1 there.
+  task automatic same_id_every_slot();
+    logic [5:0] low_seen [SLOTS];
+    logic [5:0] high_seen [SLOTS];
+    logic [5:0] id_at [SLOTS];
+    int slot_of [SLOTS];
+    bit covered;
+    traffic_defaults();
+    foreach (low_seen[s]) begin
+      low_seen[s] = '0;
+      high_seen[s] = '0;
+      slot_of[s] = s;
+      id_at[s] = ~6'(s);
+    end
+    covered = 0;
+    for (int round = 0; round < 4 && !covered; round++) begin
+      logic [5:0] ids [$];
+      int banks [$];
+      int unsigned serials [$];
+      bit ok;
+      int worst;
+      $display("[%0d] same_id: round %0d of successors in every slot of bank 0", cyc, round);
+
+      // Predecessors in banks 1 to 7, then their successors in bank 0
+      // Round 1 inverts the ID that each slot had in round 0, expecting index k in
+      // the same slot again, and later rounds draw distinct IDs.
+      if (round < 2)
+        for (int k = 0; k < SLOTS; k++)
+          ids.push_back(~id_at[slot_of[k]]);
+      else
+        ids = distinct_ids(SLOTS);
+      for (int k = 0; k < SLOTS; k++)
+        banks.push_back(1 + k % 7);
+      for (int k = 0; k < SLOTS; k++) begin
+        ids.push_back(ids[k]);
+        banks.push_back(0);
+      end
+      send_held(banks, ids, serials, ok);
+      if (ok)
+        ok = took_every_slot(0, serials[SLOTS:2*SLOTS-1]);
+      if (!ok) begin
+        bench_error($sformatf("bank 0 did not take one successor in each of its %0d slots", SLOTS));
+        hold_returns = 0;
+        release_held();
+        drain("same_id every slot");
+        return;
+      end
+
+      // Return every successor, then release the predecessors one at a time
+      for (int k = 0; k < SLOTS; k++) begin
+        schedule_beat(serials[SLOTS + k], 0, cyc + 2 + 2 * k);
+        schedule_beat(serials[SLOTS + k], 1, cyc + 3 + 2 * k);
+      end
+      cycles(2 * SLOTS + 8);
+      worst = 0;
+      for (int k = 0; k < SLOTS; k++) begin
+        int unsigned predecessor, successor;
+        int waited, gap;
+        predecessor = serials[k];
+        successor = serials[SLOTS + k];
+        schedule_beat(predecessor, 0, cyc + 2);
+        schedule_beat(predecessor, 1, cyc + 3);
+        waited = 0;
+        while (!reference.first_beat_at.exists(successor) && waited < 200) begin
+          cycles(1);
+          waited++;
+        end
+        if (!reference.first_beat_at.exists(successor)) begin
+          bench_error($sformatf("successor of ID %0d in bank 0 slot %0d never left", ids[k], tag_of[successor][4:0]));
+          break;
+        end
+        gap = int'(reference.first_beat_at[successor] - reference.last_beat_at[predecessor]);
+        if (gap > worst)
+          worst = gap;
+        if (gap > 5)
+          bench_error($sformatf("ID %0d: successor in bank 0 slot %0d left %0d cycles after its predecessor, more than 5",
+                                ids[k], tag_of[successor][4:0], gap));
+        slot_of[k] = int'(tag_of[successor][4:0]);
+        id_at[slot_of[k]] = ids[k];
+        low_seen[slot_of[k]] |= ~ids[k];
+        high_seen[slot_of[k]] |= ids[k];
+      end
+      hold_returns = 0;
+      release_held();
+      drain("same_id every slot", 3000);
+      $display("[%0d] same_id: promoted successors left at most %0d cycles after their predecessors", cyc, worst);
+
+      // A new request of each ID starts as a head
+      for (int k = 0; k < SLOTS; k++)
+        void'(plan_request(ids[k], fresh_line(1 + (k + 3) % 7), random_percent(25), cyc + 2 + k));
+      drain("same_id tail clear", 3000);
+      if (reference.errors > 0)
+        return;
+      covered = 1;
+      foreach (low_seen[s])
+        if (low_seen[s] != 6'h3F || high_seen[s] != 6'h3F)
+          covered = 0;
+    end
+    if (!covered)
+      bench_error("same_id: some slot of bank 0 never saw an ID bit at both values");
+  endtask
+
   task automatic run_same_id();
     int gap, worst, latency, reached;
     int unsigned serial;
@@ -1122,6 +1330,7 @@ module rob_tb;
           bench_error($sformatf("same_id: no case steered the successor at grant %0d (%s bank)", offset,
                                 relation == 0 ? "other" : "same"));
     end
+    same_id_every_slot();
     $display("FIGURE same_id_gap_cycles %0d", worst);
   endtask
 
@@ -1178,8 +1387,8 @@ module rob_tb;
     gen_on = 0;
     slots = int'(dn_count - dn_before);
     $display("[%0d] same_line: bank %0d took %0d requests with nothing returned", cyc, bank, slots);
-    if (slots < 24 || slots > 32)
-      bench_error($sformatf("bank took %0d requests, outside 24 to 32 slots", slots));
+    if (slots != SLOTS)
+      bench_error($sformatf("bank took %0d requests, expected its %0d slots", slots, SLOTS));
     hold_returns = 0;
     release_held();
     drain("slot count");
@@ -1239,6 +1448,165 @@ module rob_tb;
     drain("burst");
   endtask
 
+  // Oldest-first retirement in bank 0, over every pair of its slots
+  // The pairs of one fill follow each other six cycles apart. Both lines of a
+  // pair take their last beat while the line before them is being granted, so
+  // they are ready together at the bank's next offer and the older must leave first.
+  // A fill sent after the bank has drained takes the slots mostly in ascending
+  // order. In the second pass each fill waits in the request port while the
+  // previous one retires from the top slot down, so it takes the slots in that
+  // order and the pairs meet with the higher slot older.
+  task automatic oldest_first_pairs();
+    int order_first [$], order_second [$];
+    bit covered [SLOTS][SLOTS];
+    int handles [$];
+    int bank_zero [$];
+    int orders;
+    traffic_defaults();
+    dn_mode = 1;
+    hold_returns = 1;
+    foreach (covered[a, b])
+      covered[a][b] = 0;
+    for (int k = 0; k < SLOTS; k++)
+      bank_zero.push_back(0);
+
+    // List the pairs round by round, each round a matching of all slots
+    for (int round = 0; round < SLOTS - 1; round++)
+      for (int k = 0; k < SLOTS / 2; k++) begin
+        int a, b;
+        a = (k == 0) ? 0 : 1 + (k - 1 + round) % (SLOTS - 1);
+        b = 1 + (SLOTS - 2 - k + round) % (SLOTS - 1);
+        order_first.push_back(a < b ? a : b);
+        order_second.push_back(a < b ? b : a);
+      end
+
+    for (int pass = 0; pass < 2; pass++) begin
+      bit paired [SLOTS][SLOTS];
+      int left, fills;
+      $display("[%0d] mixed: oldest-first retirement over every pair of slots in bank 0, pass %0d", cyc, pass);
+      foreach (paired[a, b])
+        paired[a][b] = 0;
+      left = order_first.size();
+      fills = 0;
+      while (left > 0) begin
+        int first [$], second [$], rest [$];
+        bit used [SLOTS];
+        int unsigned serials [$];
+        int unsigned at_slot [SLOTS];
+        bit last_beat [SLOTS];
+        bit ok, overlap;
+        longint start;
+        int waited;
+
+        // Take up to 15 disjoint pairs
+        foreach (used[s])
+          used[s] = 0;
+        foreach (order_first[p])
+          if (!paired[order_first[p]][order_second[p]] && !used[order_first[p]] && !used[order_second[p]] &&
+              first.size() < SLOTS / 2 - 1) begin
+            first.push_back(order_first[p]);
+            second.push_back(order_second[p]);
+            used[order_first[p]] = 1;
+            used[order_second[p]] = 1;
+          end
+        for (int s = SLOTS - 1; s >= 0; s--)
+          if (!used[s])
+            rest.push_back(s);
+
+        // Let the next fill wait behind this one when it belongs to the second
+        // pass, and retire this one from the top slot down
+        overlap = pass == 1 ? left > first.size() : left == first.size();
+        if (overlap)
+          for (int p = 0; p < first.size(); p++)
+            for (int q = p + 1; q < first.size(); q++)
+              if (second[q] > second[p]) begin
+                int held;
+                held = first[p];
+                first[p] = first[q];
+                first[q] = held;
+                held = second[p];
+                second[p] = second[q];
+                second[q] = held;
+              end
+
+        // Fill the bank with reads of distinct IDs, so that every line is a head
+        if (handles.size() == 0)
+          plan_held(bank_zero, distinct_ids(SLOTS), handles);
+        collect_held(handles, serials, ok);
+        handles.delete();
+        if (ok)
+          ok = took_every_slot(0, serials);
+        if (!ok) begin
+          bench_error($sformatf("bank 0 did not take one held read in each of its %0d slots", SLOTS));
+          hold_returns = 0;
+          release_held();
+          drain("oldest first");
+          return;
+        end
+        foreach (serials[k])
+          at_slot[tag_of[serials[k]][4:0]] = serials[k];
+
+        // Return one beat of every line, then the last beats in the planned order
+        start = cyc + 2;
+        for (int s = 0; s < SLOTS; s++) begin
+          last_beat[s] = random32() % 2;
+          schedule_beat(at_slot[s], !last_beat[s], start + s);
+        end
+        start += SLOTS + 4;
+        schedule_beat(at_slot[rest[0]], last_beat[rest[0]], start);
+        foreach (first[p]) begin
+          bit swap;
+          swap = random32() % 2;
+          schedule_beat(at_slot[swap ? second[p] : first[p]], last_beat[swap ? second[p] : first[p]], start + 6 * p + 2);
+          schedule_beat(at_slot[swap ? first[p] : second[p]], last_beat[swap ? first[p] : second[p]], start + 6 * p + 3);
+        end
+        for (int r = 1; r < rest.size(); r++)
+          schedule_beat(at_slot[rest[r]], last_beat[rest[r]], start + 6 * first.size() + 9 + 3 * r);
+        if (overlap)
+          plan_held(bank_zero, distinct_ids(SLOTS), handles);
+
+        // Wait until the whole fill has left
+        waited = 0;
+        foreach (serials[k])
+          while (!reference.last_beat_at.exists(serials[k]) && waited < 1000) begin
+            cycles(1);
+            waited++;
+          end
+        if (waited >= 1000) begin
+          bench_error("oldest first: a fill of bank 0 never left");
+          reference.report_open(cyc);
+          return;
+        end
+
+        // The older line of each pair leaves first
+        foreach (first[p]) begin
+          int unsigned older, younger;
+          older = at_slot[first[p]] < at_slot[second[p]] ? at_slot[first[p]] : at_slot[second[p]];
+          younger = at_slot[first[p]] < at_slot[second[p]] ? at_slot[second[p]] : at_slot[first[p]];
+          if (reference.first_beat_at[older] > reference.first_beat_at[younger])
+            bench_error($sformatf("bank 0 retired slot %0d before the older slot %0d, both ready",
+                                  tag_of[younger][4:0], tag_of[older][4:0]));
+          covered[tag_of[older][4:0]][tag_of[younger][4:0]] = 1;
+          paired[first[p]][second[p]] = 1;
+          left--;
+        end
+        fills++;
+        if (fills % 8 == 0 || left == 0)
+          $display("[%0d] mixed: %0d fills of bank 0, %0d slot pairs left", cyc, fills, left);
+        if (reference.errors > 0)
+          return;
+      end
+    end
+    hold_returns = 0;
+    drain("oldest first");
+
+    // Report how many ordered pairs met
+    orders = 0;
+    foreach (covered[a, b])
+      orders += covered[a][b];
+    $display("[%0d] mixed: %0d of %0d ordered slot pairs met with both lines ready", cyc, orders, SLOTS * (SLOTS - 1));
+  endtask
+
   task automatic run_mixed();
     traffic_defaults();
     $display("[%0d] mixed: reads and writes over a pool of 40 lines", cyc);
@@ -1271,6 +1639,7 @@ module rob_tb;
     traffic_defaults();
     single_bank_burst(5, 24, 30, -2);
     single_bank_burst(5, 16, 30, 12);
+    oldest_first_pairs();
     $display("[%0d] mixed: %0d lines and %0d writes in all", cyc, reference.lines_done, reference.writes_done);
   endtask
 
@@ -1433,6 +1802,37 @@ module rob_tb;
     cfg_check_reg(REG_ID);
   endtask
 
+  // A tap_trst_n pulse that starts and ends within one low phase of tap_tck
+  // No falling edge of tap_tck meets Test-Logic-Reset, so only the reset itself
+  // can clear the update bits.
+  task automatic tap_trst_between_edges();
+    bit [2:0] bank_seen [8];
+    bit [9:0] sequencer_seen;
+    bit ok;
+    $display("[%0d] reset_tap: tap_trst_n pulse between two tap_tck edges", cyc);
+    tap_instruction(IR_MBIST);
+    tap_mbist_scan('0, 9'h001, sequencer_seen, bank_seen, ok);
+    tap_mbist_scan({1'b0, 1'b1, 8'hA5}, 9'h001, sequencer_seen, bank_seen, ok);
+    tap_mbist_scan({1'b0, 1'b1, 8'hA5}, 9'h001, sequencer_seen, bank_seen, ok);
+    if (sequencer_seen != {1'b0, 1'b1, 8'hA5})
+      bench_error($sformatf("sequencer segment captured %b before the short tap_trst_n", sequencer_seen));
+    @(negedge tap_tck);
+    #1ns;
+    tap_trst_n = 0;
+    tap_tms = 0;
+    #3ns;
+    if (tap_tdo !== 1'b0)
+      bench_error($sformatf("tap_tdo is %b during a short tap_trst_n", tap_tdo));
+    tap_trst_n = 1;
+    sibs_closed();
+    tap_instruction(IR_MBIST);
+    tap_mbist_scan('0, 9'h001, sequencer_seen, bank_seen, ok);
+    tap_mbist_scan('0, 9'h000, sequencer_seen, bank_seen, ok);
+    if (sequencer_seen != 0)
+      bench_error($sformatf("sequencer segment captured %b after a short tap_trst_n, expected 0", sequencer_seen));
+    tap_instruction(IR_IDCODE);
+  endtask
+
   task automatic run_reset_tap();
     logic [31:0] status;
     bit [2:0] bank_seen [8];
@@ -1481,6 +1881,7 @@ module rob_tb;
     cfg_read_reg(REG_BIST_STATUS, status);
     if (status[18] != 1 || status[10] != 1)
       bench_error($sformatf("BIST of bank 2 started before tap_trst_n did not finish with go: BIST_STATUS %h", status));
+    tap_trst_between_edges();
     drain("reset_tap");
   endtask
 
@@ -1584,6 +1985,8 @@ module rob_tb;
 
     $display("[%0d] tap: pauses in Shift-IR and Shift-DR", cyc);
     tap_empty_scan();
+    tap_check_bypass(IR_BYPASS);
+    tap_empty_instruction_scan();
     tap_idcode_with_pause();
     tap_instruction_with_pause(IR_BYPASS);
     tap_check_bypass(IR_BYPASS);
@@ -1728,14 +2131,49 @@ module rob_tb;
     bist_after_request();
   endtask
 
+  // Every macro of a bank under test sees exactly the March C- accesses
+  function automatic void check_bist_accesses(int banks, string what);
+    int data_macros, header_macros;
+    data_macros = 0;
+    header_macros = 0;
+    foreach (rob_macro_fault_pkg::reads_64x64[name]) begin
+      data_macros++;
+      if (rob_macro_fault_pkg::reads_64x64[name] != MARCH_READS * DATA_WORDS)
+        bench_error($sformatf("%s: %s made %0d reads in one BIST run, expected %0d", what, name,
+                              rob_macro_fault_pkg::reads_64x64[name], MARCH_READS * DATA_WORDS));
+    end
+    foreach (rob_macro_fault_pkg::writes_64x64[name])
+      if (rob_macro_fault_pkg::writes_64x64[name] != MARCH_WRITES * DATA_WORDS)
+        bench_error($sformatf("%s: %s made %0d writes in one BIST run, expected %0d", what, name,
+                              rob_macro_fault_pkg::writes_64x64[name], MARCH_WRITES * DATA_WORDS));
+    foreach (rob_macro_fault_pkg::reads_32x46[name]) begin
+      header_macros++;
+      if (rob_macro_fault_pkg::reads_32x46[name] != MARCH_READS * HEADER_WORDS)
+        bench_error($sformatf("%s: %s made %0d reads in one BIST run, expected %0d", what, name,
+                              rob_macro_fault_pkg::reads_32x46[name], MARCH_READS * HEADER_WORDS));
+    end
+    foreach (rob_macro_fault_pkg::writes_32x46[name])
+      if (rob_macro_fault_pkg::writes_32x46[name] != MARCH_WRITES * HEADER_WORDS)
+        bench_error($sformatf("%s: %s made %0d writes in one BIST run, expected %0d", what, name,
+                              rob_macro_fault_pkg::writes_32x46[name], MARCH_WRITES * HEADER_WORDS));
+    if (data_macros != 4 * banks || header_macros != banks ||
+        rob_macro_fault_pkg::writes_64x64.num() != 4 * banks || rob_macro_fault_pkg::writes_32x46.num() != banks)
+      bench_error($sformatf("%s: %0d data and %0d header macros were read, expected %0d and %0d", what,
+                            data_macros, header_macros, 4 * banks, banks));
+    $display("[%0d] %s: %0d data and %0d header macros each made the March C- reads and writes", cyc, what,
+             data_macros, header_macros);
+  endfunction
+
   task automatic run_bist_fault();
     logic [31:0] status;
     bit [2:0] bank_seen [8];
     bit [9:0] sequencer_seen;
     bit ok;
-    $display("[%0d] bist_fault: clean run", cyc);
+    $display("[%0d] bist_fault: clean run, counting macro accesses", cyc);
+    rob_macro_fault_pkg::clear_counts();
     bist_by_register(8'hFF, 0, status);
     expect_bist_pass(status, 8'hFF, "before the fault");
+    check_bist_accesses(8, "bist_fault");
 
     $display("[%0d] bist_fault: data macro bit stuck at 1", cyc);
     rob_macro_fault_pkg::fault_word = 0;
@@ -1774,6 +2212,8 @@ module rob_tb;
 
   // Main sequence
   task automatic finish_bench();
+    if (rob_macro_fault_pkg::clock_errors > 0)
+      bench_error($sformatf("%0d macro clock pulses without their enable", rob_macro_fault_pkg::clock_errors));
     if (reference.errors == 0) begin
       $display("[%0d] %s: %0d lines, %0d writes, %0d register accesses checked", cyc, test_name,
                reference.lines_done, reference.writes_done, cfg_accesses);
@@ -1820,6 +2260,7 @@ module rob_tb;
     join
     wait (core_reset_left == 0);
     bench_started = 1;
+    rob_macro_fault_pkg::clock_check_on = 1;
     cycles(30);
     $display("[%0d] %s: out of reset", cyc, test_name);
 
@@ -1837,7 +2278,8 @@ module rob_tb;
       "bist_fault": run_bist_fault();
       default: bench_error($sformatf("unknown test %s", test_name));
     endcase
-    drain("end of run");
+    // Stop soon after a failure, which often leaves requests hung
+    drain("end of run", reference.errors > 0 ? 2000 : 40000);
     if (reference.outstanding() != 0 || pending_q.size() != 0)
       reference.report_open(cyc);
     finish_bench();
