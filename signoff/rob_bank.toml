@@ -81,3 +81,22 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops, chains and lockup latches are inserted after the floorplan and stitched after global placement"
+
+# Structure
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches at each chain's end, before its scan_out pin, so that the top's chains can follow on the other clock edge"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "declared for the scan interface; the bank's clock gates take scan_en and its reset bypass sits at the top, so nothing in the bank reads it"
+
+# Power: the workload's own activity, with each macro brought to the stated
+# SRAM power (1.8 mW per 64x64 and 1.0 mW per 32x46) less its own view's
+# power in that workload (0.737 and 0.585 mW, sign-off run of the routed bank)
+[power]
+workload = "test=workload"
+macro_mw.fakeregfile_64x64 = 1.063
+macro_mw.fakeregfile_32x46 = 0.415

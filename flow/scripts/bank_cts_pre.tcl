@@ -5,7 +5,7 @@ set_wire_rc -clock -layer M5
 
 # Find the BIST select's repeaters and the polarity that each load takes
 set block [ord::get_db_block]
-set select [$block findInst [get_full_name [get_cells -hierarchical {*u_bist?sel$*}]]]
+set select [$block findInst [get_full_name [get_cells -hierarchical {*u_bist?sel?_*DFF*}]]]
 set root [[$select findITerm QN] getNet]
 set repeaters {}
 set true_loads {}

@@ -70,7 +70,7 @@ lappend lines [format "%-8s cells %d, area %.1f um2, %d hold buffers of %.1f um2
   $stage $cells $cell_area $hold_cells $hold_area [expr {100 * $hold_area / $cell_area}] $slvt [expr {100.0 * $slvt / $cells}]]
 
 # Walk the BIST select's buffer tree down to its loads
-set select [get_cells -hierarchical {*u_bist?sel$*}]
+set select [get_cells -hierarchical {*u_bist?sel?_*DFF*}]
 set front [get_nets -of_objects [get_pins -of_objects $select -filter "direction == output"]]
 set levels 0
 set repeaters 0

@@ -1,5 +1,8 @@
 # Scan flop swap
 
+# Give every instance a plain name first
+source [file join [file dirname [info script]] plain_names.tcl]
+
 set block [ord::get_db_block]
 set db [ord::get_db]
 

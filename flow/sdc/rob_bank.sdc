@@ -55,7 +55,7 @@ if {$at_speed} {
 # Put every register file on its BIST side. The select is the BIST controller's own
 # flop (u_bist, output sel), found by name because the ports of flattened modules are gone.
 if {$mode eq "bist"} {
-  set select_flops [get_cells -hierarchical -filter "ref_name =~ *DF*" {*u_bist?sel$*}]
+  set select_flops [get_cells -hierarchical -filter "ref_name =~ *DF*" {*u_bist?sel?_*DFF*}]
   if {[llength $select_flops] == 0} {
     error "rob_bank.sdc: no BIST select flop found"
   }
