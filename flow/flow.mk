@@ -215,9 +215,10 @@ TOP_REPORT_HOOKS := top_route_rc.tcl top_route_final.tcl top_cts_modes.tcl top_r
 TOP_KEEP = -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
 TOP_FINAL_ORFS = $(TOP_ORFS) BANK_GDS=$(BANK_RESULTS)/6_final.gds
 
-# Margins (ps) of the top's ECO on extracted wires
+# Margins (ps) of the top's ECO on extracted wires. Hold aims at 10 ps,
+# because sign-off read the return port's registers 3 ps below the flow.
 TOP_ECO_SETUP_MARGIN ?= 0
-TOP_ECO_HOLD_MARGIN ?= 5
+TOP_ECO_HOLD_MARGIN ?= 10
 
 .PHONY: route-top eco-top gds-top
 
@@ -225,25 +226,25 @@ TOP_ECO_HOLD_MARGIN ?= 5
 $(BANK_VIEWS)/rob_bank.lef:
 	$(MAKE) --no-print-directory views-bank
 
-# Copy the bank's views in for the top. A new LEF reruns the top from the
-# floorplan, and a new timing view reruns it from the clock tree, which is
-# balanced against the bank's insertion delay.
+# Copy the bank's views in for the top, and rerun the top from the floorplan
+# when one of them changes. The LEF sets the banks' pins, and the timing views
+# give the insertion delay that the clock tree balances against.
 define take_views
 	@mkdir -p $(2)
 	@for view in rob_bank.lef rob_bank_slow.lib rob_bank_fast.lib; do \
 	  test -s $(1)/$$view || { echo "flow: missing bank view $(1)/$$view"; exit 1; }; \
 	  cmp -s $(1)/$$view $(2)/$$view && continue; \
 	  echo "flow: new bank view $$view"; cp $(1)/$$view $(2)/$$view; \
-	  case $$view in \
-	    *.lef) rm -f $(3)/2_1_floorplan.odb ;; \
-	    *) rm -f $(3)/4_1_cts.odb ;; \
-	  esac; \
+	  rm -f $(3)/2_1_floorplan.odb; \
 	done
 endef
 
 # Clock tree, global and detailed route, and the report on extracted wires
 route-top: place-top
 	$(call drop_stale,$(TOP_RESULTS),$(TOP_STAGE_HOOKS),$(CURDIR)/flow/rob_top/config.mk)
+	@if [ -f $(TOP_RESULTS)/4_1_cts.odb ] && [ $(CURDIR)/tools/pnr.mk -nt $(TOP_RESULTS)/4_1_cts.odb ]; then \
+	  echo "flow: the router's settings changed, rerunning the top from the clock tree"; \
+	  rm -f $(TOP_RESULTS)/4_1_cts.odb; fi
 	@for hook in $(TOP_REPORT_HOOKS); do \
 	  if [ -f $(TOP_LOGS)/6_report.log ] && [ $(FLOW_SCRIPTS)/$$hook -nt $(TOP_LOGS)/6_report.log ]; then \
 	    echo "flow: $$hook changed, reporting again"; rm -f $(TOP_LOGS)/6_report.log; fi; \

@@ -4,7 +4,7 @@ export DESIGN_NAME = rob_top
 export DESIGN_NICKNAME = rob_top
 export PLATFORM = asap7
 
-# Libraries, with the placed bank's abstract
+# Libraries, with the bank's views
 export ASAP7_USE_VT = RVT LVT SLVT
 export CORNER = WC
 export CORNERS = slow fast
@@ -12,7 +12,9 @@ export ADDITIONAL_LEFS = $(BANK_ABSTRACT)/rob_bank.lef
 export ADDITIONAL_LIBS = $(BANK_ABSTRACT)/rob_bank_slow.lib
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(BANK_ABSTRACT)/rob_bank_slow.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(BANK_ABSTRACT)/rob_bank_fast.lib
-export GDS_ALLOW_EMPTY = rob_bank
+# The bank's GDS carries the register files as empty cells
+export ADDITIONAL_GDS = $(BANK_GDS)
+export GDS_ALLOW_EMPTY = fake.*
 
 # Floorplan
 export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/top_size.tcl
@@ -31,6 +33,7 @@ export PRE_TAPCELL_TCL = $(FLOW_SCRIPTS)/top_keepout.tcl
 export KEEPOUT_SIZE = 25
 export KEEPOUT_X = 0.4
 export KEEPOUT_Y = 0.5
+export KEEPOUT_HALO = 3
 export KEEPOUT_LAYERS = M1 M2 M3 M4 M5 M6 M7
 export PDN_TCL = $(FLOW_SCRIPTS)/top_pdn.tcl
 
@@ -53,3 +56,24 @@ export PLACE_DENSITY = 0.60
 export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
 export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 0
 export SKIP_REPORT_METRICS = 1
+
+# Clock tree and repair. The flow's repair after the tree is skipped, so that
+# the hook can read every mode's constraints against the built tree first.
+export TOP_CONSTRAINTS = $(dir $(DESIGN_CONFIG))../sdc/rob_top.sdc
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/top_cts_pre.tcl
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/top_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets $(PNR_CTS_ARGS)
+
+# Margins in ps for repair from the tree on
+export TOP_SETUP_MARGIN = 10
+export TOP_HOLD_MARGIN = 10
+
+# Global route, with the same repair in every mode
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/top_route_grt.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/top_route_grt_report.tcl
+
+# Detailed route and final report
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/top_route_fill.tcl
+export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/top_route_rc.tcl
+export POST_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/top_route_final.tcl

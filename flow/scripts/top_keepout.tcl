@@ -14,6 +14,15 @@ set y2 [expr {$y1 + $size}]
 # Block placement
 set blockage [odb::dbBlockage_create $block $x1 $y1 $x2 $y2]
 
+# Keep logic out of the keep-out's column of the spine, and a few microns to
+# either side. The spine's buses squeeze past the keep-out above and below it,
+# and logic placed in that column left the global route short of tracks there.
+# The blockage is soft, so repair can still put buffers on the passing wires.
+set halo [expr {round($::env(KEEPOUT_HALO) * $dbu)}]
+set core [$block getCoreArea]
+set column [odb::dbBlockage_create $block [expr {$x1 - $halo}] [$core yMin] [expr {$x2 + $halo}] [$core yMax]]
+$column setSoft
+
 # Block routing on every signal layer
 set tech [[ord::get_db] getTech]
 foreach name $::env(KEEPOUT_LAYERS) {
