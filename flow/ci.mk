@@ -23,3 +23,15 @@ eqcheck-placed-bank: place-bank
 	  ODB_FILE=$(BANK_PLACED_ODB) NETLIST_FILE=$(BANK_PLACED_NETLIST) run > /dev/null
 	$(MAKE) --no-print-directory eqcheck-bank EQ_NETLIST=$(BANK_PLACED_NETLIST)
 
+
+# Floorplan and scan targets of the placed bank, the level that CI places
+.PHONY: check-floorplan-bank
+check-floorplan-bank: place-bank
+	$(PYTHON) scripts/check_floorplan.py --level bank \
+	    --def $(BANK_PLACED_DEF) --config flow/rob_bank/config.mk \
+	    --limits signoff/rob_bank.limits.toml --chains $(BANK_WORK)/scan_chains.txt \
+	    --lef $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+	    --lef $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+	    --lef $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+	    --lef $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_64x64.lef \
+	    --lef $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_32x46.lef
