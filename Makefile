@@ -44,3 +44,4 @@ ci:
 -include tools/netlist_sims.mk
 -include flow/flow.mk
 -include flow/ci.mk
+-include flow/checks.mk

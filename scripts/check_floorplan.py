@@ -43,11 +43,35 @@ def sections(text):
     return found
 
 
+def read_wires(text, units):
+    wires = []
+    for section in ("SPECIALNETS", "NETS"):
+        match = re.search(rf"^{section}\s+\d+\s*;(.*?)^END {section}", text, re.S | re.M)
+        if not match:
+            raise ValueError(f"no {section} section in a routed DEF")
+        for route in re.finditer(r"(?:ROUTED|NEW)\s+(M\d+)\s+(\d+\s+)?(?:\+\s+SHAPE\s+\S+\s+)?"
+                                 r"((?:\(\s*[-\d*]+\s+[-\d*]+(?:\s+-?\d+)?\s*\)\s*)+)", match.group(1)):
+            half = int(route.group(2) or 0) / 2
+            x = y = None
+            points = []
+            for first, second in re.findall(r"\(\s*([-\d*]+)\s+([-\d*]+)", route.group(3)):
+                x = x if first == "*" else int(first)
+                y = y if second == "*" else int(second)
+                points.append((x, y))
+            for start, end in zip(points, points[1:] or points):
+                box = [(min(start[0], end[0]) - half) / units, (min(start[1], end[1]) - half) / units,
+                       (max(start[0], end[0]) + half) / units, (max(start[1], end[1]) + half) / units]
+                wires.append({"section": section, "layer": route.group(1), "box": box})
+    if not any(wire["section"] == "NETS" for wire in wires):
+        raise ValueError("no signal wires in a routed DEF")
+    return wires
+
+
 def unescape(name):
     return name.replace("\\", "")
 
 
-def read_def(path):
+def read_def(path, routed=False):
     with open(path) as handle:
         text = handle.read()
     units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
@@ -85,7 +109,9 @@ def read_def(path):
         for rect in re.finditer(r"RECT\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", item):
             box = [int(v) / units for v in rect.groups()]
             blockages.append({"kind": kind.group(1).split()[-1] if kind else "", "box": box})
-    return {"die": die, "rows": rows, "components": components, "pins": pins, "blockages": blockages}
+    wires = read_wires(text, units) if routed else []
+    return {"die": die, "rows": rows, "components": components, "pins": pins, "blockages": blockages,
+            "wires": wires}
 
 
 def read_chains(path):
@@ -177,9 +203,15 @@ def check_common(checker, layout, settings, limits, chains, sizes):
         checker.check(spread <= 0.05, f"chain balance {100 * spread:.1f}% (at most 5%)")
 
 
+def is_filler(master, sizes):
+    return sizes[master]["class"] == "CORE SPACER" or master.startswith("DECAP")
+
+
 def utilization(layout, sizes):
     area = 0.0
     for component in layout["components"]:
+        if is_filler(component["master"], sizes):
+            continue
         width, height = sizes[component["master"]]["size"]
         area += width * height
     rows = layout["rows"]
@@ -190,7 +222,7 @@ def utilization(layout, sizes):
     return area / ((right - left) * (top - bottom)), (left, bottom, right, top)
 
 
-def check_bank(checker, layout, settings, sizes):
+def check_bank(checker, layout, settings, sizes, routed=False):
     x1, y1, x2, y2 = layout["die"]
     width = x2 - x1
     height = y2 - y1
@@ -198,11 +230,17 @@ def check_bank(checker, layout, settings, sizes):
     checker.check(aspect <= float(settings["FLOORPLAN_MAX_ASPECT"]),
                   f"outline {width:.2f} x {height:.2f} um, {aspect:.2f}:1")
 
-    # Utilization below the routed target
+    # Utilization below the routed target, and once routed within the band that
+    # 8% to 24% growth from placement gives (4 points below to 2 above the target)
     target = float(settings["FLOORPLAN_TARGET_UTIL"])
     util, core = utilization(layout, sizes)
-    checker.check(0.7 * target <= util <= target,
-                  f"placed utilization {100 * util:.1f}% (routed target {100 * target:.0f}%)")
+    if routed:
+        checker.check(target - 0.04 <= util <= target + 0.02,
+                      f"routed utilization {100 * util:.1f}% (target {100 * target:.0f}%, "
+                      f"{100 * (target - 0.04):.0f}% to {100 * (target + 0.02):.0f}%)")
+    else:
+        checker.check(0.7 * target <= util <= target,
+                      f"placed utilization {100 * util:.1f}% (routed target {100 * target:.0f}%)")
 
     # Every signal pin on the south edge
     signal_pins = [p for p in layout["pins"] if p["use"] not in ("POWER", "GROUND")]
@@ -221,7 +259,7 @@ def check_bank(checker, layout, settings, sizes):
                   "macros flush with the north edge of the core")
 
 
-def check_top(checker, layout, settings, sizes):
+def check_top(checker, layout, settings, sizes, routed=False):
     x1, y1, x2, y2 = layout["die"]
     width = x2 - x1
     height = y2 - y1
@@ -229,7 +267,7 @@ def check_top(checker, layout, settings, sizes):
     checker.check(abs(width / height - aspect) <= 0.02 * aspect,
                   f"outline {width:.2f} x {height:.2f} um, {width / height:.3f}:1 (planned {aspect}:1)")
     util, core = utilization(layout, sizes)
-    print(f"info  placed utilization {100 * util:.1f}% with the banks")
+    print(f"info  {'routed' if routed else 'placed'} utilization {100 * util:.1f}% with the banks")
 
     # Keep-out position, size, layers and emptiness
     size = float(settings["KEEPOUT_SIZE"])
@@ -244,7 +282,14 @@ def check_top(checker, layout, settings, sizes):
         for layer in settings["KEEPOUT_LAYERS"].split():
             blocked = any(b["kind"] == layer and b["box"][0] <= box[0] and b["box"][1] <= box[1]
                           and b["box"][2] >= box[2] and b["box"][3] >= box[3] for b in layout["blockages"])
-            checker.check(blocked, f"keep-out blocks routing on {layer}")
+            if not routed:
+                checker.check(blocked, f"keep-out blocks routing on {layer}")
+                continue
+            # A routed DEF is judged by its wires, since the final database may
+            # no longer carry the obstructions
+            crossing = [w for w in layout["wires"] if w["layer"] == layer and overlaps(w["box"], box)]
+            checker.check(not crossing, f"no wire on {layer} inside the keep-out ({len(crossing)} found"
+                          f"{'' if blocked else ', and no obstruction left in the DEF'})")
         inside = [c["name"] for c in layout["components"] if c["placed"] and overlaps(box_of(c, sizes), box)]
         checker.check(not inside, f"no cell inside the keep-out ({len(inside)} found, such as {inside[:3]})")
 
@@ -295,6 +340,7 @@ def main():
     parser.add_argument("--limits", required=True)
     parser.add_argument("--chains", required=True)
     parser.add_argument("--lef", action="append", required=True)
+    parser.add_argument("--routed", action="store_true", help="judge a routed DEF")
     args = parser.parse_args()
 
     checker = Checker()
@@ -304,13 +350,13 @@ def main():
         with open(args.limits, "rb") as handle:
             limits = tomllib.load(handle)
         sizes = read_lef_sizes(args.lef)
-        layout = read_def(args.def_file)
+        layout = read_def(args.def_file, args.routed)
         chains = read_chains(args.chains)
         check_common(checker, layout, settings, limits, chains, sizes)
         if args.level == "bank":
-            check_bank(checker, layout, settings, sizes)
+            check_bank(checker, layout, settings, sizes, args.routed)
         else:
-            check_top(checker, layout, settings, sizes)
+            check_top(checker, layout, settings, sizes, args.routed)
     except (OSError, KeyError, ValueError, AttributeError, IndexError, tomllib.TOMLDecodeError) as error:
         print(f"FAIL  check could not run: {error!r}")
         return 1
