@@ -107,7 +107,7 @@ each case.
      - The ``tap_trst_n`` port clears these flops asynchronously, and they
        are off the chains. The core acts only on a rising edge of the
        synchronized start that it sees after its own reset.
-     - The project's four-state reset simulation of control outputs, runs
+     - The project's four-state reset simulation of control outputs (``make reset-xcheck``), runs
        reset_core (core reset with the start bit left set), reset_tap and
        tap (``tap_trst_n`` and TMS reset)
    * - DR-8
@@ -140,7 +140,7 @@ each case.
      - The bank gets 0.5% and the top 2.5% at 1.25 times (0.4% and 2.0% at
        the workload's power). The macros' clocks are gated by their enables,
        and the SRAM power is set to the stated figures.
-     - Sign-off ir, both levels, and the project's IR script over the three
+     - Sign-off ir, both levels, and the project's IR script (``make ir-drop``) over the three
        workloads at 1.25 times
    * - DR-11
      - The ``set_false_path -hold`` of each crossing also applied in shift

@@ -809,7 +809,7 @@ than the response merge on the top side.
 Each level may place its port registers up to 30 ps from its own mean, and the
 two sides may then differ by up to 60 ps, which the top's margins of 284 ps
 and 150 ps absorb. Hold is budgeted at 0 ps minimum input and output delay, so
-each level keeps its own hold margin, and the project's flat timing script
+each level keeps its own hold margin, and the project's flat timing script (``make flat-timing``)
 checks the real paths across the hierarchy. In shift and capture every bank
 port is held to 40% of 10 ns, as at the top.
 
@@ -847,7 +847,7 @@ A bank's own drop is small because its macros are fed within 30 um. An
 estimate scaled from an ASAP7 grid of this kind puts the top at about 1.8 to
 1.9% at the workload's power, for about 100 mW over the die, and a bank's own
 drop near 0.2%. The sign-off check analyses each level at the workload's own
-power and uses the right-hand column, and the project's IR script applies the
+power and uses the right-hand column, and the project's IR script (``make ir-drop``) applies the
 1.25 factor to each of the three workloads.
 
 The macros' Liberty charges about 5 mW for a clock edge on both pins every

@@ -1,5 +1,5 @@
 # Bank partition, hardened once and placed eight times
-include = "signoff/rob_bank.limits.toml"
+include = ["signoff/rob_bank.limits.toml", "signoff/rob_bank_power.toml"]
 design = "designs/rob_bank.json"
 
 [files]

@@ -1,5 +1,5 @@
 # Top level with eight hardened banks
-include = "signoff/rob_top.limits.toml"
+include = ["signoff/rob_top.limits.toml", "signoff/rob_top_power.toml"]
 design = "design.json"
 
 [files]
