@@ -141,6 +141,16 @@ images:
 	    LEF_FILES="$(CELL_LEFS) $(TOP_WORK)/bank/rob_bank.lef" \
 	    $(PYTHON) $(FLOW_SCRIPTS)/save_image.py
 
+# Pictures of the routed levels, for the documents
+.PHONY: images-routed
+images-routed:
+	DEF_FILE=$(BANK_RESULTS)/6_final.def IMAGE_FILE=$(BANK_WORK)/rob_bank_routed.png IMAGE_SIZE=800 \
+	    LEF_FILES="$(CELL_LEFS) $(PLATFORM_LEF)/fakeregfile_64x64.lef $(PLATFORM_LEF)/fakeregfile_32x46.lef" \
+	    $(PYTHON) $(FLOW_SCRIPTS)/save_image.py
+	DEF_FILE=$(TOP_RESULTS)/6_final.def IMAGE_FILE=$(TOP_WORK)/rob_top_routed.png IMAGE_SIZE=800 \
+	    LEF_FILES="$(CELL_LEFS) $(TOP_WORK)/bank/rob_bank.lef" \
+	    $(PYTHON) $(FLOW_SCRIPTS)/save_image.py
+
 # Bank clock tree, routing, ECO and views
 
 BANK_REPORTS := $(BANK_WORK)/reports/asap7/rob_bank/base
