@@ -80,3 +80,53 @@ the stage does not give.
      - \-
      - 24 lockup-latch supply pins unconnected, then 0
      - landing_checks.rst
+   * - first routed bank, before plain names
+     - bank
+     - GDS, sign-off
+     - +95.0
+     - 0
+     - +7.5
+     - 0
+     - 0
+     - 52.2%, 21,449 cells
+     - bank_route.rst
+   * - whole bank sign-off, names with dots and brackets
+     - bank
+     - sign-off
+     - +95.2
+     - 0
+     - +6.1
+     - 0
+     - 0
+     - parasitics, power, IR fail on 7,517 nets without wires
+     - signoff_runs.rst
+   * - plain instance names
+     - bank
+     - sign-off
+     - +98.7
+     - 0
+     - +12.1
+     - 0
+     - 0
+     - 26 checks pass, IR 0.52% (limit 0.4%)
+     - signoff_runs.rst
+   * - M5 straps every 2.7 um
+     - bank
+     - sign-off
+     - +97.0
+     - 0
+     - +10.5
+     - 0
+     - 0
+     - SIGNOFF PASS, IR 0.21% (0.29% fed where the top lands)
+     - signoff_runs.rst
+   * - first routed top
+     - top
+     - GDS, sign-off timing
+     - +102.2
+     - 0
+     - +15.1
+     - 1
+     - 0
+     - 23,552 cells, 65.1%
+     - top_route.rst

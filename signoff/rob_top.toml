@@ -66,3 +66,70 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops, chains and lockup latches are inserted after the floorplan and stitched after global placement"
+
+# Structure
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latch where top chain 11 passes from clk flops to cfg_clk flops"
+
+[[allow]]
+what = "unread_input"
+names = ["req_addr[0]", "req_addr[1]", "req_addr[2]", "req_addr[3]", "req_addr[4]", "req_addr[5]"]
+reason = "requests address 64-byte lines, so the six offset bits are not used; dn_addr carries req_addr[39:6]"
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bank*.bist_done", "u_bank*.bist_go", "u_bank*.bist_run"]
+reason = "each bank's BIST status, read by the TAP through two-flop synchronizers on tap_tck"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_port_req_level__DFFE_PP_", "u_cfg_port_ack_level__DFFE_PP_"]
+reason = "four-phase request and acknowledge levels of the register port, between cfg_clk and clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_tap_u_sib_net_seq_update__9____*"]
+to = ["u_bist_seq_u_start_sync_meta__DFF_P_"]
+reason = "the BIST start bit of the TAP's sequencer segment, synchronized into clk by the sequencer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_tap_u_sib_net_seq_update__*"]
+to = ["u_bist_seq_tap_mask__*", "u_bist_seq_tap_serial__*"]
+reason = "mask and serial bits of the sequencer segment, steady while the start bit is set; the sequencer loads them only on the synchronized start edge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_port_access_*"]
+reason = "register address, data and write flag, held in cfg_clk flops while the request level is up; the core reads them only after the synchronized request level"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_port_reply_*"]
+to = ["u_cfg_port_cfg_rdata__*", "u_cfg_port_cfg_error__*"]
+reason = "read data and error, held in clk flops while the acknowledge level is up; the front end takes them only after the synchronized acknowledge"
+
+[[crossing]]
+scheme = "reset"
+from = ["cfg_rst_n"]
+reason = "register-port reset, synchronized in cfg_clk by a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_rst_sync_*"]
+reason = "core reset, synchronized in clk by a two-flop synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+reason = "the test-mode reset bypass: with test_mode at 0 in func and bist the raw rst_n has no effect on the core's flops, but synthesis merged the bypass multiplexer into each reset gate, so the netlist still links rst_n to them"
+
+[[crossing]]
+scheme = "other"
+from = ["u_cfg_port_port_wdata__31____DFF_P_"]
+to = ["scan_out"]
+reason = "the last flop of top chain 11 drives scan_out[11]; the path carries data only in shift, where clk and cfg_clk are pulsed in step"

@@ -9,7 +9,7 @@ if {[info exists ::env(PNR_SETTINGS)]} {
 # Put a buffer at test_mode and scan_en, and keep it through later repair.
 # Placement left test_mode unbuffered because each mode holds it by case
 # analysis, and repair on global routes took out the buffer at scan_en. The
-# port moves to a new net, and design repair buffers the old one further.
+# loads move to a net of their own, and design repair buffers it further.
 set block [ord::get_db_block]
 set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
 set core [$block getCoreArea]
@@ -17,7 +17,11 @@ foreach name {test_mode scan_en} {
   set bterm [$block findBTerm $name]
   set loads [$bterm getNet]
   $bterm disconnect
-  set input [odb::dbNet_create $block ${name}_port]
+
+  # Keep the port's own name on the net at the port, so the netlist needs no
+  # assign between the port and the buffer's input
+  $loads rename ${name}_buffered
+  set input [odb::dbNet_create $block $name]
   $bterm connect $input
   set buffer [odb::dbInst_create $block $buffer_master ${name}_buffer]
   lassign [$bterm getFirstPinLocation] found x y

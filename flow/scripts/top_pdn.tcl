@@ -13,9 +13,13 @@ add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
 # Mesh over the die
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.6 -pitch 12.5 -offset 3.0
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.6 -pitch 12.5 -offset 3.0
+# The M8 and M9 straps come every 6.4 um, so that a 16 um bump pad lands on
+# two or three straps of its net, and the M7 straps that feed the banks' M6
+# pins are 0.8 um wide. At a 12.5 um pitch and 0.544 um on M7 the drop at
+# the south banks was 4.3% against the top's 2.0%.
+add_pdn_stripe -grid top -layer M7 -width 0.8 -spacing 0.544 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.6 -pitch 6.4 -offset 3.0
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.6 -pitch 6.4 -offset 3.0
 
 # Vias between the layers. The V6 and V8 arrays are spread out, because
 # the generator's default cut pitch breaks the deck's cut spacing there.
