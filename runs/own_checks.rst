@@ -220,3 +220,30 @@ The routed top's ``6_final.def`` no longer carries the routing obstructions
 of the sensor keep-out on M1 to M7, which its placed DEF has. No wire crosses
 the keep-out, so the check passes on the wires, but the final database and
 any view written from it do not keep the keep-out for later changes.
+
+Rerun on the final bank
+-----------------------
+
+``make own-checks`` was run again once the bank had its final grid (M5 every
+2.7 um) and plain instance names, on the top routed with the earlier grid (M8
+and M9 every 12.5 um):
+
+============================  ==================================================
+Check                         Result
+============================  ==================================================
+Layout figures                PASS: SLVT 0.52% of cells, hold buffers 4.01% of
+                              cell area, chains 293 flops (0.3%) in the bank
+                              and 224 (0.4%) at the top, bank utilization 51.8%
+Flat timing                   PASS: worst setup +96.6 ps, worst hold +10.5 ps,
+                              in every mode at SS and FF
+IR at 1.25 times              FAIL: worst 6.98% of 0.70 V over both levels
+                              (traffic, VDD: bank 3.78%, top 3.20%)
+============================  ==================================================
+
+The IR estimate and the sign-off command disagree by a factor of ten on the
+bank (3.78% at 1.25 times here, 0.29% at 1 times in the bank's sign-off run,
+fed at the same points). The estimate injects each register file's current at
+one node and gives every net the same toggle rate, and its worst bank point is
+the header register file itself. Until the two agree, the estimate stays a
+listed miss. The top's grid was strengthened after this run, and the estimate
+was not run on it.

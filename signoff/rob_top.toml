@@ -80,6 +80,18 @@ reason = "requests address 64-byte lines, so the six offset bits are not used; d
 
 # Clock-domain crossings
 [[crossing]]
+scheme = "other"
+modes = ["capture"]
+from = ["rst_n", "cfg_rst_n"]
+reason = "in the scan modes test_mode bypasses both reset synchronizers, and the tester drives the resets as synchronous inputs in step with clk and cfg_clk"
+
+[[crossing]]
+scheme = "other"
+from = ["u_cfg_port_*"]
+to = ["scan_out"]
+reason = "the last flop of top chain 11 is a register-port flop of cfg_clk that drives scan_out[11]; the path carries data only in shift, where clk and cfg_clk are pulsed in step"
+
+[[crossing]]
 scheme = "synchroniser"
 from = ["u_bank*.bist_done", "u_bank*.bist_go", "u_bank*.bist_run"]
 reason = "each bank's BIST status, read by the TAP through two-flop synchronizers on tap_tck"
@@ -128,8 +140,3 @@ scheme = "other"
 from = ["rst_n"]
 reason = "the test-mode reset bypass: with test_mode at 0 in func and bist the raw rst_n has no effect on the core's flops, but synthesis merged the bypass multiplexer into each reset gate, so the netlist still links rst_n to them"
 
-[[crossing]]
-scheme = "other"
-from = ["u_cfg_port_port_wdata__31____DFF_P_"]
-to = ["scan_out"]
-reason = "the last flop of top chain 11 drives scan_out[11]; the path carries data only in shift, where clk and cfg_clk are pulsed in step"
