@@ -70,3 +70,60 @@ The power includes each register file brought to the stated SRAM power
 (``[power] macro_mw``), so power and drop are estimates that rest on the
 stated SRAM power. Paths into and out of the register files rest on their
 typical view, derated by 10%.
+
+Top: first whole run
+--------------------
+
+The first whole top run, on the top routed against the final bank with the
+first grid (M7 straps 0.544 um wide every 10.8 um, M8 and M9 every 12.5 um),
+passed 26 checks and failed three::
+
+   FAIL  structure    2 of 6 items passed
+         fail undriven: 2 undriven nets and pins not listed under [[allow]] what = "undriven": scan_en_buffer.A, test_mode_buffer.A
+         fail drivers: 2 nets with drivers that can fight not listed under [[allow]] what = "drivers": scan_en, test_mode
+   FAIL  crossings    3 of 6 items passed
+         fail unlisted/func: 1846 crossings with no [[crossing]] entry: cfg_rst_n (asynchronous) to u_cfg_rst_sync_meta__DFF_P_ (cfg_clk), ...
+   FAIL  ir           0 of 2 items passed
+         fail drop/VDD: 4.2614 % (at most 2), 29.8 mV at u_bank7 (370.152, 50.133)
+         fail drop/VSS: 2.7043 % (at most 2), 18.9 mV at u_bank4 (52.92, 50.517)
+
+The buffers that the clock-tree set-up puts at ``scan_en`` and ``test_mode``
+had moved the port onto a new net, so the netlist joined port and buffer with
+an ``assign``, which sign-off read as an undriven buffer input and a port net
+with two drivers. The hook now leaves the port's name on the port's net and
+moves the loads instead. Every crossing got an entry with its scheme and
+reason. The drop came from the mesh: a 16 um bump pad landed on one M9 strap
+of its net, and the banks were fed over 0.544 um M7 straps.
+
+Top: strengthened grid
+----------------------
+
+With M8 and M9 straps every 6.4 um (a pad now lands on two or three straps of
+its net) and 0.8 um M7 straps, the second whole run passed 27 checks,
+``structure`` and ``ir`` among them (1.91% of VDD against 2.0%), and failed
+two::
+
+   FAIL  crossings    11 of 16 items passed
+         fail unlisted/func: 1 crossings with no [[crossing]] entry: u_cfg_port_port_addr__13____DFF_P_ (cfg_clk) to scan_out[11] (clk)
+         fail reset/cfg_rst_n: in mode capture, cfg_rst_n to u_cfg_port_cfg_ack__DFF_P_: stage 1 of 2 ...
+   FAIL  drc          3 of 4 items passed
+         fail rule/M7.W.2: 77 of 'Max. horizontal width of M7 : 640nm' at (213.25, 130.92) in rob_top, ...
+
+Chain 11 now ends on another register-port flop, and in capture mode
+``test_mode`` bypasses the reset synchronizers. Both have entries of their
+own since, and ``signoff run --only crossings`` passes 17 of 17 on the same
+layout. The 0.8 um M7 straps break the deck's 0.64 um width limit on M7; they
+are 0.62 um wide since. No whole run has been made on that last grid.
+
+=====================  ===============  ===============  =========
+Figure                 first run        second run       limit
+=====================  ===============  ===============  =========
+Setup slack, SS        +114.3 ps        +107.0 ps        0
+Hold slack, FF         +10.5 ps         +11.1 ps         0
+Power, workload        140.3 mW         141.1 mW
+IR drop, VDD           4.26%            1.91%            2.0%
+IR drop, VSS           2.70%            under 1.91%      2.0%
+=====================  ===============  ===============  =========
+
+The top's power counts each bank at the 15.4 mW of the bank's own run. The
+``levels`` check passed in both runs, on the bank's SIGNOFF PASS.

@@ -15,9 +15,10 @@ add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offse
 # Mesh over the die
 # The M8 and M9 straps come every 6.4 um, so that a 16 um bump pad lands on
 # two or three straps of its net, and the M7 straps that feed the banks' M6
-# pins are 0.8 um wide. At a 12.5 um pitch and 0.544 um on M7 the drop at
-# the south banks was 4.3% against the top's 2.0%.
-add_pdn_stripe -grid top -layer M7 -width 0.8 -spacing 0.544 -pitch 10.8 -offset 2.0
+# pins are 0.62 um wide, just under the deck's 0.64 um width limit on M7. At
+# a 12.5 um pitch and 0.544 um on M7 the drop at the south banks was 4.3%
+# against the top's 2.0%.
+add_pdn_stripe -grid top -layer M7 -width 0.62 -spacing 0.544 -pitch 10.8 -offset 2.0
 add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.6 -pitch 6.4 -offset 3.0
 add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.6 -pitch 6.4 -offset 3.0
 
