@@ -115,6 +115,14 @@ own since, and ``signoff run --only crossings`` passes 17 of 17 on the same
 layout. The 0.8 um M7 straps break the deck's 0.64 um width limit on M7; they
 are 0.62 um wide since. No whole run has been made on that last grid.
 
+Top: final grid, checks run alone
+---------------------------------
+
+On the top rebuilt with 0.62 um M7 straps, ``signoff run --only
+power,ir,slack`` passed every item: setup +99.4 ps at SS, hold +12.4 ps at FF,
+140.4 mW, and 1.96% of drop on VDD against the top's 2.0%. ``--only drc`` on
+that layout was started but had not ended when this record was written.
+
 =====================  ===============  ===============  =========
 Figure                 first run        second run       limit
 =====================  ===============  ===============  =========
