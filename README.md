@@ -28,7 +28,7 @@ test, named in its commit message.
 
 ## Targets and results
 
-Figures come from the layouts that the flow builds from commit FIGURES_COMMIT,
+Figures come from the layouts that the flow builds from commit 739ea25,
 and from the runs named in the last column (records in [runs/](runs/), table
 in [runs/index.rst](runs/index.rst)). Power and IR figures are estimates that
 rest on the stated SRAM power, and paths through the register files rest on
