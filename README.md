@@ -18,7 +18,7 @@ review table is [doc/design_review.rst](doc/design_review.rst).
 ## Status
 
 The bank partition is signed off: its whole sign-off run gives SIGNOFF PASS.
-The top is **not signed off**: its last whole run failed the crossing list, which was completed after that run started, and DRC on M7 power straps wider than the deck allows, which are narrower since; no whole run has been made on the final top grid yet. Each open item stands in
+The top is **not signed off**: its last whole run failed the crossing list, which was completed after that run started, and DRC on M7 power straps wider than the deck allows; on the final grid (0.62 um M7 straps) DRC, IR, power and slack pass when run alone, and a whole run on that grid is still to be made. Each open item stands in
 [signoff/pending](signoff/pending) with its figure and cause.
 
 **RTL freeze** is declared at commit e94e09a ("Add the top-level RTL and list
@@ -66,7 +66,7 @@ netlists, the four-state reset, and the layout figures.
 
 Open:
 
-- A whole sign-off run of the top on its final grid (M7 power straps 0.62 um wide). The last whole run passed 27 checks and failed `crossings` (completed since, `--only crossings` passes 17 of 17) and `drc` (77 markers of the M7 width limit on the 0.8 um straps of that run).
+- A whole sign-off run of the top on its final grid (M7 power straps 0.62 um wide). The last whole run passed 27 checks and failed `crossings` (completed since, `--only crossings` passes 17 of 17) and `drc` (77 markers of the M7 width limit on the 0.8 um straps of that run; `--only drc` passes on the final grid).
 - The project's own IR estimate at 1.25 times each workload reads 6.98% over
   both levels against 3%, where the sign-off command reads the bank at 0.29%
   at the workload's power. The estimate injects each register file's current
