@@ -3,6 +3,7 @@
  "files": [
   "rtl/rob_sync.sv",
   "rtl/rob_clock_gate.sv",
+  "rtl/rob_reset_sync.sv",
   "rtl/rob_sram_64x64.sv",
   "rtl/rob_sram_32x46.sv",
   "rtl/rob_bist.sv",

@@ -62,11 +62,7 @@ module rob_top (
 );
 
   // resets
-  logic              core_rst_synced;
-  logic              core_rst_held;
   logic              core_rst_n;
-  logic              cfg_rst_synced;
-  logic              cfg_rst_held;
   logic              cfg_port_rst_n;
 
   // allocation
@@ -155,32 +151,21 @@ module rob_top (
   logic [7:0]        tap_bist_mask;
   logic              tap_bist_serial;
 
-  // Synchronize the core reset and register it once more. In test mode the
-  // tester drives the reset directly.
-  rob_sync #(.WIDTH(1)) u_core_rst_sync (
-    .clk (clk),
-    .d   (rst_n),
-    .q   (core_rst_synced)
+  // Synchronize the core reset. In test mode the tester drives it directly.
+  rob_reset_sync u_core_rst_sync (
+    .clk       (clk),
+    .rst_in_n  (rst_n),
+    .test_mode (test_mode),
+    .rst_n     (core_rst_n)
   );
-
-  always_ff @(posedge clk) begin
-    core_rst_held <= core_rst_synced;
-  end
-
-  assign core_rst_n = test_mode ? rst_n : core_rst_held;
 
   // synchronize the register port reset likewise
-  rob_sync #(.WIDTH(1)) u_cfg_rst_sync (
-    .clk (cfg_clk),
-    .d   (cfg_rst_n),
-    .q   (cfg_rst_synced)
+  rob_reset_sync u_cfg_rst_sync (
+    .clk       (cfg_clk),
+    .rst_in_n  (cfg_rst_n),
+    .test_mode (test_mode),
+    .rst_n     (cfg_port_rst_n)
   );
-
-  always_ff @(posedge cfg_clk) begin
-    cfg_rst_held <= cfg_rst_synced;
-  end
-
-  assign cfg_port_rst_n = test_mode ? cfg_rst_n : cfg_rst_held;
 
   // request steering
   rob_req_steer u_req_steer (

@@ -127,6 +127,7 @@ reason = "read data and error, held in clk flops while the acknowledge level is 
 [[crossing]]
 scheme = "reset"
 from = ["cfg_rst_n"]
+to = ["u_cfg_rst_sync_*"]
 reason = "register-port reset, synchronized in cfg_clk by a two-flop synchronizer"
 
 [[crossing]]
@@ -134,9 +135,3 @@ scheme = "reset"
 from = ["rst_n"]
 to = ["u_core_rst_sync_*"]
 reason = "core reset, synchronized in clk by a two-flop synchronizer"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_n"]
-reason = "the test-mode reset bypass: with test_mode at 0 in func and bist the raw rst_n has no effect on the core's flops, but synthesis merged the bypass multiplexer into each reset gate, so the netlist still links rst_n to them"
-
