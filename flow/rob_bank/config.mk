@@ -20,7 +20,10 @@ export GDS_ALLOW_EMPTY = fake.*
 # Floorplan
 export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/bank_size.tcl
 export FLOORPLAN_TARGET_UTIL = 0.54
-export FLOORPLAN_GROWTH = 0.20
+# Growth from the scan netlist to the routed bank, as measured on the first
+# routed bank: 3,031 um2 of cells and taps against 2,649 um2 of synthesized
+# cells with their scan flops
+export FLOORPLAN_GROWTH = 0.144
 export FLOORPLAN_ASPECT = 0.91
 export FLOORPLAN_MAX_ASPECT = 2.0
 export IO_CONSTRAINTS = $(FLOW_SCRIPTS)/bank_pins.tcl

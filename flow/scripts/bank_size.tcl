@@ -44,9 +44,9 @@ if {$height > $width * $::env(FLOORPLAN_MAX_ASPECT) || $width > $height * $::env
   utl::error FLW 901 "Bank outline [format %.1f $width] x [format %.1f $height] um exceeds 2:1."
 }
 
-# Snap to the site width and to pairs of rows
-set width [expr {ceil($width / 0.054) * 0.054}]
-set height [expr {ceil($height / 0.54) * 0.54}]
+# Snap the height down to pairs of rows, and widen to whole sites for the area
+set height [expr {floor($height / 0.54) * 0.54}]
+set width [expr {ceil($core_area / $height / 0.054) * 0.054}]
 # Keep the rails one row pair inside the die, so that only M6 reaches the edge
 set margin 0.54
 set ::env(DIE_AREA) [format "0 0 %.3f %.3f" [expr {$width + 2 * $margin}] [expr {$height + 2 * $margin}]]
