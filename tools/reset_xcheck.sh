@@ -38,8 +38,15 @@ command -v "$POPPY" >/dev/null 2>&1 || fail "simulator '$POPPY' not found"
 command -v python3 >/dev/null 2>&1 || fail "python3 not found (it reads design.json)"
 [ -n "${FLOW_HOME:-}" ] || fail "FLOW_HOME is not set, so the kit's cell models cannot be found"
 CELL_DIR=$FLOW_HOME/platforms/asap7/verilog/stdcell
-CELL_MODEL=$(grep -l "^module ICGx1_ASAP7_75t_R " "$CELL_DIR"/*.v 2>/dev/null | head -1)
-[ -n "$CELL_MODEL" ] || fail "no model of ICGx1_ASAP7_75t_R in $CELL_DIR"
+CELL_MODELS=
+for cell in ICGx1_ASAP7_75t_R INVx1_ASAP7_75t_R AO22x1_ASAP7_75t_R; do
+  model=$(grep -l "^module $cell " "$CELL_DIR"/*.v 2>/dev/null | head -1)
+  [ -n "$model" ] || fail "no model of $cell in $CELL_DIR"
+  case " $CELL_MODELS " in
+    *" $model "*) ;;
+    *) CELL_MODELS="$CELL_MODELS $model" ;;
+  esac
+done
 
 # Pick the output folder, and copy and patch the sources when asked
 OUT=$ROOT/build/reset_xcheck
@@ -74,9 +81,11 @@ files += design["files"]
 for name in files:
     print(f"{source}/{name}")
 EOF
-echo "-v $CELL_MODEL" >> "$RUN/files.f"
+for model in $CELL_MODELS; do
+  echo "-v $model" >> "$RUN/files.f"
+done
 echo "$ROOT/tests/reset_xcheck_tb.sv" >> "$RUN/files.f"
-echo "reset-xcheck: $(grep -c . "$RUN/files.f") files, clock gate from $CELL_MODEL"
+echo "reset-xcheck: $(grep -c . "$RUN/files.f") files, kit cells from$CELL_MODELS"
 
 # Stop a running simulation when the check is interrupted
 SIM_PID=""

@@ -47,7 +47,7 @@ define slvt_share
 	  END { printf "synth: %d standard cells, %.1f%% SLVT\n", total, 100 * slvt / total }' $(1)
 endef
 
-.PHONY: FORCE synth-bank synth-top eqcheck-bank
+.PHONY: FORCE synth-bank synth-top equivalence-bank
 
 # Bank synthesis, register files as Liberty black boxes
 BANK_SYNTH_INPUTS := $(BANK_RTL) flow/sdc/rob_bank.sdc tools/synth.tcl tools/tools.mk /opt/signoff/sdc.tcl $(SYNTH_LIBS)
@@ -97,7 +97,7 @@ BANK_EQ := $(BANK_SYNTH)/eqcheck
 eq_liberty = $(subst $(eval) ,$(comma) ,$(foreach lib,$(SYNTH_LIBS),'$(lib)'))
 comma := ,
 
-eqcheck-bank: $(BANK_SYNTH)/rob_bank.v
+equivalence-bank: $(BANK_SYNTH)/rob_bank.v
 	rm -rf $(BANK_EQ)
 	mkdir -p $(BANK_EQ)/in
 	$(GATESYN) ref --top rob_bank $(foreach lib,$(SYNTH_LIBS),--lib $(lib)) -G SLOTS=$(BANK_SLOTS) \
