@@ -33,7 +33,7 @@ signoff-top: signoff-bank
 	$(SIGNOFF) run signoff/rob_top.toml
 
 # Landing checks
-CI_STAGES ?= function-bank function-top synth-bank check-placed-bank eqcheck-placed-bank early-bank synth-top early-top check-floorplan-bank
+CI_STAGES ?= function-bank function-top synth-bank check-placed-bank equivalence-placed-bank early-bank synth-top early-top check-floorplan-bank
 
 ci:
 	scripts/ci.sh $(CI_STAGES)

@@ -4,7 +4,7 @@ BANK_PLACED_ODB := $(BANK_RESULTS)/3_5_place_dp.odb
 BANK_PLACED_DEF := $(BANK_RESULTS)/3_5_place_dp.def
 BANK_PLACED_NETLIST := $(CURDIR)/build/rob_bank/placed/rob_bank.v
 
-.PHONY: check-placed-bank eqcheck-placed-bank
+.PHONY: check-placed-bank equivalence-placed-bank
 
 # Stop on an unconstrained endpoint, a constraint that matches nothing, an
 # illegal macro or an unconnected supply, in every mode
@@ -17,11 +17,11 @@ check-placed-bank: place-bank
 	done
 
 # Prove the placed netlist equal to the RTL
-eqcheck-placed-bank: place-bank
+equivalence-placed-bank: place-bank
 	@mkdir -p $(dir $(BANK_PLACED_NETLIST))
 	$(BANK_ORFS) RUN_SCRIPT=$(FLOW_SCRIPTS)/write_netlist.tcl RUN_LOG_NAME_STEM=netlist_placed \
 	  ODB_FILE=$(BANK_PLACED_ODB) NETLIST_FILE=$(BANK_PLACED_NETLIST) run > /dev/null
-	$(MAKE) --no-print-directory eqcheck-bank EQ_NETLIST=$(BANK_PLACED_NETLIST)
+	$(MAKE) --no-print-directory equivalence-bank EQ_NETLIST=$(BANK_PLACED_NETLIST)
 
 
 # Floorplan and scan targets of the placed bank, the level that CI places

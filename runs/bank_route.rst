@@ -45,7 +45,7 @@ capture  +339.5 / +30.1   +386.0 / +20.7   +410.9 / +7.5
 
 No endpoint misses, so every TNS is 0. The routed netlist after the ECO
 (``6_final.v``) was proved equal to the RTL by the equivalence checker, with
-``scan_en`` held at 0 (``make eqcheck-bank EQ_NETLIST=...``).
+``scan_en`` held at 0 (``make equivalence-bank EQ_NETLIST=...``).
 
 ==========================  ==========================================
 Figure                      Value
