@@ -17,10 +17,11 @@ add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offse
 # two or three straps of its net, and the M7 straps that feed the banks' M6
 # pins are 0.62 um wide, just under the deck's 0.64 um width limit on M7. At
 # a 12.5 um pitch and 0.544 um on M7 the drop at the south banks was 4.3%
-# against the top's 2.0%.
+# against the top's 2.0%. M8 and M9 carry no signals, so their straps are
+# 1.92 um wide, under the deck's 2 um limit, for the spread from the bumps.
 add_pdn_stripe -grid top -layer M7 -width 0.62 -spacing 0.544 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.6 -pitch 6.4 -offset 3.0
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.6 -pitch 6.4 -offset 3.0
+add_pdn_stripe -grid top -layer M8 -width 1.92 -spacing 1.28 -pitch 6.4 -offset 3.0
+add_pdn_stripe -grid top -layer M9 -width 1.92 -spacing 1.28 -pitch 6.4 -offset 3.0
 
 # Vias between the layers. The V6 and V8 arrays are spread out, because
 # the generator's default cut pitch breaks the deck's cut spacing there.
