@@ -3,7 +3,7 @@
 SIGNOFF ?= signoff
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
-.PHONY: all ci model function-bank function-top early-bank early-top signoff-bank signoff-top
+.PHONY: all ci model function-bank function-top early-bank early-top signoff-bank signoff-top signoff
 
 all: place-bank place-top
 
@@ -25,18 +25,26 @@ early-top: synth-top
 model:
 	$(MAKE) -C model
 
-# Whole sign-off of each level, outside CI
+# Whole sign-off of each level, outside CI. The top's run reads the bank's
+# report, so the bank goes first.
 signoff-bank:
 	$(SIGNOFF) run signoff/rob_bank.toml
 
-signoff-top: signoff-bank
+signoff-top:
 	$(SIGNOFF) run signoff/rob_top.toml
+
+# Every level from a clean checkout to GDS, then the sign-off command and the
+# project's own scripts, each stage with a log of its own
+SIGNOFF_STAGES ?= gds views-bank power-sources-check signoff-bank signoff-top own-checks reset-xcheck scan-shift bist-netlist
+
+signoff:
+	STAGE_LOGS=build/signoff_stages scripts/stages.sh $(SIGNOFF_STAGES)
 
 # Landing checks
 CI_STAGES ?= function-bank function-top synth-bank check-placed-bank equivalence-placed-bank early-bank synth-top early-top check-floorplan-bank
 
 ci:
-	scripts/ci.sh $(CI_STAGES)
+	scripts/stages.sh $(CI_STAGES)
 
 -include tools/tools.mk
 -include tools/pnr.mk

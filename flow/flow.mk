@@ -141,6 +141,23 @@ images:
 	    LEF_FILES="$(CELL_LEFS) $(TOP_WORK)/bank/rob_bank.lef" \
 	    $(PYTHON) $(FLOW_SCRIPTS)/save_image.py
 
+# Feed points of both levels for the sign-off IR check, written into the
+# sign-off configuration from the final layouts
+.PHONY: power-sources power-sources-check
+POWER_SOURCES = $(PYTHON) scripts/power_sources.py --top-def $(TOP_RESULTS)/6_final.def \
+    --bank-def $(BANK_RESULTS)/6_final.def
+
+power-sources:
+	$(POWER_SOURCES) --top-out signoff/rob_top_power.toml --bank-out signoff/rob_bank_power.toml
+
+# Fail when the committed feed points are not those of the layouts just built
+power-sources-check:
+	@mkdir -p build/power_sources
+	$(POWER_SOURCES) --top-out build/power_sources/rob_top_power.toml --bank-out build/power_sources/rob_bank_power.toml
+	diff -q signoff/rob_top_power.toml build/power_sources/rob_top_power.toml
+	diff -q signoff/rob_bank_power.toml build/power_sources/rob_bank_power.toml
+	@echo "power-sources-check: the committed feed points match the layouts"
+
 # Pictures of the routed levels, for the documents
 .PHONY: images-routed
 images-routed:
