@@ -36,6 +36,15 @@ if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
 set drivers [llength [get_nets -hierarchical *]]
 progress "read parasitics, $unannotated of $drivers nets without them"
 
+# Name the nets without parasitics. They are expected to be nets whose driver
+# and loads touch on one pin shape, so that the router drew no wire.
+set listing [file join $::env(FLAT_OUT) flat_${mode}_$corner.unannotated]
+with_output_to_variable unannotated_report {report_parasitic_annotation -report_unannotated}
+set handle [open $listing w]
+puts $handle $unannotated_report
+close $handle
+progress "listed the nets without parasitics in $listing"
+
 # Propagate clocks through both levels' trees. Before the top has its tree,
 # every clock stays ideal, so the banks' trees are left out as well.
 if {$::env(FLAT_CLOCKS) eq "propagated"} {
