@@ -93,6 +93,9 @@ Units
        ``rob_sync``
      - Macro wrappers with the BIST input multiplexers, clock gates and
        synchronizers
+   * - top
+     - ``rob_reset_sync``
+     - Reset synchronizer with its test-mode bypass
 
 Sizing
 ======
@@ -141,11 +144,14 @@ The three clocks are asynchronous to each other. Every crossing goes through
 with clock groups. These exceptions apply in func and bist only. There is no
 divided or generated clock.
 
-``rst_n`` passes a two-flop ``rob_sync`` and one more register at the top,
-which drive ``core_rst_n``. Every ``clk`` flop of the top resets synchronously
-from it, and each bank registers it once more before use. In ``test_mode`` the
-synchronizer is bypassed and the tester drives the reset directly.
-``cfg_rst_n`` follows the same scheme in ``cfg_clk``. ``tap_trst_n`` clears
+``rst_n`` passes the reset synchronizer wrapper ``rob_reset_sync``: a
+two-flop ``rob_sync``, one more register, and a bypass that selects the pin
+itself in ``test_mode``, so that the tester drives the reset directly. The
+bypass is built from instantiated library cells, like the clock gate, so that
+synthesis keeps it as one multiplexer and a single net, ``core_rst_n``, leaves
+the wrapper. Every ``clk`` flop of the top resets synchronously from it, and
+each bank registers it once more before use. ``cfg_rst_n`` passes a wrapper of
+its own in ``cfg_clk``. ``tap_trst_n`` clears
 every TAP, SIB and test data register flop asynchronously. These flops are off
 the scan chains, and no scan flop has an asynchronous reset. Five TCK cycles
 with TMS high also reset the TAP.
@@ -537,10 +543,12 @@ Floorplan
 Bank
 ----
 
-The bank is sized from its synthesized area with scan, its macros and an
-allowance for hold buffers and repair, for a routed utilization of 54%. The
-figures below are those of the first synthesis at ``SLOTS`` = 32, which the
-floorplan script reads from the netlist.
+The bank is sized from its synthesized area with scan, its macros and the
+growth from the scan netlist to the routed bank, for a routed utilization of
+54%. The growth is the one measured on the first routed bank, whose 2,649 um2
+of scan netlist came to 3,031 um2 of cells and taps after the tree, repair and
+hold buffers (14.4%), at 51.8% of a core sized for 20%. The floorplan script
+reads the cell and macro areas from the netlist and computes the outline.
 
 .. list-table::
    :header-rows: 1
@@ -551,27 +559,28 @@ floorplan script reads from the netlist.
      - Area (um2)
    * - Synthesized cells (3,507 flops)
      - 17,347
-     - 2,394
+     - 2,393.5
    * - Scan flops in place of plain ones (``SDFHx1``, 0.3645 um2)
      - 3,507
-     - 255 more
-   * - Allowance for hold buffers and repair, 20%
+     - 254.9 more
+   * - Growth to the routed bank, 14.4%
      -
-     - 530
+     - 381.3
    * - Four 64x64 macros (8.36 by 28.0 um) and one 32x46 (6.08 by 16.8 um)
      - 5
-     - 1,039
-   * - Placed area
+     - 1,038.5
+   * - Routed area
      -
-     - 4,218
+     - 4,068.2
    * - Core area at 54%
      -
-     - 7,808
+     - 7,533.7
 
-A core of 92.66 by 84.78 um inside a 0.54 um margin (an outline of 93.74 by
-85.86 um, aspect 1.09:1) holds this. Growth of 8% to 24% for hold buffers and
-repair, against the 20% allowed, moves the routed utilization between 50% and
-56%.
+The script takes the core at an aspect of 0.91, snaps its height down to a
+whole pair of rows (82.62 um) and widens it to whole sites (91.206 um). With
+the 0.54 um margin that keeps the rails inside the die, the outline is 92.286
+by 83.700 um (7,724 um2, aspect 1.10:1). A growth of 8% to 24% instead of the
+measured one would move the routed utilization between 52% and 57%.
 
 All bank pins lie on the south edge. The edge carries 720 signal pins (listed
 in section Bank ports), one every 0.13 um, against about 1,900 M5 tracks along
