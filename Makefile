@@ -53,3 +53,5 @@ ci:
 -include flow/flow.mk
 -include flow/ci.mk
 -include flow/checks.mk
+-include flow/handoff_test.mk
+-include flow/images.mk

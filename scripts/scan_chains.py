@@ -2,7 +2,6 @@
 # Scan chain tables and shift patterns
 
 import argparse
-import random
 import re
 import sys
 from pathlib import Path
@@ -283,7 +282,7 @@ def trace_chain(netlist, chain, label, in_net=None, out_net=None):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="check the chains against a netlist and write the shift inputs")
+    parser = argparse.ArgumentParser(description="check the stitch's chain file against a netlist")
     parser.add_argument("--level", choices=("bank", "top"), required=True)
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--chains", required=True)
@@ -293,7 +292,6 @@ def main():
     parser.add_argument("--bank-offset", type=int, default=12)
     parser.add_argument("--cells", required=True, help="folder of the cell models")
     parser.add_argument("--width", type=int, required=True, help="width of scan_in")
-    parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -385,25 +383,8 @@ def main():
         for port, label, flops, inversions in rows:
             table.write(f"{port} {flops} {2 if inversions is None else inversions % 2} {label}\n")
 
-    # Write the shift pattern, a flush of zeros longer than any chain and then
-    # as much random data, which starts with a one on every chain
-    longest = max(row[2] for row in rows)
-    flush = 2 * longest + 32
-    total = 2 * flush
-    generator = random.Random(args.seed)
-    with open(out / "pattern.txt", "w") as pattern:
-        pattern.write(f"{total} {flush}\n")
-        for cycle in range(total):
-            if cycle < flush:
-                word = 0
-            elif cycle == flush:
-                word = (1 << args.width) - 1
-            else:
-                word = generator.getrandbits(args.width)
-            pattern.write(f"{word:0{(args.width + 3) // 4}x}\n")
-
-    print(f"scan-chains: {len(rows)} chains of {min(row[2] for row in rows)} to {longest} flops, "
-          f"{total} shift cycles, written to {out}")
+    print(f"scan-chains: {len(rows)} chains of {min(row[2] for row in rows)} to {max(row[2] for row in rows)} flops, "
+          f"table written to {out}")
     if problems:
         print(f"scan-chains: {len(problems)} differences between the chain files and the netlists")
         (out / "problems.txt").write_text("".join(f"{text}\n" for text in problems))

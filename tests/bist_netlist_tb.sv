@@ -1,4 +1,4 @@
-// BIST on the netlists
+// BIST replay on the netlists
 
 `timescale 1ps/1ps
 
@@ -13,31 +13,20 @@ module rob_bist_netlist_tb;
   localparam int TCK_HALF = 10000;
   localparam int INPUT_SKEW = 100;
 
-  // registers and TAP codes
-  localparam logic [15:0] REG_ID = 16'h0000;
-  localparam logic [15:0] REG_BIST_CTRL = 16'h000C;
-  localparam logic [15:0] REG_BIST_STATUS = 16'h0010;
-  localparam logic [31:0] ID_VALUE = 32'h524F_4201;
-  localparam logic [31:0] IDCODE_VALUE = 32'h1B0B_C0DF;
-  localparam logic [3:0] IR_IDCODE = 4'b0001;
-  localparam logic [3:0] IR_MBIST = 4'b1000;
-  localparam logic [15:0] MARKER = 16'b1011_0011_1000_1101;
-
-  // limits, in clk cycles unless named
   localparam int RESET_CYCLES = 40;
   localparam int ACCESS_LIMIT = 400;
-  localparam int TOGETHER_LIMIT = 6000;
-  localparam int SERIAL_LIMIT = 30000;
-  localparam int TAP_POLL_LIMIT = 200;
+  localparam int IDLE_CYCLES = 30;
+  localparam int REPORT_LIMIT = 20;
+  localparam int FAULT_BIT = 5;
 
   logic         clk = 1'b0;
   logic         cfg_clk = 1'b0;
   logic         tap_tck = 1'b0;
   logic         rst_n = 1'b0;
   logic         cfg_rst_n = 1'b0;
-  logic         tap_trst_n = 1'b0;
-  logic         tap_tms = 1'b1;
-  logic         tap_tdi = 1'b0;
+  logic         tap_trst_n;
+  logic         tap_tms;
+  logic         tap_tdi;
   logic         tap_tdo;
   logic         cfg_req = 1'b0;
   logic         cfg_write = 1'b0;
@@ -67,6 +56,8 @@ module rob_bist_netlist_tb;
 
   always #(CFG_HALF) cfg_clk = ~cfg_clk;
   always #(TCK_HALF) tap_tck = ~tap_tck;
+
+  rob_tap_player u_player (.*);
 
   rob_top u_top (
     .clk(clk),
@@ -115,7 +106,7 @@ module rob_bist_netlist_tb;
     .scan_out(scan_out)
   );
 
-  // Bank status, read at the bank pins of the netlist
+  // Bank status at the bank pins of the netlist
   wire [7:0] bank_run = {u_top.u_bank7.bist_run, u_top.u_bank6.bist_run, u_top.u_bank5.bist_run,
                          u_top.u_bank4.bist_run, u_top.u_bank3.bist_run, u_top.u_bank2.bist_run,
                          u_top.u_bank1.bist_run, u_top.u_bank0.bist_run};
@@ -123,47 +114,81 @@ module rob_bist_netlist_tb;
                           u_top.u_bank4.bist_wait, u_top.u_bank3.bist_wait, u_top.u_bank2.bist_wait,
                           u_top.u_bank1.bist_wait, u_top.u_bank0.bist_wait};
 
-  int errors = 0;
-  string step = "reset";
+  int register_mismatches = 0;
+  int register_errors = 0;
+  int register_operations = 0;
+  int mismatch_count [string];
+  int go_checked [8];
+  int go_low [8];
 
-  function automatic void error(string text);
-    errors++;
-    $display("BIST: ERROR in %s: %s", step, text);
-  endfunction
-
-  // Watch which banks run, how many at once and in what order
-  bit        watching = 1'b0;
-  bit        serial_watch = 1'b0;
-  logic [7:0] ran;
-  int        most_running;
-  int        order [$];
-  logic [7:0] active_before = '0;
-  longint    cycle = 0;
+  // Log each run seen at the bank pins: which banks ran, how many at once
+  // and in what order. A run ends after IDLE_CYCLES with no bank active.
+  int         runs_seen = 0;
+  logic [7:0] ran = '0;
+  int         most_running = 0;
+  int         idle = IDLE_CYCLES;
+  string      order = "";
 
   always @(negedge clk) begin
     logic [7:0] active;
-    cycle++;
     active = bank_run | bank_wait;
-    if (watching) begin
-      if ($isunknown(active)) begin
-        error($sformatf("bank run or wait unknown (run %b, wait %b)", bank_run, bank_wait));
-      end else begin
-        ran |= bank_run;
+    if (rst_n && !$isunknown(active)) begin
+      if (active != 0) begin
+        if (idle >= IDLE_CYCLES) begin
+          ran = '0;
+          most_running = 0;
+          order = "";
+          clear_counts();
+        end
+        idle = 0;
+        for (int bank = 0; bank < 8; bank++)
+          if (bank_run[bank] && !ran[bank]) begin
+            ran[bank] = 1'b1;
+            order = {order, $sformatf(" %0d", bank)};
+          end
         if ($countones(bank_run) > most_running)
           most_running = $countones(bank_run);
-        for (int bank = 0; bank < 8; bank++)
-          if (active[bank] && !active_before[bank] && !(bank inside {order}))
-            order.push_back(bank);
-        if (serial_watch && $countones(active) > 1)
-          error($sformatf("banks %b active together in serial BIST", active));
+      end else if (idle < IDLE_CYCLES) begin
+        idle++;
+        if (idle == IDLE_CYCLES) begin
+          runs_seen++;
+          $display("BIST:   run %0d at the bank pins: banks %b ran, at most %0d at once, in the order%s, %0d data and %0d header macros read",
+                   runs_seen, ran, most_running, order, reads_64x64.num(), reads_32x46.num());
+        end
       end
     end
-    active_before = active;
   end
 
-  // Register port
+  // Name the bits of a register for the mismatch summary
+  function automatic string field_name(logic [15:0] address, int position);
+    if (address == 16'h0010)
+      return $sformatf("%s%0d", position >= 24 ? "wait" : position >= 16 ? "done" : position >= 8 ? "go" : "run",
+                       position % 8);
+    if (address == 16'h000C && position == 31)
+      return "busy";
+    return $sformatf("r%04h.%0d", address, position);
+  endfunction
+
+  function automatic void count_field(string name);
+    mismatch_count[name] = mismatch_count.exists(name) ? mismatch_count[name] + 1 : 1;
+  endfunction
+
+  // Count the go bits that a status read checks against 1, and those read low
+  function automatic void count_go(logic [15:0] address, logic [31:0] mask, logic [31:0] expected,
+                                   logic [31:0] rdata);
+    if (address != 16'h0010)
+      return;
+    for (int bank = 0; bank < 8; bank++)
+      if (mask[8 + bank] && expected[8 + bank]) begin
+        go_checked[bank]++;
+        if (rdata[8 + bank] !== 1'b1)
+          go_low[bank]++;
+      end
+  endfunction
+
+  // One register access, a four-phase handshake
   task automatic cfg_access(input bit write, input logic [15:0] address, input logic [31:0] data,
-                            output logic [31:0] rdata, output bit error_bit);
+                            output logic [31:0] rdata, output bit failed);
     int waited;
     @(posedge cfg_clk);
     #(INPUT_SKEW);
@@ -172,313 +197,129 @@ module rob_bist_netlist_tb;
     cfg_addr = address;
     cfg_wdata = data;
     waited = 0;
+    failed = 1'b0;
     do begin
       @(posedge cfg_clk);
       if (++waited > ACCESS_LIMIT) begin
-        error($sformatf("access to %h never acknowledged", address));
+        failed = 1'b1;
         break;
       end
     end while (cfg_ack !== 1'b1);
     rdata = cfg_rdata;
-    error_bit = cfg_error !== 1'b0;
+    if (cfg_error !== 1'b0)
+      failed = 1'b1;
     #(INPUT_SKEW);
     cfg_req = 1'b0;
     @(posedge cfg_clk);
   endtask
 
-  task automatic write_register(logic [15:0] address, logic [31:0] data);
-    logic [31:0] rdata;
-    bit failed;
-    cfg_access(1'b1, address, data, rdata, failed);
-    if (failed)
-      error($sformatf("write of %h to %h ended with cfg_error", data, address));
-  endtask
-
-  task automatic read_register(logic [15:0] address, output logic [31:0] data);
-    bit failed;
-    cfg_access(1'b0, address, '0, data, failed);
-    if (failed)
-      error($sformatf("read of %h ended with cfg_error", address));
-    if ($isunknown(data))
-      error($sformatf("read of %h returned %h", address, data));
-  endtask
-
-  // Step the TAP, with TMS and TDI set after the falling edge and TDO taken at the rising one
-  bit sib_open [9];
-  logic [7:0] tap_mask = '0;
-  bit tap_serial = 1'b0;
-  bit tap_start = 1'b0;
-
-  task automatic tap_step(input bit tms, input bit tdi, output logic tdo);
-    @(negedge tap_tck);
-    tap_tms = tms;
-    tap_tdi = tdi;
-    @(posedge tap_tck);
-    tdo = tap_tdo;
-  endtask
-
-  // Shift a register from Run-Test/Idle back to it, with a marker behind
-  // the contents that shows the register's length
-  task automatic tap_shift(input bit instruction, input int length, input bit contents [$],
-                           output logic captured [$], output bit length_ok);
-    logic tdo;
-    bit stream [$];
-    int total;
-    for (int position = 0; position < 16; position++)
-      stream.push_back(MARKER[position]);
-    stream = {stream, contents};
-    total = stream.size();
-    captured = {};
-    tap_step(1'b1, 1'b0, tdo);
-    if (instruction)
-      tap_step(1'b1, 1'b0, tdo);
-    tap_step(1'b0, 1'b0, tdo);
-    tap_step(1'b0, 1'b0, tdo);
-    for (int position = 0; position < total; position++) begin
-      tap_step(position == total - 1, stream[position], tdo);
-      captured.push_back(tdo);
-    end
-    tap_step(1'b1, 1'b0, tdo);
-    tap_step(1'b0, 1'b0, tdo);
-    length_ok = 1'b1;
-    for (int position = 0; position < 16; position++)
-      if (captured[length + position] !== MARKER[position])
-        length_ok = 1'b0;
-  endtask
-
-  task automatic tap_reset();
-    @(negedge tap_tck);
-    tap_trst_n = 1'b0;
-    tap_tms = 1'b1;
-    repeat (2) @(negedge tap_tck);
-    tap_trst_n = 1'b1;
-    tap_tms = 1'b0;
-    @(posedge tap_tck);
-    foreach (sib_open[sib])
-      sib_open[sib] = 1'b0;
-  endtask
-
-  task automatic tap_instruction(logic [3:0] code);
-    bit contents [$];
-    logic captured [$];
-    bit length_ok;
-    for (int position = 0; position < 4; position++)
-      contents.push_back(code[position]);
-    tap_shift(1'b1, 4, contents, captured, length_ok);
-    if (!length_ok || {captured[3], captured[2], captured[1], captured[0]} !== 4'b0001)
-      error($sformatf("Capture-IR read %b%b%b%b (length %s)", captured[3], captured[2], captured[1],
-                      captured[0], length_ok ? "right" : "wrong"));
-  endtask
-
-  // Shift the segment-insertion network with the sequencer segment and
-  // open_next in the SIBs, and return the open bank segments
-  task automatic tap_network(input bit open_next [9], output logic [7:0] done, output logic [7:0] go,
-                             output logic [7:0] run, output logic [7:0] seen);
-    bit contents [$];
-    logic captured [$];
-    int position [9];
-    bit length_ok;
-    logic [9:0] sequencer;
-    sequencer = {tap_start, tap_serial, tap_mask};
-
-    // Lay out the register from tap_tdo back to tap_tdi
-    for (int sib = 8; sib >= 0; sib--) begin
-      position[sib] = contents.size();
-      if (sib_open[sib]) begin
-        if (sib == 0) begin
-          for (int bit_index = 0; bit_index < 10; bit_index++)
-            contents.push_back(sequencer[bit_index]);
-        end else begin
-          repeat (3) contents.push_back(1'b0);
-        end
-      end
-      contents.push_back(open_next[sib]);
-    end
-    tap_shift(1'b0, contents.size(), contents, captured, length_ok);
-    if (!length_ok)
-      error($sformatf("network register is not %0d bits long", contents.size()));
-
-    // Read the bank segments that were open
-    done = '0;
-    go = '0;
-    run = '0;
-    seen = '0;
-    for (int bank = 0; bank < 8; bank++) begin
-      if (sib_open[bank + 1]) begin
-        done[bank] = captured[position[bank + 1]];
-        go[bank] = captured[position[bank + 1] + 1];
-        run[bank] = captured[position[bank + 1] + 2];
-        seen[bank] = 1'b1;
-      end
-    end
-    foreach (sib_open[sib])
-      sib_open[sib] = open_next[sib];
-  endtask
-
-  // Core reset between runs, so that done and go start at zero
-  task automatic core_reset();
-    @(posedge clk);
-    #(INPUT_SKEW);
-    rst_n = 1'b0;
-    repeat (RESET_CYCLES) @(posedge clk);
-    #(INPUT_SKEW);
-    rst_n = 1'b1;
-    repeat (RESET_CYCLES) @(posedge clk);
-  endtask
-
-  // Count macro accesses from the start, with the clock-gate check on
-  task automatic watch_start(bit serial);
-    clear_counts();
-    clock_errors = 0;
-    clock_check_on = 1'b1;
-    ran = '0;
-    most_running = 0;
-    order = {};
-    serial_watch = serial;
-    watching = 1'b1;
-  endtask
-
-  // Check that March C- reached every word of every macro, with five reads
-  // and five writes a word
-  function automatic void judge_macros();
-    int unsigned fewest_data = '1;
-    int unsigned fewest_header = '1;
-    clock_check_on = 1'b0;
-    foreach (reads_64x64[name])
-      fewest_data = reads_64x64[name] < fewest_data ? reads_64x64[name] : fewest_data;
-    foreach (reads_32x46[name])
-      fewest_header = reads_32x46[name] < fewest_header ? reads_32x46[name] : fewest_header;
-    $display("BIST:   %0d data and %0d header macros read, at least %0d and %0d times", reads_64x64.num(),
-             reads_32x46.num(), fewest_data, fewest_header);
-    if (clock_errors != 0)
-      error($sformatf("%0d macro clock pulses with the enable low", clock_errors));
-    if (reads_64x64.num() != 32 || writes_64x64.num() != 32 || reads_32x46.num() != 8 || writes_32x46.num() != 8)
-      error($sformatf("macros accessed: %0d and %0d of 32 data, %0d and %0d of 8 header (reads, writes)",
-                      reads_64x64.num(), writes_64x64.num(), reads_32x46.num(), writes_32x46.num()));
-    foreach (reads_64x64[name])
-      if (reads_64x64[name] < 5 * 64)
-        error($sformatf("%s read %0d times, expected at least %0d", name, reads_64x64[name], 5 * 64));
-    foreach (writes_64x64[name])
-      if (writes_64x64[name] < 5 * 64)
-        error($sformatf("%s written %0d times, expected at least %0d", name, writes_64x64[name], 5 * 64));
-    foreach (reads_32x46[name])
-      if (reads_32x46[name] < 5 * 32)
-        error($sformatf("%s read %0d times, expected at least %0d", name, reads_32x46[name], 5 * 32));
-    foreach (writes_32x46[name])
-      if (writes_32x46[name] < 5 * 32)
-        error($sformatf("%s written %0d times, expected at least %0d", name, writes_32x46[name], 5 * 32));
+  function automatic void register_mismatch(int line_number, string text, logic [15:0] address,
+                                            logic [31:0] difference);
+    register_mismatches++;
+    for (int position = 0; position < 32; position++)
+      if (difference[position] !== 1'b0)
+        count_field(field_name(address, position));
+    if (register_mismatches <= REPORT_LIMIT)
+      $display("BIST: MISMATCH register table line %0d: %s", line_number, text);
   endfunction
 
-  // Judge the run from the bank pins and from a status word
-  task automatic judge(bit serial, logic [7:0] done, logic [7:0] go, logic [7:0] run, logic [7:0] waiting,
-                       string source);
-    if (watching)
-      judge_macros();
-    watching = 1'b0;
-    if (ran !== 8'hFF)
-      error($sformatf("banks %b never raised run", ~ran));
-    if (!serial && most_running != 8)
-      error($sformatf("at most %0d banks ran at once, expected all 8", most_running));
-    if (serial) begin
-      if (order.size() != 8)
-        error($sformatf("%0d bank starts seen, expected 8", order.size()));
-      for (int index = 0; index < order.size(); index++)
-        if (order[index] != index)
-          error($sformatf("start %0d went to bank %0d", index, order[index]));
+  // Replay the register table
+  task automatic play_register(string path);
+    int file, line_number, fields, limit, reads;
+    string line, operation, address_text, data_text, mask_text, expected_text, limit_text;
+    logic [31:0] address, data, mask, expected, rdata;
+    bit failed;
+    file = $fopen(path, "r");
+    if (file == 0)
+      $fatal(1, "BIST: cannot open register table %s", path);
+    line_number = 0;
+    while ($fgets(line, file) > 0) begin
+      line_number++;
+      if (line.len() == 0 || line.getc(0) == "\n")
+        continue;
+      if (line.getc(0) == "#") begin
+        if (line.len() > 4 && line.substr(0, 2) == "## ")
+          $display("BIST: register port: %s", line.substr(3, line.len() - 2));
+        continue;
+      end
+      fields = $sscanf(line, "%s %s %s %s %s %s", operation, address_text, data_text, mask_text, expected_text,
+                       limit_text);
+      address = '0;
+      data = '0;
+      mask = '0;
+      expected = '0;
+      limit = 0;
+      if (fields != 6
+          || (address_text != "-" && $sscanf(address_text, "%h", address) != 1)
+          || (data_text != "-" && $sscanf(data_text, "%h", data) != 1)
+          || (mask_text != "-" && $sscanf(mask_text, "%h", mask) != 1)
+          || (expected_text != "-" && $sscanf(expected_text, "%h", expected) != 1)
+          || (limit_text != "-" && $sscanf(limit_text, "%d", limit) != 1)) begin
+        register_errors++;
+        $display("BIST: register table line %0d: cannot read '%s'", line_number, line.substr(0, line.len() - 2));
+        continue;
+      end
+      register_operations++;
+      case (operation)
+        "reset": begin
+          @(posedge cfg_clk);
+          #(INPUT_SKEW);
+          rst_n = 1'b0;
+          repeat (limit) @(posedge cfg_clk);
+          #(INPUT_SKEW);
+          rst_n = 1'b1;
+        end
+        "write": begin
+          cfg_access(1'b1, address[15:0], data, rdata, failed);
+          if (failed) begin
+            count_field("access");
+            register_mismatch(line_number, $sformatf("write of %h to %h not acknowledged or refused", data,
+                                                     address[15:0]), 16'hFFFF, '0);
+          end
+        end
+        "read": begin
+          cfg_access(1'b0, address[15:0], '0, rdata, failed);
+          if (failed) begin
+            count_field("access");
+            register_mismatch(line_number, $sformatf("read of %h not acknowledged or refused", address[15:0]),
+                              16'hFFFF, '0);
+          end else begin
+            count_go(address[15:0], mask, expected, rdata);
+            if ((rdata & mask) !== (expected & mask))
+              register_mismatch(line_number, $sformatf("%h reads %h, expected %h under mask %h", address[15:0],
+                                                       rdata, expected, mask), address[15:0], (rdata ^ expected) & mask);
+          end
+        end
+        "poll": begin
+          reads = 0;
+          do begin
+            cfg_access(1'b0, address[15:0], '0, rdata, failed);
+            reads++;
+          end while (!failed && (rdata & mask) !== (expected & mask) && reads < limit);
+          if (failed || (rdata & mask) !== (expected & mask)) begin
+            count_field($sformatf("poll %04h", address[15:0]));
+            register_mismatch(line_number, $sformatf("%h still reads %h after %0d reads, expected %h under mask %h",
+                                                     address[15:0], rdata, reads, expected, mask), 16'hFFFF, '0);
+          end else begin
+            $display("BIST:   %h reads %h after %0d reads", address[15:0], rdata, reads);
+          end
+        end
+        default: begin
+          register_errors++;
+          $display("BIST: register table line %0d: unknown operation '%s'", line_number, operation);
+        end
+      endcase
     end
-    for (int bank = 0; bank < 8; bank++)
-      if (done[bank] !== 1'b1 || go[bank] !== 1'b1 || run[bank] !== 1'b0 || waiting[bank] !== 1'b0)
-        error($sformatf("bank %0d by %s: done %b go %b run %b wait %b, expected done and go", bank, source,
-                        done[bank], go[bank], run[bank], waiting[bank]));
+    $fclose(file);
+    $display("BIST: register port: %0d operations, %0d mismatches, %0d unreadable lines", register_operations,
+             register_mismatches, register_errors);
   endtask
 
-  // BIST started through BIST_CTRL, polled until busy falls
-  task automatic run_by_register(bit serial);
-    logic [31:0] control;
-    logic [31:0] status;
-    int limit;
-    int polls;
-    longint started;
-    step = serial ? "register start, one bank after another" : "register start, all banks together";
-    $display("BIST: %s", step);
-    core_reset();
-    read_register(REG_BIST_STATUS, status);
-    if (status !== 32'd0)
-      error($sformatf("BIST_STATUS %h after core reset", status));
-    watch_start(serial);
-    started = cycle;
-    write_register(REG_BIST_CTRL, {15'd0, 1'b1, 7'd0, serial, 8'hFF});
-    limit = serial ? SERIAL_LIMIT : TOGETHER_LIMIT;
-    polls = 0;
-    do begin
-      read_register(REG_BIST_CTRL, control);
-      if (++polls % 20 == 0) begin
-        read_register(REG_BIST_STATUS, status);
-        $display("BIST:   cycle %0d: status %h (wait, done, go, run)", cycle - started, status);
-      end
-      if (cycle - started > limit) begin
-        error($sformatf("busy still set after %0d cycles", limit));
-        break;
-      end
-    end while (control[31] !== 1'b0);
-    read_register(REG_BIST_STATUS, status);
-    $display("BIST:   finished after %0d cycles: BIST_STATUS %h", cycle - started, status);
-    judge(serial, status[23:16], status[15:8], status[7:0], status[31:24], "BIST_STATUS");
-  endtask
-
-  // BIST started through the TAP, polled through the bank segments
-  task automatic run_by_tap(bit serial);
-    bit all_open [9];
-    logic [7:0] done, go, run, seen;
-    logic [31:0] status;
-    int polls;
-    longint started;
-    step = serial ? "TAP start, one bank after another" : "TAP start, all banks together";
-    $display("BIST: %s", step);
-    core_reset();
-    tap_reset();
-    tap_instruction(IR_MBIST);
-    foreach (all_open[sib])
-      all_open[sib] = 1'b1;
-
-    // Open every SIB, then load the sequencer segment with start low
-    tap_mask = 8'hFF;
-    tap_serial = serial;
-    tap_start = 1'b0;
-    tap_network(all_open, done, go, run, seen);
-    tap_network(all_open, done, go, run, seen);
-    if (seen !== 8'hFF)
-      error($sformatf("bank segments %b not open", ~seen));
-    if (done !== 8'h00 || go !== 8'h00 || run !== 8'h00)
-      error($sformatf("segments read done %b go %b run %b after core reset", done, go, run));
-
-    // Raise start, then poll until every bank is done
-    watch_start(serial);
-    started = cycle;
-    tap_start = 1'b1;
-    tap_network(all_open, done, go, run, seen);
-    polls = 0;
-    do begin
-      tap_network(all_open, done, go, run, seen);
-      $display("BIST:   cycle %0d: done %b go %b run %b", cycle - started, done, go, run);
-      if (++polls > TAP_POLL_LIMIT) begin
-        error($sformatf("banks not done after %0d scans", TAP_POLL_LIMIT));
-        break;
-      end
-    end while (done !== 8'hFF || run !== 8'h00);
-
-    // Read the same state through the registers
-    read_register(REG_BIST_STATUS, status);
-    $display("BIST:   finished after %0d cycles: BIST_STATUS %h", cycle - started, status);
-    judge(serial, done, go, run, 8'h00, "TAP");
-    judge(serial, status[23:16], status[15:8], status[7:0], status[31:24], "BIST_STATUS");
-    tap_start = 1'b0;
-  endtask
-
-  // Macro fault from the plusargs, for the failing case
+  // Macro fault from the plusargs, in every macro or in one bank's first data macro
   initial begin
     string macro;
     int value;
+    int bank;
     if ($value$plusargs("fault_macro=%s", macro)) begin
       fault_on_64x64 = macro == "64x64";
       fault_on_32x46 = macro == "32x46";
@@ -493,56 +334,82 @@ module rob_bist_netlist_tb;
       $display("BIST: fault in every %s macro, word %0d bit %0d stuck at %0d", macro, fault_word, fault_bit,
                fault_value);
     end
+    if ($value$plusargs("fault_bank=%d", bank)) begin
+      if (!$value$plusargs("fault_value=%d", value))
+        value = 1;
+      $display("BIST: fault in bank %0d, read data bit %0d of u_data0 stuck at %0d", bank, FAULT_BIT, value[0]);
+      case (bank)
+        0: force u_top.u_bank0.u_data0_u_macro.rdata_out[FAULT_BIT] = value[0];
+        1: force u_top.u_bank1.u_data0_u_macro.rdata_out[FAULT_BIT] = value[0];
+        2: force u_top.u_bank2.u_data0_u_macro.rdata_out[FAULT_BIT] = value[0];
+        3: force u_top.u_bank3.u_data0_u_macro.rdata_out[FAULT_BIT] = value[0];
+        4: force u_top.u_bank4.u_data0_u_macro.rdata_out[FAULT_BIT] = value[0];
+        5: force u_top.u_bank5.u_data0_u_macro.rdata_out[FAULT_BIT] = value[0];
+        6: force u_top.u_bank6.u_data0_u_macro.rdata_out[FAULT_BIT] = value[0];
+        7: force u_top.u_bank7.u_data0_u_macro.rdata_out[FAULT_BIT] = value[0];
+        default: $fatal(1, "BIST: +fault_bank must be 0 to 7");
+      endcase
+    end
   end
 
   initial begin
-    logic [31:0] data;
+    string register_path;
+    string tap_path;
+    string fields;
+    int tap_errors;
+    int total;
+    if (!$value$plusargs("register=%s", register_path) || !$value$plusargs("tap=%s", tap_path))
+      $fatal(1, "BIST: +register=FILE and +tap=FILE are needed");
+
+    // Power-on reset of every domain; the TAP's own reset is in its file
     $display("BIST: reset");
     repeat (RESET_CYCLES) @(posedge clk);
     #(INPUT_SKEW);
     rst_n = 1'b1;
     cfg_rst_n = 1'b1;
-    tap_trst_n = 1'b1;
     repeat (RESET_CYCLES) @(posedge clk);
+    clock_errors = 0;
+    clock_check_on = 1'b1;
 
-    // Reach the registers and the TAP
-    step = "access";
-    read_register(REG_ID, data);
-    if (data !== ID_VALUE)
-      error($sformatf("ID reads %h, expected %h", data, ID_VALUE));
-    tap_reset();
-    begin
-      bit contents [$];
-      logic captured [$];
-      bit length_ok;
-      logic [31:0] idcode;
-      for (int position = 0; position < 32; position++)
-        contents.push_back(1'b0);
-      tap_shift(1'b0, 32, contents, captured, length_ok);
-      for (int position = 0; position < 32; position++)
-        idcode[position] = captured[position];
-      if (!length_ok || idcode !== IDCODE_VALUE)
-        error($sformatf("IDCODE reads %h, expected %h", idcode, IDCODE_VALUE));
+    play_register(register_path);
+    u_player.play(tap_path, tap_errors);
+    clock_check_on = 1'b0;
+
+    // Sum up the mismatches by field, register bits and TAP labels together
+    foreach (u_player.mismatch_count[label])
+      mismatch_count[label] = (mismatch_count.exists(label) ? mismatch_count[label] : 0)
+                              + u_player.mismatch_count[label];
+    for (int bank = 0; bank < 8; bank++) begin
+      string label;
+      label = $sformatf("go%0d", bank);
+      if (u_player.checked_count.exists(label))
+        go_checked[bank] += u_player.checked_count[label];
+      if (u_player.mismatch_count.exists(label))
+        go_low[bank] += u_player.mismatch_count[label];
+      $display("BIST: go of bank %0d checked %0d times, read low %0d times", bank, go_checked[bank], go_low[bank]);
     end
-    $display("BIST: register port and TAP answer (errors so far %0d)", errors);
-
-    run_by_register(1'b0);
-    run_by_register(1'b1);
-    run_by_tap(1'b0);
-    run_by_tap(1'b1);
-
-    if (errors == 0) begin
-      $display("BIST PASS: eight banks together and one after another, by BIST_CTRL and by the TAP");
+    fields = "";
+    foreach (mismatch_count[name])
+      fields = {fields, fields == "" ? "" : " ", name};
+    if (fields != "")
+      $display("BIST: mismatched fields: %s", fields);
+    total = register_mismatches + register_errors + tap_errors + clock_errors;
+    $display("BIST: %0d runs seen at the bank pins, %0d macro clock pulses with the enable low", runs_seen,
+             clock_errors);
+    if (total == 0 && register_operations > 0 && u_player.checked > 0) begin
+      $display("BIST PASS: %0d register operations and %0d TCK cycles (%0d TDO bits) as the pattern files give them",
+               register_operations, u_player.cycles, u_player.checked);
       $finish;
     end
-    $display("BIST FAIL: %0d errors", errors);
+    $display("BIST FAIL: %0d register mismatches, %0d unreadable register lines, %0d TAP errors, %0d clock errors",
+             register_mismatches, register_errors, tap_errors, clock_errors);
     $fatal(1, "BIST: failed");
   end
 
   // Stop a run that hangs
   initial begin
     #(64'd2_000_000_000);
-    $display("BIST FAIL: time-out in %s", step);
+    $display("BIST FAIL: time-out");
     $fatal(1, "BIST: time-out");
   end
 

@@ -4,28 +4,46 @@
 
 // Shift engine and chain checker
 module rob_scan_shift #(
-  parameter int WIDTH = 12
+  parameter int WIDTH = 12,
+  parameter int DEPTH = 512
 ) (
   output logic             clk,
   output logic             cfg_clk,
   output logic             test_mode,
   output logic             scan_en,
   output logic [WIDTH-1:0] scan_in,
-  input  logic [WIDTH-1:0] scan_out
+  input  logic [WIDTH-1:0] scan_out,
+  input  logic [DEPTH-1:0] state [WIDTH]
 );
 
   localparam realtime HALF_PERIOD = 5.0ns;
   localparam realtime SAMPLE_LEAD = 1.0ns;
-  localparam int MAX_CYCLES = 8192;
+  localparam int MAX_CYCLES = 2048;
+  localparam int MARGIN = 8;
+  localparam int BANK_CHAINS = 12;
 
-  logic [WIDTH-1:0] pattern [MAX_CYCLES];
+  // Chains as the chain files give them
+  bit               chain_used [WIDTH];
+  int               chain_length [WIDTH];
+  int               chain_inversion [WIDTH];
+  int               chain_cells [WIDTH];
+  int               chain_segments [WIDTH];
+  int               chain_lockups [WIDTH];
+  logic [DEPTH-1:0] chain_parity [WIDTH];
+  string            chain_name [WIDTH];
+  int               chain_bank_chain [WIDTH];
+  int               chain_entry [WIDTH];
+  logic [DEPTH-1:0] bank_parity [BANK_CHAINS];
+  int               bank_cells [BANK_CHAINS];
+  int               format_errors = 0;
+
+  // Stimulus and what was seen
+  logic             drive [MAX_CYCLES];
   logic [WIDTH-1:0] seen [MAX_CYCLES];
-  int    cycles;
-  int    flush;
-  bit    chain_used [WIDTH];
-  int    chain_length [WIDTH];
-  int    chain_inversion [WIDTH];
-  string chain_name [WIDTH];
+  int               cycles;
+  int               walk_start;
+  int               cell_errors [WIDTH];
+  string            cell_first_error [WIDTH];
 
   // Run clk and cfg_clk in step, as in the shift mode
   initial begin
@@ -38,117 +56,220 @@ module rob_scan_shift #(
     end
   end
 
-  // Read the chain table of scan port, flops, inversion and name
-  task automatic read_chains(string path);
-    int file, port, length, inversion, count;
-    string name;
+  function automatic void format_error(string path, int line_number, string text);
+    format_errors++;
+    $display("SCAN: %s:%0d: %s", path, line_number, text);
+  endfunction
+
+  // Read a chain file, the level's own or the bank's for the chains through banks
+  task automatic read_chain_file(string path, bit bank_file);
+    int file, line_number, fields, number, length, lockups, buffers, inversion, position, parity, bank_chain;
+    string line, kind, in_name, out_name, cell_name, pin, clock, clock_edge;
+    int first, last, after;
     file = $fopen(path, "r");
     if (file == 0)
-      $fatal(1, "SCAN: cannot open chain table %s", path);
-    count = 0;
-    while ($fscanf(file, "%d %d %d %s", port, length, inversion, name) == 4) begin
-      if (port < 0 || port >= WIDTH || chain_used[port])
-        $fatal(1, "SCAN: chain table line %0d names scan port %0d twice or out of range", count + 1, port);
-      chain_used[port] = 1'b1;
-      chain_length[port] = length;
-      chain_inversion[port] = inversion;
-      chain_name[port] = name;
-      count++;
+      $fatal(1, "SCAN: cannot open chain file %s", path);
+    line_number = 0;
+    while ($fgets(line, file) > 0) begin
+      line_number++;
+      if ($sscanf(line, "%s", kind) != 1 || kind.getc(0) == "#")
+        continue;
+      case (kind)
+        "design": ;
+        "chain": begin
+          fields = $sscanf(line, "%s %d %s %s %d %d %d %d", kind, number, in_name, out_name, length, lockups,
+                           buffers, inversion);
+          if (fields != 8 || length < 1 || length >= DEPTH) begin
+            format_error(path, line_number, "cannot read the chain line");
+          end else if (bank_file) begin
+            if (number < 0 || number >= BANK_CHAINS)
+              format_error(path, line_number, $sformatf("bank chain %0d out of range", number));
+          end else if (number < 0 || number >= WIDTH || chain_used[number]) begin
+            format_error(path, line_number, $sformatf("chain %0d out of range or given twice", number));
+          end else if (in_name != $sformatf("scan_in[%0d]", number) || out_name != $sformatf("scan_out[%0d]", number)) begin
+            format_error(path, line_number, $sformatf("chain %0d names ports %s and %s", number, in_name, out_name));
+          end else begin
+            chain_used[number] = 1'b1;
+            chain_length[number] = length;
+            chain_inversion[number] = inversion;
+            chain_bank_chain[number] = -1;
+            chain_name[number] = $sformatf("%0d", number);
+          end
+        end
+        "segment": begin
+          if ($sscanf(line, "%s %d %d %d %s %s", kind, number, first, last, clock, clock_edge) != 6)
+            format_error(path, line_number, "cannot read the segment line");
+          else if (!bank_file && number >= 0 && number < WIDTH)
+            chain_segments[number]++;
+        end
+        "lockup": begin
+          if ($sscanf(line, "%s %d %d %s %s %s", kind, number, after, cell_name, clock, clock_edge) != 6)
+            format_error(path, line_number, "cannot read the lockup line");
+          else if (!bank_file && number >= 0 && number < WIDTH)
+            chain_lockups[number]++;
+        end
+        "cell": begin
+          fields = $sscanf(line, "%s %d %d %s %s %d", kind, number, position, cell_name, pin, parity);
+          if (fields != 6 || position < 0 || position >= DEPTH) begin
+            format_error(path, line_number, "cannot read the cell line");
+          end else if (bank_file) begin
+            if (number >= 0 && number < BANK_CHAINS && position == bank_cells[number]) begin
+              bank_parity[number][position] = parity[0];
+              bank_cells[number]++;
+            end else begin
+              format_error(path, line_number, "cell out of order");
+            end
+          end else if (number >= 0 && number < WIDTH && chain_used[number] && position == chain_cells[number]) begin
+            chain_parity[number][position] = parity[0];
+            chain_cells[number]++;
+          end else begin
+            format_error(path, line_number, "cell out of order or before its chain");
+          end
+        end
+        "bank": begin
+          if ($sscanf(line, "%s %d %s %d %d", kind, number, cell_name, bank_chain, parity) != 5 || bank_file
+              || number < 0 || number >= WIDTH || !chain_used[number] || bank_chain < 0 || bank_chain >= BANK_CHAINS) begin
+            format_error(path, line_number, "cannot read the bank line");
+          end else begin
+            chain_bank_chain[number] = bank_chain;
+            chain_entry[number] = parity;
+            chain_name[number] = $sformatf("%0d (%s chain %0d)", number, cell_name, bank_chain);
+          end
+        end
+        default: format_error(path, line_number, $sformatf("unknown record '%s'", kind));
+      endcase
     end
     $fclose(file);
-    if (count == 0)
-      $fatal(1, "SCAN: no chains in %s", path);
-    $display("SCAN: %0d chains read from %s", count, path);
+    $display("SCAN: read %s (%0d lines)", path, line_number);
   endtask
 
-  // Read the shift pattern, one word of scan_in a cycle
-  task automatic read_pattern(string path);
-    int file;
-    logic [WIDTH-1:0] word;
-    file = $fopen(path, "r");
-    if (file == 0)
-      $fatal(1, "SCAN: cannot open pattern %s", path);
-    if ($fscanf(file, "%d %d", cycles, flush) != 2 || cycles > MAX_CYCLES || flush >= cycles)
-      $fatal(1, "SCAN: bad pattern header in %s", path);
-    for (int cycle = 0; cycle < cycles; cycle++) begin
-      if ($fscanf(file, "%h", word) != 1)
-        $fatal(1, "SCAN: pattern %s ends at cycle %0d of %0d", path, cycle, cycles);
-      pattern[cycle] = word;
+  // Give the chains through banks the bank's cells, behind the top's entry parity
+  task automatic complete_chains();
+    for (int port = 0; port < WIDTH; port++) begin
+      int bank_chain;
+      if (!chain_used[port] || chain_bank_chain[port] < 0)
+        continue;
+      bank_chain = chain_bank_chain[port];
+      if (bank_cells[bank_chain] != chain_length[port])
+        $display("SCAN: chain %0d gives length %0d, and bank chain %0d holds %0d cells", port, chain_length[port],
+                 bank_chain, bank_cells[bank_chain]);
+      chain_cells[port] = bank_cells[bank_chain];
+      chain_parity[port] = bank_parity[bank_chain] ^ {DEPTH{chain_entry[port][0]}};
     end
-    $fclose(file);
-    $display("SCAN: %0d shift cycles, the first %0d a flush of zeros", cycles, flush);
   endtask
 
-  // Measure a chain's length from the first one of the data and its
-  // inversion from the flushed value
+  // Lay out the stimulus: the flush (0011 repeated) and then a one walking
+  // through zeros, each as long as the longest chain and a few cycles more
+  task automatic build_stimulus();
+    int longest;
+    longest = 0;
+    for (int port = 0; port < WIDTH; port++)
+      if (chain_used[port] && chain_length[port] > longest)
+        longest = chain_length[port];
+    walk_start = longest + MARGIN;
+    cycles = 2 * walk_start;
+    if (cycles > MAX_CYCLES)
+      $fatal(1, "SCAN: %0d cycles exceed the testbench's %0d", cycles, MAX_CYCLES);
+    for (int cycle = 0; cycle < walk_start; cycle++)
+      drive[cycle] = cycle % 4 >= 2;
+    for (int cycle = walk_start; cycle < cycles; cycle++)
+      drive[cycle] = cycle == walk_start;
+    $display("SCAN: %0d shift cycles, a flush of 0011 for %0d and then a walking one", cycles, walk_start);
+  endtask
+
+  // Compare every scan flop with the bit it should hold, given its position and parity
+  function automatic void check_cells(int cycle, logic [DEPTH-1:0] history, logic [DEPTH-1:0] known);
+    for (int port = 0; port < WIDTH; port++) begin
+      logic [DEPTH-1:0] mask;
+      logic [DEPTH-1:0] expected;
+      if (!chain_used[port])
+        continue;
+      mask = known & ((DEPTH'(1) << chain_cells[port]) - 1);
+      expected = (history ^ chain_parity[port]) & mask;
+      if ((state[port] & mask) !== expected) begin
+        if (cell_errors[port] == 0)
+          for (int position = 0; position < chain_cells[port]; position++)
+            if (mask[position] && state[port][position] !== expected[position]) begin
+              cell_first_error[port] = $sformatf("cycle %0d: cell %0d holds %b, expected %b", cycle, position,
+                                                 state[port][position], expected[position]);
+              break;
+            end
+        cell_errors[port]++;
+      end
+    end
+  endfunction
+
+  // Find the delay and inversion that explain a chain's output, for the report
+  function automatic string measure(int port);
+    for (int delay = 1; delay < walk_start; delay++)
+      for (int inversion = 0; inversion < 2; inversion++) begin
+        bit fits = 1'b1;
+        for (int cycle = delay; cycle < cycles && fits; cycle++)
+          if (seen[cycle][port] !== (drive[cycle - delay] ^ inversion[0]))
+            fits = 1'b0;
+        if (fits)
+          return $sformatf("measured %0d, inversion %0d", delay, inversion);
+      end
+    return "no length fits the output";
+  endfunction
+
+  // Check one chain at its scan_out port and through its cells
   function automatic bit check_chain(int port);
-    logic flushed;
-    int measured;
     string verdict;
-    flushed = seen[flush][port];
-    measured = -1;
+    int length;
     verdict = "";
-    if ($isunknown(flushed)) begin
-      verdict = "output unknown at the end of the flush";
-    end else begin
-      for (int cycle = flush; cycle < cycles; cycle++) begin
-        if ($isunknown(seen[cycle][port])) begin
-          verdict = $sformatf("output unknown at cycle %0d", cycle);
-          break;
-        end
-        if (seen[cycle][port] !== flushed) begin
-          measured = cycle - flush;
-          break;
-        end
+    length = chain_length[port];
+    if (chain_cells[port] != length)
+      verdict = $sformatf("file gives length %0d and %0d cells; ", length, chain_cells[port]);
+    for (int cycle = length; cycle < cycles; cycle++)
+      if (seen[cycle][port] !== (drive[cycle - length] ^ chain_inversion[port][0])) begin
+        verdict = {verdict, $sformatf("scan_out reads %b at cycle %0d, expected %b for length %0d (%s); ",
+                                      seen[cycle][port], cycle, drive[cycle - length] ^ chain_inversion[port][0],
+                                      length, measure(port))};
+        break;
       end
-      if (verdict == "" && measured < 0)
-        verdict = $sformatf("passes no data (output stays %b)", flushed);
-    end
-
-    // Compare every later bit with the input it should carry
-    if (verdict == "") begin
-      for (int cycle = flush; cycle < cycles; cycle++) begin
-        logic expected;
-        expected = pattern[cycle - measured][port] ^ flushed;
-        if (seen[cycle][port] !== expected) begin
-          verdict = $sformatf("cycle %0d reads %b, expected %b", cycle, seen[cycle][port], expected);
-          break;
-        end
-      end
-    end
-    if (verdict == "" && measured != chain_length[port])
-      verdict = $sformatf("length %0d, the chain file gives %0d", measured, chain_length[port]);
-    if (verdict == "" && chain_inversion[port] > 1)
-      verdict = "inversion unknown, the chain does not match the netlist";
-    if (verdict == "" && flushed != chain_inversion[port][0])
-      verdict = $sformatf("inversion %0d, expected %0d", flushed, chain_inversion[port]);
-
-    $display("SCAN: chain %s  scan %0d  file %0d  measured %0d  inversion %0d/%0d  %s",
-             chain_name[port], port, chain_length[port], measured, flushed, chain_inversion[port],
-             verdict == "" ? "pass" : {"FAIL: ", verdict});
+    if (cell_errors[port] != 0)
+      verdict = {verdict, $sformatf("%0d cycles with a cell out of order, first at %s; ", cell_errors[port],
+                                    cell_first_error[port])};
+    $display("SCAN: chain %s  length %0d  inversion %0d  cells %0d  segments %0d  lockups %0d  %s", chain_name[port],
+             length, chain_inversion[port], chain_cells[port], chain_segments[port], chain_lockups[port],
+             verdict == "" ? "pass" : {"FAIL: ", verdict.substr(0, verdict.len() - 3)});
     return verdict == "";
   endfunction
 
   initial begin
     string chain_path;
-    string pattern_path;
+    string bank_path;
+    logic [DEPTH-1:0] history;
+    logic [DEPTH-1:0] known;
     int failed;
     int checked;
     test_mode = 1'b1;
     scan_en = 1'b1;
     scan_in = '0;
-    if (!$value$plusargs("chains=%s", chain_path) || !$value$plusargs("pattern=%s", pattern_path))
-      $fatal(1, "SCAN: +chains=FILE and +pattern=FILE are needed");
-    read_chains(chain_path);
-    read_pattern(pattern_path);
+    if (!$value$plusargs("chains=%s", chain_path))
+      $fatal(1, "SCAN: +chains=FILE is needed");
+    read_chain_file(chain_path, 1'b0);
+    if ($value$plusargs("bank_chains=%s", bank_path))
+      read_chain_file(bank_path, 1'b1);
+    complete_chains();
+    if (format_errors != 0)
+      $fatal(1, "SCAN: %0d unreadable lines in the chain files", format_errors);
+    build_stimulus();
 
-    // Drive scan_in after the falling edge and sample scan_out just before the rising one
+    // Drive scan_in after the falling edge, then sample scan_out and every
+    // scan flop just before the rising edge
+    history = '0;
+    known = '0;
     for (int cycle = 0; cycle < cycles; cycle++) begin
       @(negedge clk);
-      scan_in = pattern[cycle];
+      scan_in = {WIDTH{drive[cycle]}};
       #(HALF_PERIOD - SAMPLE_LEAD);
       seen[cycle] = scan_out;
-      if (cycle % 250 == 0)
+      check_cells(cycle, history, known);
+      history = {history[DEPTH-2:0], drive[cycle]};
+      known = {known[DEPTH-2:0], 1'b1};
+      if (cycle % 100 == 0)
         $display("SCAN: cycle %0d of %0d", cycle, cycles);
     end
 
@@ -157,7 +278,7 @@ module rob_scan_shift #(
     checked = 0;
     for (int port = 0; port < WIDTH; port++) begin
       if (!chain_used[port]) begin
-        $display("SCAN: scan port %0d has no chain in the table", port);
+        $display("SCAN: scan port %0d has no chain in the file", port);
         failed++;
         continue;
       end
@@ -166,7 +287,8 @@ module rob_scan_shift #(
         failed++;
     end
     if (failed == 0) begin
-      $display("SCAN PASS: %0d chains", checked);
+      $display("SCAN PASS: %0d chains, lengths, order and parity of every scan flop as the chain files give them",
+               checked);
       $finish;
     end
     $display("SCAN FAIL: %0d of %0d chains", failed, WIDTH);
@@ -184,6 +306,9 @@ module rob_scan_shift_bank_tb;
   logic        scan_en;
   logic [11:0] scan_in;
   logic [11:0] scan_out;
+  logic [511:0] state [12];
+
+  rob_scan_probe #(.WIDTH(12)) u_probe (.state(state));
 
   rob_scan_shift #(.WIDTH(12)) u_shift (.*);
 
@@ -228,6 +353,9 @@ module rob_scan_shift_top_tb;
   logic         scan_en;
   logic [107:0] scan_in;
   logic [107:0] scan_out;
+  logic [511:0] state [108];
+
+  rob_scan_probe #(.WIDTH(108)) u_probe (.state(state));
 
   rob_scan_shift #(.WIDTH(108)) u_shift (.*);
 
