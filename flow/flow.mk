@@ -85,7 +85,7 @@ define judge_modes
 	@cat $(3)/judge_*.summary
 endef
 
-.PHONY: place-bank abstract-bank place-top check-floorplan images
+.PHONY: place-bank abstract-bank place-top check-floorplan
 
 place-bank:
 	$(call take_netlist,$(BANK_RESULTS),$(BANK_NETLIST),$(BANK_SDC))
@@ -128,19 +128,6 @@ check-floorplan:
 	    --lef $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
 	    --lef $(TOP_WORK)/bank/rob_bank.lef
 
-# Pictures of the placed levels, drawn from their DEFs
-PLATFORM_LEF := $(FLOW_HOME)/platforms/asap7/lef
-CELL_LEFS := $(PLATFORM_LEF)/asap7_tech_1x_201209.lef $(PLATFORM_LEF)/asap7sc7p5t_28_R_1x_220121a.lef \
-    $(PLATFORM_LEF)/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef
-
-images:
-	DEF_FILE=$(BANK_RESULTS)/3_5_place_dp.def IMAGE_FILE=$(BANK_WORK)/rob_bank_placed.png \
-	    LEF_FILES="$(CELL_LEFS) $(PLATFORM_LEF)/fakeregfile_64x64.lef $(PLATFORM_LEF)/fakeregfile_32x46.lef" \
-	    $(PYTHON) $(FLOW_SCRIPTS)/save_image.py
-	DEF_FILE=$(TOP_RESULTS)/3_5_place_dp.def IMAGE_FILE=$(TOP_WORK)/rob_top_placed.png \
-	    LEF_FILES="$(CELL_LEFS) $(TOP_WORK)/bank/rob_bank.lef" \
-	    $(PYTHON) $(FLOW_SCRIPTS)/save_image.py
-
 # Feed points of both levels for the sign-off IR check, written into the
 # sign-off configuration from the final layouts
 .PHONY: power-sources power-sources-check
@@ -157,16 +144,6 @@ power-sources-check:
 	diff -q signoff/rob_top_power.toml build/power_sources/rob_top_power.toml
 	diff -q signoff/rob_bank_power.toml build/power_sources/rob_bank_power.toml
 	@echo "power-sources-check: the committed feed points match the layouts"
-
-# Pictures of the routed levels, for the documents
-.PHONY: images-routed
-images-routed:
-	DEF_FILE=$(BANK_RESULTS)/6_final.def IMAGE_FILE=$(BANK_WORK)/rob_bank_routed.png IMAGE_SIZE=800 \
-	    LEF_FILES="$(CELL_LEFS) $(PLATFORM_LEF)/fakeregfile_64x64.lef $(PLATFORM_LEF)/fakeregfile_32x46.lef" \
-	    $(PYTHON) $(FLOW_SCRIPTS)/save_image.py
-	DEF_FILE=$(TOP_RESULTS)/6_final.def IMAGE_FILE=$(TOP_WORK)/rob_top_routed.png IMAGE_SIZE=800 \
-	    LEF_FILES="$(CELL_LEFS) $(TOP_WORK)/bank/rob_bank.lef" \
-	    $(PYTHON) $(FLOW_SCRIPTS)/save_image.py
 
 # Bank clock tree, routing, ECO and views
 

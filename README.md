@@ -9,7 +9,7 @@ register-file macros, and an IEEE 1149.1 test port. It is built in ASAP7 at
 900 MHz as eight copies of one bank partition (`rob_bank`) under a top
 (`rob_top`).
 
-![Routed top](doc/images/rob_top_routed.png)
+![The routed top: eight banks, their register files, the spine and the sensor keep-out](doc/images/rob_top_layout.png)
 
 The specification is [doc/specification.rst](doc/specification.rst), the
 ports and registers are in [doc/interface.rst](doc/interface.rst), and the
