@@ -5,12 +5,16 @@ add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# Spine rails and straps, with the supply pins on the M9 straps where the bumps land
+# Spine rails and straps, with the supply pins on the M9 straps where the bumps land.
+# The spine's cells draw little, and the via stacks from the rails up to each
+# M5 strap block M4 tracks, so the M5 and M6 straps come every 10.8 um. At
+# 5.4 um the spine's buses were one M4 track short below the keep-out and
+# beside bank 6.
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 0.3
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 0.513
 
 # Mesh over the die
 # The M8 and M9 straps come every 6.4 um, so that a 16 um bump pad lands on
