@@ -103,7 +103,7 @@ abstract-bank: place-bank
 	    ABSTRACT_CORNER=$$corner ABSTRACT_DIR=$(BANK_WORK)/abstract run > /dev/null; \
 	done
 
-place-top: $(CURDIR)/build/rob_bank/views/rob_bank.lef
+place-top: views-bank
 	$(call take_netlist,$(TOP_RESULTS),$(TOP_NETLIST),$(TOP_SDC))
 	$(call drop_stale,$(TOP_RESULTS),$(TOP_HOOKS),$(CURDIR)/flow/rob_top/config.mk)
 	$(call take_views,$(BANK_VIEWS),$(TOP_WORK)/bank,$(TOP_RESULTS))
