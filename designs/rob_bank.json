@@ -31,6 +31,7 @@
  "bench": {
   "top": "rob_tb",
   "files": [
+   "rtl/rob_reset_sync.sv",
    "rtl/rob_req_steer.sv",
    "rtl/rob_tail_table.sv",
    "rtl/rob_retire_arb.sv",
