@@ -1,11 +1,12 @@
 # Top global route set-up
 
-# Keep a quarter of M2 for pin access, and 15% of M3 to M7. With a fifth the
-# route ended one track over on four horizontal gcell edges below the keep-out
-# and at the mouth of the channel between banks 6 and 7, where the router
-# still had free tracks, while the die as a whole used 16% of its tracks.
-set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER) 0.25
-set_global_routing_layer_adjustment M3-$::env(MAX_ROUTING_LAYER) 0.15
+# Keep a fifth of M2 for pin access and a tenth of M3 to M7 for the detailed
+# router. The spine's buses pass the keep-out through two 28 um corridors, and
+# with 15% or more kept on M3 to M7 the route ended one track over on a few
+# horizontal gcell edges at the keep-out's corners and beside banks 6 and 7,
+# where the router still had free tracks, while the die used 16% of its tracks.
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER) 0.20
+set_global_routing_layer_adjustment M3-$::env(MAX_ROUTING_LAYER) 0.10
 
 # Repair in every mode
 source [file join [file dirname [info script]] top_cts_modes.tcl]
