@@ -594,11 +594,11 @@ scoreboard and slot state near the pins. Bank signals use M1 to M6.
 Top
 ---
 
-The top is a 1.6:1 rectangle of about 423 by 265 um with a 6 um ring. Four
+The top is a 1.6:1 rectangle of about 417 by 261 um with a 6 um ring. Four
 banks form the north row (R0) and four the south row (MX), with 12 um channels
 between the banks of a row. Every bank's pin edge faces the horizontal spine
 through the middle. The floorplan script derives the outline from the bank's
-placed outline (93.744 by 85.860 um), as below.
+outline (92.286 by 83.700 um), as below.
 
 .. list-table::
    :header-rows: 1
@@ -606,22 +606,25 @@ placed outline (93.744 by 85.860 um), as below.
 
    * - Dimension
      - Derivation
-   * - Width 423.04 um
-     - 6 + 4 x 93.744 + 3 x 11.988 + 6, the channel rounded to the placement grid
-   * - Height 264.60 um
-     - the width over 1.6, rounded to the row grid
+   * - Width 417.204 um
+     - 6.048 + 4 x 92.286 + 3 x 11.988 + 6.048, the ring and channel rounded
+       to the placement grid
+   * - Height 260.820 um
+     - the width over 1.6, with the core rounded up to pairs of rows inside
+       a 6.21 um ring
+   * - Die area
+     - 108,815 um2
    * - Spine
-     - 264.60 - 2 x 6 - 2 x 85.86 = 80.46 um
+     - 260.82 - 2 x 6.21 - 2 x 83.70 = 81.00 um
    * - Sensor keep-out
      - 25 by 25 um centered at 40% of the width and half the height, spanning
-       x = 156.7 to 181.7 and y = 119.8 to 144.8 um
+       x = 154.4 to 179.4 and y = 117.9 to 142.9 um
    * - Lanes beside the keep-out
-     - about 27.7 um above and below it, inside the spine
+     - 28.0 um above and below it, inside the spine
 
 The keep-out lies inside the spine, between the two banks of the second
-column, and blocks placement and routing on M1 to M7. The top's 11,138 cells
-(1,630 um2 at the first synthesis) take a small part of the spine's
-31,700 um2.
+column, and blocks placement and routing on M1 to M7. The top's 11,121 cells
+(1,628 um2 at synthesis) take a small part of the spine's 33,800 um2.
 The spine is therefore sized by its wiring, and its spare area takes decap
 cells. The request and response ports sit at the west end of the spine, and
 the downstream and return ports at the east end. The arbiter and the tail
@@ -832,6 +835,35 @@ grid in the spine. Each bank is fed where the top's grid lands on its M6 pins.
 Bumps sit every 50 um over the die, VDD and VSS alternating, which puts 18 to
 20 VDD bumps on the die depending on where the bump grid falls. Each bump is
 modeled as the M9 points under its pad.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 20 48
+
+   * - Level
+     - Layer
+     - Width, pitch (um)
+     - Purpose
+   * - bank
+     - M5
+     - 0.12, 2.7
+     - straps over the rails and across the macros' M4 rails
+   * - bank
+     - M6
+     - 0.288, 5.4
+     - straps and the bank's supply pins
+   * - top
+     - M5, M6
+     - 0.12 and 0.288, 10.8
+     - spine straps over the rails, sparse because their via stacks block M4
+   * - top
+     - M7
+     - 0.62, 10.8
+     - straps that land on the banks' M6 pins, just under the 0.64 um limit
+   * - top
+     - M8, M9
+     - 1.92, 6.4
+     - mesh over the die, two or three straps of each net under every bump
 
 Static drop is limited to 3% per rail at 1.25 times the worst of three
 workloads: sustained traffic, all eight BIST controllers together, and scan
