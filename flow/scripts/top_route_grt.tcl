@@ -1,11 +1,13 @@
 # Top global route set-up
 
-# Keep a fifth of M2 for pin access and a tenth of M3 to M7 for the detailed
+# Keep 15% of M2 for pin access and a tenth of M3 to M7 for the detailed
 # router. The spine's buses pass the keep-out through two 28 um corridors, and
 # with 15% or more kept on M3 to M7 the route ended one track over on a few
 # horizontal gcell edges at the keep-out's corners and beside banks 6 and 7,
 # where the router still had free tracks, while the die used 16% of its tracks.
-set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER) 0.20
+# With a fifth of M2 kept, the buffers of timing repair left one track over at
+# the keep-out's south-west corner.
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER) 0.15
 set_global_routing_layer_adjustment M3-$::env(MAX_ROUTING_LAYER) 0.10
 
 # Repair in every mode
