@@ -55,3 +55,4 @@ ci:
 -include flow/checks.mk
 -include flow/handoff_test.mk
 -include flow/images.mk
+-include tb/invariants.mk

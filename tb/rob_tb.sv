@@ -64,6 +64,13 @@ module rob_tb;
     .tap_tms(tap_tms), .tap_tdi(tap_tdi), .tap_tdo(tap_tdo),
     .test_mode(test_mode), .scan_en(scan_en), .scan_in(scan_in), .scan_out(scan_out));
 
+  // Assertions on signals inside the design, behind the equivalent mutants
+  // (tb/rob_invariants.sv). The sign-off bench may not reach inside dut, so
+  // they are built only with ROB_INVARIANTS (tools/bench_invariants.sh).
+`ifdef ROB_INVARIANTS
+  rob_invariants u_invariants ();
+`endif
+
   rob_reference reference = new();
   rob_registers registers = new();
 
