@@ -23,10 +23,15 @@ set core [$block getCoreArea]
 set column [odb::dbBlockage_create $block [expr {$x1 - $halo}] [$core yMin] [expr {$x2 + $halo}] [$core yMax]]
 $column setSoft
 
-# Block routing on every signal layer
+# Block routing on every signal layer. The grid generator ends the M7 supply
+# straps that it cuts at the obstruction up to 0.24 um inside it, so M7 is
+# blocked 1 um wider to keep the straps out of the keep-out itself.
 set tech [[ord::get_db] getTech]
+set strap_margin [expr {round(1.0 * $dbu)}]
 foreach name $::env(KEEPOUT_LAYERS) {
-  odb::dbObstruction_create $block [$tech findLayer $name] $x1 $y1 $x2 $y2
+  set margin [expr {$name eq "M7" ? $strap_margin : 0}]
+  odb::dbObstruction_create $block [$tech findLayer $name] [expr {$x1 - $margin}] [expr {$y1 - $margin}] \
+    [expr {$x2 + $margin}] [expr {$y2 + $margin}]
 }
 
 # Cut the rows under the keep-out
