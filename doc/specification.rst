@@ -609,6 +609,9 @@ outline (92.286 by 83.700 um), as below.
    * - Width 417.204 um
      - 6.048 + 4 x 92.286 + 3 x 11.988 + 6.048, the ring and channel rounded
        to the placement grid
+   * - Channels 11.970 um
+     - each column of banks moved down to the 0.048 um grid on which banks
+       are placed, so that no channel exceeds 12 um
    * - Height 260.820 um
      - the width over 1.6, with the core rounded up to pairs of rows inside
        a 6.21 um ring
