@@ -98,7 +98,7 @@ reason = "each bank's BIST status, read by the TAP through two-flop synchronizer
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_cfg_port_req_level__DFFE_PP_", "u_cfg_port_ack_level__DFFE_PP_"]
+from = ["u_cfg_port_req_level_*", "u_cfg_port_ack_level_*"]
 reason = "four-phase request and acknowledge levels of the register port, between cfg_clk and clk"
 
 [[crossing]]
