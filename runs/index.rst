@@ -3,9 +3,10 @@ Runs
 
 One row for each run that decided something, newest last. Times are ps at
 the slow corner (SS, 0.63 V, 100 C) in the func mode unless a mode is named;
-"hold" is the worst hold slack at the fast corner; overflow is global-route
-overflow in tracks; DRC counts router violations. A dash marks a figure that
-the stage does not give.
+"hold" is the worst hold slack at the fast corner; overflow is the global
+route's overflow in tracks when detailed routing starts, which must be zero;
+DRC counts router violations. A dash marks a figure that the stage does not
+give.
 
 .. list-table::
    :header-rows: 1
@@ -130,3 +131,93 @@ the stage does not give.
      - 0
      - 23,552 cells, 65.1%
      - top_route.rst
+   * - 54% outline, first route
+     - bank
+     - GDS
+     - +67.0
+     - 0
+     - +14.2
+     - 10
+     - 0
+     - 92.29 x 83.70 um, 20,829 cells
+     - closure.rst
+   * - 54% outline, first route
+     - top
+     - GDS
+     - +110.4
+     - 0
+     - +15.1
+     - 4
+     - 0
+     - 417.20 x 260.82 um, 23,569 cells
+     - closure.rst
+   * - 15% of M3 to M6 kept
+     - bank
+     - GDS
+     - +66.8
+     - 0
+     - +13.8
+     - 0
+     - 0
+     - 53.8%, 20,814 cells
+     - closure.rst
+   * - whole bank sign-off, wrapper missing from the bench files
+     - bank
+     - sign-off
+     - +97.4
+     - 0
+     - +13.3
+     - 0
+     - 0
+     - bench, coverage, mutants, gatesim, power, ir fail to build the bench
+     - closure.rst
+   * - whole bank sign-off
+     - bank
+     - sign-off
+     - +97.4
+     - 0
+     - +13.3
+     - 0
+     - 0
+     - SIGNOFF PASS, 28 checks, IR 0.28%, 15.3 mW
+     - signoff_runs.rst
+   * - 15% of M3 to M7 kept, older bank views
+     - top
+     - GDS
+     - +128.6 (ECO)
+     - 0
+     - +14.6 (ECO)
+     - 5
+     - 0
+     - stopped for new bank views
+     - closure.rst
+   * - spine straps every 10.8 um
+     - top
+     - GDS
+     - +109.1
+     - 0
+     - +12.3
+     - 8
+     - 0
+     - 23,414 cells
+     - closure.rst
+   * - 10% of M3 to M7, a fifth of M2 kept
+     - top
+     - detailed route
+     - \-
+     - \-
+     - \-
+     - 1
+     - 0
+     - stopped at the ECO
+     - closure.rst
+   * - 10% of M3 to M7, 15% of M2 kept
+     - top
+     - GDS, sign-off in part
+     - +137.5
+     - 0
+     - +12.7
+     - 0
+     - 0
+     - IR 1.73%, 140.2 mW; M7 inside the keep-out, channels 12.02 um
+     - closure.rst

@@ -1,0 +1,128 @@
+Closure at the 54% outline
+==========================
+
+Both levels were rebuilt from synthesis on the outline that the locked limits
+now carry as goals (bank die at most 7,730 um2, top at most 109,000 um2), with
+the reset synchronizer wrapper in the top's RTL. Every layout run used 8
+threads. Slack is the flow's own report on extracted wires at SS (setup) and
+FF (hold) in func, unless a sign-off run is named.
+
+Outline
+-------
+
+The first routed bank had grown 14.4% from its scan netlist (3,031 against
+2,649 um2) and sat at 51.8% of a core sized for 20% growth. With the measured
+growth the floorplan script gives a core of 7,533.7 um2, snapped to 82.62 um
+of height and 91.206 um of width, and the top follows from the bank::
+
+   Bank size: 3029.7 um2 routed cells at 14% growth, core 7533.7 um2, outline 91.206 x 82.620 um
+   Top size: bank 92.286 x 83.700 um, channel 11.988 um, outline 417.204 x 260.820 um, spine 81.00 um
+
+=====================  ===================  ===================
+Figure                 before               now
+=====================  ===================  ===================
+Bank die               93.744 x 85.860 um   92.286 x 83.700 um
+                       (8,049 um2)          (7,724 um2)
+Bank routed            51.8%                53.8% (cells, taps
+utilization                                 and macros)
+Top die                423.036 x 264.600    417.204 x 260.820
+                       (111,935 um2)        (108,815 um2)
+Spine                  80.46 um             81.00 um
+=====================  ===================  ===================
+
+The routed bank holds fewer hold buffers than before (1,127 cells of 101 um2
+against 1,614 of 138 um2), so it came out at 53.8% and not at 54%.
+
+Reset wrapper
+-------------
+
+With the test-mode bypass in ``rob_reset_sync`` as two kept library cells
+(an inverter and an AO22), ``rst_n`` reaches only the bypass cell and the
+synchronizer's first flop in the synthesized top, and one net,
+``core_rst_n``, leaves the wrapper. The crossing list lost its ``other``
+entry from ``rst_n``. Two consequences showed up in the runs:
+
+- The bank's testbench builds the whole top around the bank, and its file
+  list lacked the wrapper, so the first whole bank run failed bench,
+  coverage, mutants, gatesim, power and ir with ``Cannot find file
+  containing module: 'INVx1_ASAP7_75t_R'``. The wrapper is now listed.
+- Synthesis now builds the register port's handshake levels with a
+  synchronous reset, so their names end in ``SDFFE_PP0P`` and the crossing
+  entry that named ``u_cfg_port_req_level__DFFE_PP_`` matched nothing::
+
+     fail synchroniser/u_cfg_port_req_level__DFFE_PP_: ... matches no crossing that an earlier entry has not taken
+
+  The entry names the flops by their base names since.
+
+``make reset-xcheck`` passes on the new RTL.
+
+Global route overflow
+---------------------
+
+Detailed routing must start with no overflow. The figures below are the
+tracks over the global router's adjusted capacity when detailed routing
+started; in every case the router reported free tracks there, and the
+detailed router ended with no violation.
+
+=====  =======================================  ==========  ==============
+Level  Run                                      Overflow    Where
+=====  =======================================  ==========  ==============
+bank   a fifth of M3 to M6 kept                 10 (M3)     above the
+                                                            middle of the
+                                                            pin edge
+bank   15% kept                                 0
+top    a fifth of M3 to M7 kept                 4 (M2, M4,  below the
+                                                M6)         keep-out, bank
+                                                            6 to 7 channel
+top    15% kept, older bank views               5 (M4)      same places
+top    spine straps every 10.8 um, 15% kept     8 (M4)      keep-out's
+                                                            south-east
+                                                            corner
+top    10% of M3 to M7 and a fifth of M2        1           keep-out's
+                                                            south-west
+                                                            corner, after
+                                                            timing repair
+top    10% of M3 to M7 and 15% of M2            0
+=====  =======================================  ==========  ==============
+
+The bank's shortfall lay on M3 above the middle of its pin edge, where the
+return and response buses leave, and global routes of the placed bank alone
+ended with 3 tracks over at a fifth kept and none at 15%. The top's lay on
+the horizontal layers at the corners of the keep-out, through whose two 28 um
+corridors every bus of the spine passes, and beside banks 6 and 7. The via
+stacks from the rails to the spine's M5 straps block M4 tracks, so those
+straps were thinned to every 10.8 um, which the spine's small current allows,
+but the next placement put its shortfall at the keep-out's corner. Global
+routes of that placement alone left 2 to 13 tracks over with 15% of M3 to M7
+kept and none with 10%, while the die as a whole used 16% of its tracks. The
+setting of 10% and of 15% on M2 gave no overflow either before or after
+repair.
+
+The grid
+--------
+
+On the last grid of the old outline the top's sign-off drop stood at 1.96%
+of VDD against its 2.0% share. M8 and M9 carry only supply, so their straps
+went from 1.6 to 1.92 um, under the deck's 2 um limit. On the new outline
+``signoff run --only power,ir,crossings,slack,structure`` read::
+
+   PASS  ir           2 of 2 items passed, 833 s
+   drop/VDD: 1.7326 % (at most 2), 12.1 mV at rebuffer15374 (270.162, 91.26)
+   drop/VSS: 1.5989 % (at most 2), 11.2 mV at u_bank6 (260.751, 48.357)
+
+with 140.2 mW, setup +137.5 ps at SS and hold +12.7 ps at FF.
+
+The floorplan check on that layout
+----------------------------------
+
+``make layout-figures`` on the same layout failed three items::
+
+   FAIL  no wire on M7 inside the keep-out (4 found, and no obstruction left in the DEF)
+   FAIL  channels 12.02 11.97 12.02 um (at most 12)
+
+The grid generator ends the M7 straps that it cuts at the keep-out 0.24 um
+inside the obstruction, so M7 is now blocked 1 um wider around it; a trial of
+the grid alone then left no M7 inside the keep-out. The placer snaps banks to
+a 0.048 um grid, to the nearest point, which widened two channels to
+12.02 um. The bank columns are now rounded down on that grid, giving three
+channels of 11.97 um, and the floorplan stops on a channel over the limit.
