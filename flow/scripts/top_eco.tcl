@@ -33,7 +33,36 @@ proc top_misses {setup_margin hold_margin} {
 }
 
 top_extract 6_0_eco_before
-if {![top_misses $setup_margin $hold_margin]} {
+
+# Find the signal ports whose net meets logic with no buffer between
+proc port_buffer {bterm} {
+  set net [$bterm getNet]
+  set iterms [$net getITerms]
+  if {[llength $iterms] != 1} {
+    return ""
+  }
+  set inst [[lindex $iterms 0] getInst]
+  if {![string match BUF* [[$inst getMaster] getName]]} {
+    return ""
+  }
+  return $inst
+}
+set clocks {clk cfg_clk tap_tck}
+set bare_ports {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ne "SIGNAL" || [$bterm getName] in $clocks} {
+    continue
+  }
+  set buffer [port_buffer $bterm]
+  if {$buffer eq ""} {
+    lappend bare_ports $bterm
+  } else {
+    $buffer setDoNotTouch 1
+  }
+}
+puts "Top ECO: [llength $bare_ports] ports meet logic with no buffer"
+
+if {![top_misses $setup_margin $hold_margin] && [llength $bare_ports] == 0} {
   puts "Top ECO: nothing to mend"
   write_db $::env(RESULTS_DIR)/6_1_fill.odb
   write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
@@ -58,9 +87,38 @@ foreach net [$block getNets] {
   }
 }
 
-# Repair on the extracted wires
+# Put a buffer between each bare port and its logic, and keep the port buffers
+# through repair. Repair had taken out the buffer that placement put at
+# dn_ready, which the sign-off check of port buffers failed.
 remove_fillers
 global_route -start_incremental
+set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+set core [$block getCoreArea]
+foreach bterm $bare_ports {
+  set name [$bterm getName]
+  set logic [$bterm getNet]
+  $bterm disconnect
+  $logic rename ${name}_logic
+  set port_net [odb::dbNet_create $block $name]
+  $bterm connect $port_net
+  set buffer [odb::dbInst_create $block $buffer_master ${name}_port_buffer]
+  lassign [$bterm getFirstPinLocation] found x y
+  $buffer setLocation [expr {max([$core xMin], min($x, [$core xMax] - [$buffer_master getWidth]))}] \
+    [expr {max([$core yMin], min($y, [$core yMax] - [$buffer_master getHeight]))}]
+  $buffer setPlacementStatus PLACED
+  if {[$bterm getIoType] eq "INPUT"} {
+    [$buffer findITerm A] connect $port_net
+    [$buffer findITerm Y] connect $logic
+  } else {
+    [$buffer findITerm A] connect $logic
+    [$buffer findITerm Y] connect $port_net
+  }
+  $buffer setDoNotTouch 1
+  puts "Top ECO: buffered port $name"
+}
+global_connect
+
+# Repair on the extracted wires
 repair_design
 repair_timing -setup_margin $setup_margin -hold_margin $hold_margin
 
