@@ -187,8 +187,20 @@ eco-bank: route-bank
 	@cat $(BANK_REPORTS)/bank_final.summary
 
 # Stream the final bank
+# Stream a level out again only when the content of its final database, its
+# settings or a GDS that it takes in has changed. The stream carries its time
+# of writing, so a stream written again no longer matches the sign-off run
+# that judged the one before.
+define gds_stamp
+	@mkdir -p $(dir $(1))
+	@sha256sum $(2) | sed 's|  .*/|  |' > $(1).new
+	@if [ -s $(3) ] && cmp -s $(1).new $(1); then rm -f $(1).new; echo "flow: $(3) is up to date"; \
+	else rm -f $(1) $(3); mv $(1).new $(1); fi
+endef
+
 gds-bank: eco-bank
-	$(BANK_ORFS) $(BANK_KEEP) gds
+	$(call gds_stamp,$(BANK_RESULTS)/gds.inputs,$(BANK_RESULTS)/6_final.odb $(CURDIR)/flow/rob_bank/config.mk,$(BANK_RESULTS)/6_final.gds)
+	@test -s $(BANK_RESULTS)/6_final.gds || $(BANK_ORFS) $(BANK_KEEP) gds
 	@test -s $(BANK_RESULTS)/6_final.gds || { echo "flow: no bank GDS"; exit 1; }
 
 gds: gds-bank
@@ -274,7 +286,9 @@ eco-top: route-top
 # Stream the final top with the bank's GDS merged in
 gds-top: eco-top
 	@test -s $(BANK_RESULTS)/6_final.gds || { echo "flow: no bank GDS"; exit 1; }
-	$(TOP_FINAL_ORFS) $(TOP_KEEP) gds
+	$(call gds_stamp,$(TOP_RESULTS)/gds.inputs,$(TOP_RESULTS)/6_final.odb $(BANK_RESULTS)/6_final.gds \
+	    $(CURDIR)/flow/rob_top/config.mk,$(TOP_RESULTS)/6_final.gds)
+	@test -s $(TOP_RESULTS)/6_final.gds || $(TOP_FINAL_ORFS) $(TOP_KEEP) gds
 	@test -s $(TOP_RESULTS)/6_final.gds || { echo "flow: no top GDS"; exit 1; }
 
 gds: gds-top
