@@ -47,7 +47,7 @@ done
 
 ROOT=$(cd "$(dirname "$0")/.." && pwd)
 cd "$ROOT" || exit 1
-OUT=$ROOT/build/h_invariants
+OUT=$ROOT/build/invariants
 
 fail() {
   echo "bench-invariants: $*"
