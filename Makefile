@@ -40,6 +40,10 @@ SIGNOFF_STAGES ?= gds views-bank power-sources-check signoff-bank signoff-top ow
 signoff:
 	STAGE_LOGS=build/signoff_stages scripts/stages.sh $(SIGNOFF_STAGES)
 
+# Hand-off to chip integration and the tester, on the layouts that make gds built
+.PHONY: handoff
+handoff: handoff-test handoff-views
+
 # Landing checks
 CI_STAGES ?= function-bank function-top synth-bank check-placed-bank equivalence-placed-bank early-bank synth-top early-top check-floorplan-bank
 
@@ -54,5 +58,6 @@ ci:
 -include flow/ci.mk
 -include flow/checks.mk
 -include flow/handoff_test.mk
+-include flow/handoff_views.mk
 -include flow/images.mk
 -include tb/invariants.mk

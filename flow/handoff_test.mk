@@ -3,7 +3,7 @@
 FLOW_HOME ?= /opt/orfs/flow
 PYTHON ?= python3
 HANDOFF ?= build/handoff
-HANDOFF_RUNS ?= build/h_test
+HANDOFF_RUNS ?= build/handoff/sims
 HANDOFF_BANK_NETLIST ?= build/rob_bank/flow/results/asap7/rob_bank/base/6_final.v
 HANDOFF_TOP_NETLIST ?= build/rob_top/flow/results/asap7/rob_top/base/6_final.v
 HANDOFF_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell

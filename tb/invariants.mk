@@ -14,7 +14,7 @@ bench-invariants:
 	tools/bench_invariants.sh good --sims "$(BENCH_INVARIANTS_SIMS)" --jobs $(BENCH_INVARIANTS_JOBS)
 
 # Each case of tests/cases/invariant_*/ patches a copy of rtl/ under
-# build/h_invariants/bad/ and must make its assertion fire
+# build/invariants/bad/ and must make its assertion fire
 bench-invariants-bad:
 	@if tools/bench_invariants.sh bad; then \
 	  echo "bench-invariants-bad: each assertion fired on its bad case, as it should"; \
