@@ -7,7 +7,10 @@ no part in it and were given only the requirements and the plan. They worked
 concrete cases through it and recomputed its budgets. Each fault that they
 could show is listed below as DR-1 to DR-12, with the fix that the plan and
 the Raven-ROB specification now carry. A second review of the refined ordering
-rules found two more cases, listed as R2-1 and R2-2.
+rules found two more cases, listed as R2-1 and R2-2. The changes made for
+closure after RTL freeze, to the outline, the reset bypass and the grid with
+its drop estimate, were reviewed in the same way and are listed as R3-1 to
+R3-3.
 
 The last column names the testbench runs, the Murphi models, the sign-off
 checks (with their mode and level) or the project's own scripts that cover
@@ -179,6 +182,46 @@ each case.
        request, and the bank starts only when the marker has arrived and no
        slot is allocated.
      - Run bist (start right after a request to an empty bank)
+   * - R3-1
+     - The bank was sized with 20% growth for hold buffers and repair, grew
+       14.4%, and routed at 51.8% in a 93.74 by 85.86 um outline. The bank
+       (8,049 um2) and the top derived from it (111,935 um2) exceed the
+       outline goals of 7,730 and 109,000 um2 that joined the limits at RTL
+       freeze.
+     - medium
+     - The floorplan script sizes the bank with the measured growth and
+       snaps its height down to pairs of rows (92.286 by 83.700 um), and the
+       top follows from it (417.204 by 260.820 um). Bank columns are rounded
+       down to the placer's grid, so that no channel exceeds 12 um.
+     - Sign-off goals (die area) at both levels, the floorplan check in CI,
+       ``make layout-figures`` (routed utilization and channels)
+   * - R3-2
+     - The test-mode reset bypass is a bare multiplexer in ``rob_top``.
+       Synthesis merges it into every reset gate, so the ``rst_n`` pin reaches
+       the core's flops beside the synchronized reset, two reset trees are
+       built, and the crossing list needs an unverified entry of scheme
+       ``other`` for every path from ``rst_n``.
+     - medium
+     - The bypass is part of the reset synchronizer wrapper
+       ``rob_reset_sync``, built from kept library cells, and one reset net
+       leaves it for each domain. The crossing list names the synchronizers,
+       and only the capture-mode bypass keeps an entry of its own.
+     - Sign-off crossings and equiv at the top, runs reset_core and
+       reset_cfg, ``make reset-xcheck``
+   * - R3-3
+     - The project's own drop estimate read 6.98% over both levels at 1.25
+       times, tenfold the sign-off command's bank drop, because it put each
+       register file's current on one node and gave every net one toggle
+       rate. Its figure could be trusted neither way, while the top's own
+       sign-off drop stood at 1.96% against its 2.0% share.
+     - medium
+     - The estimate spreads each register file's stated power over the
+       macro, takes each workload's own activity, solves on the sign-off
+       grids and feed points, and must reproduce the sign-off drop at the
+       workload's power within 10% before it reports. The top's M8 and M9
+       straps are 1.92 um wide.
+     - ``make ir-drop`` (calibration line and the three workloads),
+       sign-off ir at both levels
 
 The reviewers found the following sound: the same-ID loop (a gap of two cycles
 against five), back-to-back same-ID links within one bank and across banks,
