@@ -34,29 +34,37 @@ proc top_misses {setup_margin hold_margin} {
 
 top_extract 6_0_eco_before
 
-# Find the signal ports whose net meets logic with no buffer between
-proc port_buffer {bterm} {
-  set net [$bterm getNet]
-  set iterms [$net getITerms]
-  if {[llength $iterms] != 1} {
-    return ""
+# Find the signal ports whose net meets a logic cell with no buffer between.
+# Nets that reach only buffers, inverters or bank pins are left as they are,
+# and so are unread ports.
+proc port_logic {bterm} {
+  set logic {}
+  set buffers {}
+  foreach iterm [[$bterm getNet] getITerms] {
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+      continue
+    }
+    if {[string match BUF* [$master getName]] || [string match INV* [$master getName]]} {
+      lappend buffers $inst
+    } else {
+      lappend logic $inst
+    }
   }
-  set inst [[lindex $iterms 0] getInst]
-  if {![string match BUF* [[$inst getMaster] getName]]} {
-    return ""
-  }
-  return $inst
+  return [list $logic $buffers]
 }
 set clocks {clk cfg_clk tap_tck}
 set bare_ports {}
 foreach bterm [$block getBTerms] {
-  if {[$bterm getSigType] ne "SIGNAL" || [$bterm getName] in $clocks} {
+  if {[$bterm getSigType] ne "SIGNAL" || [$bterm getName] in $clocks || [$bterm getNet] eq "NULL"} {
     continue
   }
-  set buffer [port_buffer $bterm]
-  if {$buffer eq ""} {
+  lassign [port_logic $bterm] logic buffers
+  if {[llength $logic]} {
     lappend bare_ports $bterm
-  } else {
+  }
+  foreach buffer $buffers {
     $buffer setDoNotTouch 1
   }
 }
