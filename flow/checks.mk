@@ -53,15 +53,27 @@ flat-timing:
 	FLAT_LEFS="$(CHECK_TECH_LEF) $(CHECK_CELL_LEFS) $(CHECK_BANK_LEF)" FLAT_BANK_LIB=$(CHECK_BANK_LIB) \
 	    tclsh scripts/flat_timing.tcl
 
-# Static drop of both levels at 1.25 times each workload, at the typical corner
+# Static drop of both levels at 1.25 times each workload, at the typical
+# corner, after a calibration against the sign-off command's own IR reports
 IR_BUMP_PITCH ?= 50
+IR_THREADS ?= 3
+IR_SIGNOFF_BANK ?= $(CURDIR)/build/signoff/rob_bank/report.json
+IR_SIGNOFF_TOP ?= $(CURDIR)/build/signoff/rob_top/report.json
+IR_BANK_FEEDS ?= $(CURDIR)/signoff/rob_bank_power.toml
+IR_TOP_FEEDS ?= $(CURDIR)/signoff/rob_top_power.toml
+IR_ACTIVITY = $(CHECKS_OUT)/ir_drop/activity
 
 ir-drop:
-	IR_OUT=$(CHECKS_OUT)/ir_drop IR_SUPPLY=0.7 IR_BUMP_PITCH=$(IR_BUMP_PITCH) PLATFORM_DIR=$(PLATFORM_DIR) \
+	tools/ir_activity.sh --out $(IR_ACTIVITY) --threads $(IR_THREADS)
+	IR_OUT=$(CHECKS_OUT)/ir_drop IR_SUPPLY=0.7 IR_BUMP_PITCH=$(IR_BUMP_PITCH) IR_THREADS=$(IR_THREADS) \
+	PLATFORM_DIR=$(PLATFORM_DIR) IR_ACTIVITY=$(IR_ACTIVITY) \
 	IR_BANK_DEF=$(BANK_RESULTS)/6_final.def IR_TOP_DEF=$(TOP_LAYOUT_DEF) \
+	IR_BANK_SPEF=$(BANK_RESULTS)/6_final.spef IR_TOP_SPEF=$(if $(filter routed,$(TOP_STAGE)),$(TOP_RESULTS)/6_final.spef) \
 	IR_BANK_SDC=$(CURDIR)/flow/sdc/rob_bank.sdc IR_TOP_SDC=$(CURDIR)/flow/sdc/rob_top.sdc \
 	IR_LEFS="$(CHECK_TECH_LEF) $(CHECK_CELL_LEFS)" IR_MACRO_LEFS="$(CHECK_MACRO_LEFS)" \
 	IR_BANK_LEF=$(CHECK_BANK_LEF) IR_BANK_LIB=$(CHECK_BANK_TYPICAL_LIB) IR_LIBS="$(CHECK_LIBS_TT)" \
+	IR_BANK_FEEDS=$(IR_BANK_FEEDS) IR_TOP_FEEDS=$(IR_TOP_FEEDS) \
+	IR_SIGNOFF_BANK=$(IR_SIGNOFF_BANK) IR_SIGNOFF_TOP=$(IR_SIGNOFF_TOP) \
 	    tclsh scripts/ir_drop.tcl
 
 # Each check must fail on its bad input
@@ -79,7 +91,10 @@ own-checks-cases:
 	@echo "own checks: flat timing on tests/cases/flat_timing_bad, func at SS"
 	@! $(MAKE) --no-print-directory -f flow/checks.mk flat-timing CHECKS_OUT=$(CASES_OUT) \
 	    FLAT_SDC=$(CURDIR)/tests/cases/flat_timing_bad/rob_top.sdc FLAT_MODES=func FLAT_CORNERS=SS
-	@echo "own checks: static drop with tests/cases/ir_drop_bad"
+	@echo "own checks: static drop with bumps at 200 um, tests/cases/ir_drop_bad/sparse_bumps.mk"
 	@! $(MAKE) --no-print-directory -f flow/checks.mk -f tests/cases/ir_drop_bad/sparse_bumps.mk ir-drop \
 	    CHECKS_OUT=$(CASES_OUT)
+	@echo "own checks: static drop against a bank sign-off report of tenfold drop, tests/cases/ir_drop_bad"
+	@! $(MAKE) --no-print-directory -f flow/checks.mk ir-drop CHECKS_OUT=$(CASES_OUT) \
+	    IR_SIGNOFF_BANK=$(CURDIR)/tests/cases/ir_drop_bad/signoff_bank_report.json
 	@echo "own checks: every check failed on its bad input"

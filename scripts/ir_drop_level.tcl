@@ -2,223 +2,265 @@
 
 set level $::env(IR_LEVEL)
 set out $::env(IR_OUT)
+set supply $::env(IR_SUPPLY)
 set started [clock seconds]
 proc progress {text} {
   puts "ir_drop $::level: $text ([expr {[clock seconds] - $::started}] s)"
 }
 
-# Read the layout
+# Read the layout without Liberty, so that every instance draws exactly the
+# power given below. With Liberty loaded the solver adds power of its own.
 foreach lef $::env(IR_LEFS) {
   read_lef $lef
 }
-if {$level ne "feeds"} {
-  foreach library $::env(IR_LIBS) {
-    read_liberty $library
-  }
-}
 read_def $::env(IR_DEF)
+set db [ord::get_db]
+set tech [ord::get_db_tech]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 progress "read [$block getName] from $::env(IR_DEF)"
 
-# Write the feed points of each level: the bumps over the top, and for the
-# bank the places where the top's M7 straps land on the bank's M6 pins
-if {$level eq "feeds"} {
-  set die [$block getDieArea]
-  set pitch $::env(IR_BUMP_PITCH)
-  set pad 16.0
-  set columns [expr {int([$die dx] / $dbu / $pitch)}]
-  set rows [expr {int([$die dy] / $dbu / $pitch)}]
-  set left [expr {[$die xMin] / $dbu + ([$die dx] / $dbu - $columns * $pitch) / 2 + $pitch / 2}]
-  set bottom [expr {[$die yMin] / $dbu + ([$die dy] / $dbu - $rows * $pitch) / 2 + $pitch / 2}]
+# Give each layer the kit's sheet resistance, from the platform's wire values
+# and widths. M8 and M9 take M7's and V9 takes V8's, because the kit states
+# none for them, as the sign-off command does.
+set handle [open $::env(PLATFORM_DIR)/setRC.tcl]
+foreach line [split [read $handle] \n] {
+  if {[regexp {^set_layer_rc -layer (\S+) -resistance (\S+)} $line -> name per_um]} {
+    set layer [$tech findLayer $name]
+    $layer setResistance [expr {1e3 * $per_um * [$layer getWidth] / double($dbu)}]
+  } elseif {[regexp {^set_layer_rc -via (\S+) -resistance (\S+)} $line -> name ohms]} {
+    [$tech findLayer $name] setResistance [expr {1e3 * $ohms}]
+  }
+}
+close $handle
+foreach {name like} {M8 M7 M9 M7 V9 V8} {
+  [$tech findLayer $name] setResistance [[$tech findLayer $like] getResistance]
+}
+foreach name {M1 M2 M4 M5 M6 M7 M8 M9 V1 V4 V5 V6 V7 V8} {
+  if {[[$tech findLayer $name] getResistance] <= 0} {
+    error "layer $name has no resistance"
+  }
+}
+
+# Collect pins of a net over boxes, each to draw current there
+set pins {}
+proc add_pin {name net layer x1 y1 x2 y2} {
+  lappend ::pins [list $name $net $layer $x1 $y1 $x2 $y2]
+}
+
+# Spread each register file over its own supply rails: every rail is cut into
+# pieces of about 2 um, each drawing an equal share of the file's power
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![string match fakeregfile_* [$master getName]]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set orient [$inst getOrient]
   foreach net {VDD VSS} {
-    set handle [open [file join $out bumps_$net.csv] w]
     set count 0
-    for {set row 0} {$row < $rows} {incr row} {
-      for {set column 0} {$column < $columns} {incr column} {
-        set parity [expr {($row + $column) % 2}]
-        if {($net eq "VDD") == ($parity == 0)} {
-          puts $handle [format "%.3f,%.3f,%.1f,%s" [expr {$left + $column * $pitch}] \
-            [expr {$bottom + $row * $pitch}] $pad [expr {$net eq "VDD" ? $::env(IR_SUPPLY) : 0}]]
+    foreach mpin [[$master findMTerm $net] getMPins] {
+      foreach shape [$mpin getGeometry] {
+        set layer [[$shape getTechLayer] getName]
+        switch $orient {
+          R0 { set x1 [expr {[$box xMin] + [$shape xMin]}]; set x2 [expr {[$box xMin] + [$shape xMax]}]
+               set y1 [expr {[$box yMin] + [$shape yMin]}]; set y2 [expr {[$box yMin] + [$shape yMax]}] }
+          MY { set x1 [expr {[$box xMax] - [$shape xMax]}]; set x2 [expr {[$box xMax] - [$shape xMin]}]
+               set y1 [expr {[$box yMin] + [$shape yMin]}]; set y2 [expr {[$box yMin] + [$shape yMax]}] }
+          MX { set x1 [expr {[$box xMin] + [$shape xMin]}]; set x2 [expr {[$box xMin] + [$shape xMax]}]
+               set y1 [expr {[$box yMax] - [$shape yMax]}]; set y2 [expr {[$box yMax] - [$shape yMin]}] }
+          R180 { set x1 [expr {[$box xMax] - [$shape xMax]}]; set x2 [expr {[$box xMax] - [$shape xMin]}]
+                 set y1 [expr {[$box yMax] - [$shape yMax]}]; set y2 [expr {[$box yMax] - [$shape yMin]}] }
+          default { error "[$inst getName] is placed $orient" }
+        }
+        set parts [expr {max(1, round(($x2 - $x1) / (2.0 * $dbu)))}]
+        for {set part 0} {$part < $parts} {incr part} {
+          set left [expr {$x1 + ($x2 - $x1) * $part / $parts}]
+          set right [expr {$x1 + ($x2 - $x1) * ($part + 1) / $parts}]
+          add_pin "ir_spread_[$inst getName]_${net}_$count" $net $layer $left $y1 $right $y2
           incr count
         }
       }
     }
-    close $handle
-    progress "$count $net bumps at a $pitch um pitch on a $columns by $rows grid"
+    dict set rails [$inst getName] $net $count
   }
-
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne "rob_bank"} {
-      continue
-    }
-    set name [$inst getName]
-    set box [$inst getBBox]
-    set orient [$inst getOrient]
-    if {$orient ni {R0 MX}} {
-      error "$name is placed $orient, expected R0 or MX"
-    }
-    foreach net_name {VDD VSS} {
-      # Collect the top's M7 straps of the net over the bank
-      set straps {}
-      foreach swire [[$block findNet $net_name] getSWires] {
-        foreach wire [$swire getWires] {
-          if {[$wire isVia] || [[$wire getTechLayer] getName] ne "M7"} {
-            continue
-          }
-          if {[$wire xMax] > [$box xMin] && [$wire xMin] < [$box xMax] && [$wire yMax] > [$box yMin] && [$wire yMin] < [$box yMax]} {
-            lappend straps [list [$wire xMin] [$wire yMin] [$wire xMax] [$wire yMax]]
-          }
-        }
-      }
-
-      # Cross them with the bank's own M6 pins, in the bank's coordinates
-      set points {}
-      foreach mterm [[$inst getMaster] getMTerms] {
-        if {[$mterm getName] ne $net_name} {
-          continue
-        }
-        foreach mpin [$mterm getMPins] {
-          foreach shape [$mpin getGeometry] {
-            if {[[$shape getTechLayer] getName] ne "M6"} {
-              continue
-            }
-            set pin_low [expr {$orient eq "R0" ? [$box yMin] + [$shape yMin] : [$box yMax] - [$shape yMax]}]
-            set pin_high [expr {$orient eq "R0" ? [$box yMin] + [$shape yMax] : [$box yMax] - [$shape yMin]}]
-            foreach strap $straps {
-              lassign $strap x1 y1 x2 y2
-              set low_x [expr {max($x1, [$box xMin] + [$shape xMin])}]
-              set high_x [expr {min($x2, [$box xMin] + [$shape xMax])}]
-              if {$high_x <= $low_x || $y2 <= $pin_low || $y1 >= $pin_high} {
-                continue
-              }
-              set local_x [expr {(($low_x + $high_x) / 2.0 - [$box xMin]) / $dbu}]
-              set local_y [expr {($orient eq "R0" ? ($pin_low + $pin_high) / 2.0 - [$box yMin] \
-                                  : [$box yMax] - ($pin_low + $pin_high) / 2.0) / $dbu}]
-              lappend points [format "%.3f,%.3f,%.3f,%s" $local_x $local_y [expr {($high_x - $low_x) / double($dbu)}] \
-                [expr {$net_name eq "VDD" ? $::env(IR_SUPPLY) : 0}]]
-            }
-          }
-        }
-      }
-      if {![llength $points]} {
-        error "no M7 strap of $net_name lands on $name"
-      }
-
-      # Keep one file for each distinct set, since banks of one column share theirs
-      set text [join [lsort $points] \n]
-      if {[info exists written($net_name,$text)]} {
-        progress "[llength $points] $net_name feed points on $name, as on $written($net_name,$text)"
-        continue
-      }
-      set written($net_name,$text) $name
-      set handle [open [file join $out feed_${name}_$net_name.csv] w]
-      puts $handle $text
-      close $handle
-      progress "[llength $points] $net_name feed points on $name"
-    }
-  }
-  exit
 }
 
-# Estimate the wires for the loads of each net. Give M8 and M9 the
-# resistance that the sign-off command takes, because the platform has none.
-source $::env(PLATFORM_DIR)/setRC.tcl
-set_layer_rc -layer M8 -resistance 0.01
-set_layer_rc -layer M9 -resistance 0.01
-set ::MODE func
-read_sdc $::env(IR_SDC)
-estimate_parasitics -placement
-progress "read the constraints and estimated the wires"
-
-# Workloads: clock periods in ps and data activity per core clock cycle. Scan
-# shift runs both core clocks at the tester's 10 ns and toggles half the flops.
-set workloads {
-  traffic {periods {clk 1111 cfg_clk 5000} activity 0.2}
-  bist {periods {clk 1111 cfg_clk 5000} activity 0.1}
-  shift {periods {clk 10000 cfg_clk 10000} activity 0.5}
-}
-set scale 1.25
-set macro_power {fakeregfile_64x64 1.8e-3 fakeregfile_32x46 1.0e-3}
-set bank_power [dict create]
-if {$level eq "top"} {
-  set handle [open [file join $out bank_power.txt]]
-  set bank_power [read $handle]
+# Put a pin on each feed point of each bank, on the top's M7 strap
+if {[info exists ::env(IR_FEED_PINS)]} {
+  set handle [open $::env(IR_FEED_PINS)]
+  set count 0
+  while {[gets $handle line] >= 0} {
+    lassign $line bank net x1 y1 x2 y2
+    add_pin "ir_feed_${bank}_${net}_[incr count]" $net M7 [expr {round($x1 * $dbu)}] \
+      [expr {round($y1 * $dbu)}] [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]
+  }
   close $handle
 }
-set scene [lindex [sta::scenes] 0]
+
+# Write a LEF of one pin master for each net, layer and size, and place the
+# pins as instances of them. Masters made straight in the database crash the
+# solver, which looks them up in the timer's libraries.
+set lef [open [file join $out ir_pins_$level.lef] w]
+puts $lef "VERSION 5.8 ;\nBUSBITCHARS \"\[\]\" ;\nDIVIDERCHAR \"/\" ;"
+foreach pin $pins {
+  lassign $pin name net layer x1 y1 x2 y2
+  set key "$net $layer [expr {$x2 - $x1}] [expr {$y2 - $y1}]"
+  if {![info exists masters($key)]} {
+    set masters($key) "ir_pin_[array size masters]"
+    set width [expr {($x2 - $x1) / double($dbu)}]
+    set height [expr {($y2 - $y1) / double($dbu)}]
+    puts $lef "MACRO $masters($key)\n  CLASS BLOCK ;\n  ORIGIN 0 0 ;\n  SIZE $width BY $height ;"
+    puts $lef "  PIN $net\n    DIRECTION INOUT ;\n    USE [expr {$net eq "VDD" ? "POWER" : "GROUND"}] ;"
+    puts $lef "    PORT\n      LAYER $layer ;\n        RECT 0 0 $width $height ;\n    END\n  END $net\nEND $masters($key)"
+  }
+}
+puts $lef "END LIBRARY"
+close $lef
+set pieces [dict create]
+set feeds [dict create]
+if {[llength $pins]} {
+  read_lef [file join $out ir_pins_$level.lef]
+  foreach pin $pins {
+    lassign $pin name net layer x1 y1 x2 y2
+    set inst [odb::dbInst_create $block [$db findMaster $masters([list $net $layer [expr {$x2 - $x1}] [expr {$y2 - $y1}]])] $name]
+    $inst setLocation $x1 $y1
+    $inst setPlacementStatus PLACED
+    [$inst findITerm $net] connect [$block findNet $net]
+    if {[regexp {^ir_spread_(.*)_(VDD|VSS)_\d+$} $name -> owner]} {
+      dict lappend pieces $owner $inst
+    } elseif {[regexp {^ir_feed_(u_bank\d+)_} $name -> owner]} {
+      dict lappend feeds $owner $inst
+    }
+  }
+  progress "placed [llength $pins] pins: [dict size $pieces] register files spread over their rails, feed points of [dict size $feeds] banks"
+}
+
+# Read a power table, one instance a line with its watts last
+proc read_power {path} {
+  set powers [dict create]
+  set handle [open $path]
+  while {[gets $handle line] >= 0} {
+    set fields [split $line \t]
+    dict set powers [lindex $fields 0] [lindex $fields end]
+  }
+  close $handle
+  return $powers
+}
+
+# Cases, one dict a line, written by the script that runs this session
+set cases {}
+set handle [open $::env(IR_CASES)]
+while {[gets $handle line] >= 0} {
+  if {[string trim $line] ne ""} {
+    lappend cases $line
+  }
+}
+close $handle
+
+set scene [sta::cmd_scene]
 set summary [open [file join $out ir_$level.summary] w]
+foreach net {VDD VSS} {
+  set_pdnsim_net_voltage -net $net -voltage [expr {$net eq "VDD" ? $supply : 0}]
+}
+foreach net {VDD VSS} {
+  foreach case $cases {
+    set name [dict get $case name]
+    set scale [dict get $case scale]
+    set powers [read_power [dict get $case power]]
+    set macros [dict get $case macros]
+    set banks [expr {[dict exists $case banks] ? [dict get $case banks] : {}}]
+    set spread [dict get $case spread]
 
-foreach {workload settings} $workloads {
-  # Set the workload's clocks and activity
-  dict for {clock period} [dict get $settings periods] {
-    if {[llength [get_ports -quiet $clock]]} {
-      create_clock -name $clock -period $period [get_ports $clock]
-    }
-  }
-  set_power_activity -global -activity [dict get $settings activity] -clock [get_clocks clk]
-
-  # Give every instance its power at 1.25 times, each register file its stated
-  # power and each bank the power of its own run
-  set total 0.0
-  set macros 0
-  foreach inst [get_cells *] {
-    set master [get_property $inst ref_name]
-    if {[dict exists $macro_power $master]} {
-      set power [dict get $macro_power $master]
-      incr macros
-    } elseif {$master eq "rob_bank"} {
-      set power [dict get $bank_power $workload]
-    } else {
-      set power [lindex [sta::instance_power $inst $scene] 3]
-    }
-    set total [expr {$total + $power}]
-    # Hand the power over by database instance, because the command that takes
-    # a name does not find names with brackets
-    if {$power > 0} {
-      psm::set_inst_power [sta::sta_to_db_inst $inst] $scene [expr {$scale * $power}]
-    }
-  }
-  progress [format "%s: %.2f mW at the workload, %d register files at their stated power" $workload [expr {1e3 * $total}] $macros]
-  puts $summary "power $workload $total"
-
-  # Solve each rail from each set of feed points
-  foreach net {VDD VSS} {
-    set voltage [expr {$net eq "VDD" ? $::env(IR_SUPPLY) : 0}]
-    set_pdnsim_net_voltage -net $net -voltage $voltage
-    if {$level eq "top"} {
-      set feeds [list [file join $out bumps_$net.csv]]
-    } else {
-      set feeds [lsort [glob [file join $out feed_u_bank*_$net.csv]]]
-    }
-    set worst 0.0
-    foreach feed $feeds {
-      set voltages [file join $out voltage_${level}_${workload}_$net.csv]
-      file delete $voltages
-      analyze_power_grid -net $net -vsrc $feed -voltage_file $voltages
-      set handle [open $voltages]
-      gets $handle
-      set lowest 1e9
-      set highest -1e9
-      while {[gets $handle line] >= 0} {
-        set value [lindex [split $line ,] end]
-        set lowest [expr {min($lowest, $value)}]
-        set highest [expr {max($highest, $value)}]
+    # Set every instance's power at the case's scale, and keep the names of
+    # those that draw, since fill, tap and decap cells only follow the grid
+    set total 0.0
+    set loads [dict create]
+    foreach inst [$block getInsts] {
+      set inst_name [$inst getName]
+      set master [[$inst getMaster] getName]
+      if {[string match ir_* $inst_name]} {
+        continue
       }
-      close $handle
-      if {$highest < $lowest} {
-        error "no voltages written for $net from $feed"
+      if {[dict exists $macros $master]} {
+        set watts [dict get $macros $master]
+        if {$spread} {
+          set share [expr {$scale * $watts / [dict get $rails $inst_name $net]}]
+          foreach piece [dict get $pieces $inst_name] {
+            psm::set_inst_power $piece $scene [expr {[string match *_${net}_* [$piece getName]] ? $share : 0.0}]
+          }
+          set watts 0.0
+        } elseif {[dict exists $pieces $inst_name]} {
+          foreach piece [dict get $pieces $inst_name] {
+            psm::set_inst_power $piece $scene 0.0
+          }
+        }
+        set total [expr {$total + $scale * [dict get $macros $master]}]
+      } elseif {[dict exists $banks $inst_name]} {
+        set watts [dict get $banks $inst_name]
+        set total [expr {$total + $scale * $watts}]
+        set pins [dict get $feeds $inst_name]
+        set own [lsearch -all -inline -glob [lmap pin $pins {$pin getName}] *_${net}_*]
+        foreach pin $pins {
+          set share [expr {$spread && [string match *_${net}_* [$pin getName]] ? $scale * $watts / [llength $own] : 0.0}]
+          psm::set_inst_power $pin $scene $share
+        }
+        if {$spread} {
+          set watts 0.0
+        }
+      } elseif {[dict exists $powers $inst_name]} {
+        set watts [dict get $powers $inst_name]
+        set total [expr {$total + $scale * $watts}]
+      } else {
+        set watts 0.0
       }
-      set drop [expr {$net eq "VDD" ? $voltage - $lowest : $highest}]
-      if {$drop >= $worst} {
-        set worst $drop
-        set worst_feed [file rootname [file tail $feed]]
-        file copy -force $voltages [file join $out worst_${level}_${workload}_$net.csv]
+      psm::set_inst_power $inst $scene [expr {$scale * $watts}]
+      if {$watts > 0 || [dict exists $macros $master] || [dict exists $banks $inst_name]} {
+        dict set loads $inst_name 1
       }
     }
-    progress [format "%s %s: worst drop %.2f mV from %s, of %d feed sets" $workload $net [expr {1e3 * $worst}] \
-      $worst_feed [llength $feeds]]
-    puts $summary "drop $workload $net $worst"
+
+    # Solve and find the worst node, and for the top the worst at each bank's feed points
+    set voltages [file join $out voltage_${level}_${name}_$net.csv]
+    analyze_power_grid -net $net -vsrc [dict get $case feeds $net] -voltage_file $voltages
+    set rows {}
+    set feed_drop [dict create]
+    set handle [open $voltages]
+    gets $handle
+    while {[gets $handle line] >= 0} {
+      lassign [split $line ,] inst_name terminal layer x y volts
+      set drop [expr {$net eq "VDD" ? $supply - $volts : $volts}]
+      if {[regexp {^ir_feed_(u_bank\d+)_} $inst_name -> bank]} {
+        if {![dict exists $feed_drop $bank] || $drop > [dict get $feed_drop $bank]} {
+          dict set feed_drop $bank $drop
+        }
+        continue
+      }
+      if {[regexp {^ir_spread_(.*)_(VDD|VSS)_\d+$} $inst_name -> owner]} {
+        lappend rows [list $drop $owner "rail" $x $y]
+      } elseif {[dict exists $loads $inst_name]} {
+        lappend rows [list $drop $inst_name $layer $x $y]
+      }
+    }
+    close $handle
+    if {![llength $rows]} {
+      error "no voltages written for $net in $name"
+    }
+    set rows [lsort -real -decreasing -index 0 $rows]
+    set worst [lindex $rows 0]
+    puts $summary [format "drop %s %s %.6f %s %s %s" $name $net {*}[lrange $worst 0 1] {*}[lrange $worst 3 4]]
+    dict for {bank drop} $feed_drop {
+      puts $summary [format "feed %s %s %s %.6f" $name $net $bank $drop]
+    }
+    puts $summary [format "power %s %s %.6f" $name $net $total]
+    set table [open [file join $out worst_${level}_${name}_$net.txt] w]
+    foreach row [lrange $rows 0 19] {
+      puts $table [format "%.3f mV  %-40s %s (%s, %s)" [expr {1e3 * [lindex $row 0]}] {*}[lrange $row 1 end]]
+    }
+    close $table
+    progress [format "%s %s: %.2f mW, worst %.3f mV at %s (%s, %s)%s" $name $net [expr {1e3 * $total}] \
+      [expr {1e3 * [lindex $worst 0]}] [lindex $worst 1] {*}[lrange $worst 3 4] \
+      [expr {[dict size $feed_drop] ? [format ", at the bank feeds up to %.3f mV" [expr {1e3 * [tcl::mathfunc::max {*}[dict values $feed_drop]]}]] : ""}]]
   }
 }
 close $summary

@@ -1,0 +1,292 @@
+Static drop at 1.25 times each workload
+=======================================
+
+Raven-ROB feeds each bank where the top's M7 straps cross the bank's M6
+supply pins, and the top from bumps every 50 um. The specification limits
+the static drop to 3% per rail over both levels at 1.25 times the worst of
+three workloads, with 0.5% for the bank and 2.5% for the top. The sign-off
+command judges each level alone at the sustained workload's power, so the
+project's own estimate (``make ir-drop``) covers the three workloads, the
+1.25 factor and the sum of the levels. It first solves the sign-off
+command's own case and must reproduce its drop within 10%, or the run
+fails.
+
+You run it from the repository. It needs the sign-off command's IR reports
+of the same two layouts:
+
+.. code-block:: text
+
+   signoff run signoff/rob_bank.toml --only power,ir --out build/NAME/signoff_bank
+   signoff run signoff/rob_top.toml --only power,ir --out build/NAME/signoff_top
+   make ir-drop IR_SIGNOFF_BANK=build/NAME/signoff_bank/report.json \
+                IR_SIGNOFF_TOP=build/NAME/signoff_top/report.json
+
+By default the reports are those of the whole sign-off runs in
+``build/signoff/``. ``IR_THREADS`` (3) bounds the simulator and the number of
+layout tool sessions that run at once. Results, logs, the worst nodes of each
+case (``worst_LEVEL_CASE_NET.txt``), the voltages of every case and drop maps
+of the worst case (``map_LEVEL_CASE_NET.png``) are written to
+``build/own_checks/ir_drop/``. A run takes about 20 minutes on three threads.
+
+Method
+------
+
+Activity comes from two runs of the RTL testbench in the simulator
+(``tools/ir_activity.sh``), each writing the activity of ``rob_tb.dut``:
+the sustained workload (``+test=workload``) over its whole run, as the
+sign-off command counts it, and the BIST run (``+test=bist``) from the start
+of all eight controllers together to their finish (cycles 60 to 815). The
+testbench itself is not changed. ``scripts/ir_activity.py`` turns each run
+into the routed netlist's names: a register's RTL name joined with
+underscores, brackets written as ``__``, names its flop, whose output takes
+the register's rate and duty (inverted on ``QN``). The level's input ports
+and the pins of its macros take the run's nets of the same names.
+
+=====================  ===========================  ==========================
+Annotated from the     Bank                         Top
+run
+=====================  ===========================  ==========================
+Registers              3,507 of 3,519 (the 12       2,826 of 2,837
+                       lockup latches have no RTL
+                       name)
+Input ports            362 of 362                   496 of 496
+Macro pins             984 on 5 register files      5,760 on 8 banks
+=====================  ===========================  ==========================
+
+``scripts/ir_power.tcl`` reads each routed level with its SPEF, the typical
+libraries and the constraints of the workload's mode, and propagates the
+activity through the logic. The propagation takes the inputs of a gate as
+independent, which in adder and parity trees sums their rates to several
+transitions a cycle. Such nets are bounded to one transition a cycle of
+``clk``, which a netlist without glitches cannot exceed (260 nets at the top
+in the workload). Without the bound a few adder cells of the top drew up to
+60 times their power in the sign-off run. With it the top's own cells draw
+16.45 mW against the sign-off command's 17.54 mW on the same layout.
+
+Scan shift has no run. Both core clocks run at 10 ns, every scan flop and
+lockup latch toggles in half the cycles with a duty of 0.5, ``scan_in``
+toggles alike, ``scan_en`` and ``test_mode`` are held high, the resets
+inactive and the other inputs still. The logic behind the flops is
+propagated from them, because it sees the shifted values as it would in
+capture.
+
+Each bank is solved with the power of the bank with the most register
+toggles in the run (``u_bank1`` in the workload, ``u_bank2`` in BIST), and
+each bank instance at the top draws that bank's power. Bank 0 stands for the
+bank in the sign-off case, as in the sign-off command.
+
+The register files draw their stated power, spread over their own supply
+rails: each M4 rail is cut into pieces of about 2 um, and each piece draws
+an equal share (658 pieces over the five files).
+
+===========  =========  =========  ===================================================
+Workload     64x64      32x46      Why
+===========  =========  =========  ===================================================
+Sustained    1.8 mW     1.0 mW     the stated power, one read and one write a cycle
+BIST         0.9 mW     0.5 mW     March C- makes one read or one write a cycle in
+                                   each file, half the stated accesses
+Scan shift   0.2 mW     0.111 mW   ``scan_en`` opens the clock gates of both ports, so
+                                   both may be clocked in every 10 ns cycle; the stated
+                                   energy of a cycle at 100 MHz
+===========  =========  =========  ===================================================
+
+Note that the register files are not idle in shift. The wrappers gate
+``rclk`` and ``wclk`` with the test enable on ``scan_en``, so every shift
+cycle clocks them. They draw most of a bank's shift power (1.14 of 1.48 mW
+at 1.25 times), which is still small beside the other workloads.
+
+``scripts/ir_drop_level.tcl`` solves each level with the layout tool's
+static analyzer on the routed DEF, without Liberty, so that every instance
+draws exactly the power given to it. Each layer takes the kit's sheet
+resistance from the platform's wire values and widths, and M8, M9 and V9,
+which the kit leaves without one, take those of M7 and V8, as the sign-off
+command does. The feed points are those of the sign-off configuration's
+rule, each on the analyzer's nearest node of the net's top layer: at the top
+the M9 straps under a 16 um pad at each bump (52 VDD and 47 VSS points), and
+at the bank the crossings of the top's M7 straps with the bank's M6 pins.
+The crossings depend on where a bank sits under the 10.8 um strap pitch, so
+the banks fall into four sets:
+
+=======  ===================  ========  =====================================
+Set      Banks                Points    Crossings across the bank (x, um)
+=======  ===================  ========  =====================================
+set0     u_bank0, u_bank4     144       3.2 to 89.6, 9 columns
+set1     u_bank1, u_bank5     128       6.9 to 82.5, 8 columns
+set2     u_bank2, u_bank6     128       10.6 to 86.2, 8 columns
+set3     u_bank3, u_bank7     144       3.5 to 89.9, 9 columns
+=======  ===================  ========  =====================================
+
+The bank is solved from each set. At the top each bank draws its power
+spread over its own feed points, on the top's M7 straps, and the drop there
+is read. The sum for a bank is its own worst drop from its set plus the
+top's worst drop at its feed points. A cell of the top sees the top's drop
+alone, so the figure over both levels is the larger of the top's worst and
+the worst sum.
+
+Calibration
+-----------
+
+The sign-off case repeats the sign-off command's own analysis at 1.0 times
+the sustained workload: bank 0's activity, each register file at the stated
+power drawn through the analyzer's node on its pins, each bank at the power
+that the top's sign-off run gave it (15.33 mW, taken from its report), and
+the sign-off configuration's feed points. The script compares its worst drop
+with the sign-off command's and its drop at the sign-off command's worst
+node, per level and rail. Both must lie within 10%, and the reports must be
+of the layouts being estimated (the DEF hash that each report lists).
+
+The sign-off runs were made on the bank's final DEF of 12:26 and the top's
+of 13:10. The top was built again at 13:38, so the estimate below ran on
+copies of that DEF and SPEF (``make ir-drop TOP_RESULTS=DIR``). The
+committed bank configuration fails power and IR on this RTL, because the
+bench's top-level RTL names two kit cells
+(``INVx1_ASAP7_75t_R`` and ``AO22x1_ASAP7_75t_R`` in the reset synchronizer
+wrapper) that the bank's bench has no model of. The bank's run was
+therefore made with a copy of its configuration that adds functional models
+of the two cells under ``[sim] models``. That copy is not part of the
+repository, and the bank's sign-off remains open until the configuration
+carries such models.
+
+.. code-block:: text
+
+   ir_drop: calibration, bank at 1.0 times the workload: VDD worst 1.812 mV against the
+     sign-off's 1.810 mV (+0.1%) and 1.812 mV at its u_data2_u_macro (+0.1%), VSS worst
+     1.903 mV against the sign-off's 1.950 mV (-2.4%) and 1.888 mV at its u_data1_u_macro
+     (-3.2%), power 15.65 mW against 15.33 mW
+   ir_drop: calibration, top at 1.0 times the workload: VDD worst 13.029 mV against the
+     sign-off's 12.100 mV (+7.7%) and 12.633 mV at its rebuffer15374 (+4.4%), VSS worst
+     11.266 mV against the sign-off's 11.200 mV (+0.6%) and 11.266 mV at its u_bank6
+     (+0.6%), power 139.10 mW against 140.19 mW
+
+Results
+-------
+
+.. code-block:: text
+
+   workload rail  bank mW   top mW  bank %   top %  feed %   sum %  both %  sum at
+   workload VDD     19.59   177.30   0.679   2.304   1.438   1.749   2.304  u_bank7
+   workload VSS     19.59   177.30   0.838   1.945   1.215   2.053   2.053  u_bank5
+   bist     VDD     14.60   135.68   0.339   2.042   1.085   1.412   2.042  u_bank7
+   bist     VSS     14.60   135.68   0.420   1.489   0.913   1.333   1.489  u_bank5
+   shift    VDD      1.48    14.73   0.075   0.257   0.082   0.157   0.257  u_bank5
+   shift    VSS      1.48    14.73   0.093   0.222   0.095   0.188   0.222  u_bank5
+   ir_drop: over the limit, bank VDD in workload 0.679% over 0.5%
+   ir_drop: over the limit, bank VSS in workload 0.838% over 0.5%
+   ir_drop: FAIL, worst 2.304% of 0.70 V over both levels (workload VDD) with bumps at
+     50 um, an estimate on the stated register file power, 2 figures over their limits
+
+Figures are in percent of 0.7 V at 1.25 times, with each limit in the
+heading. The bank and power columns of the lines above are at 1.25 times, and
+``top mW`` holds the whole block, banks included.
+
+===============  ============  ============  ============  ============
+Workload, rail   Bank (0.5%)   Top (2.5%)    Sum           Both (3%)
+===============  ============  ============  ============  ============
+Sustained, VDD   0.679         2.304         1.749         2.304
+Sustained, VSS   0.838         1.945         2.053         2.053
+BIST, VDD        0.339         2.042         1.412         2.042
+BIST, VSS        0.420         1.489         1.333         1.489
+Shift, VDD       0.075         0.257         0.157         0.257
+Shift, VSS       0.093         0.222         0.188         0.222
+===============  ============  ============  ============  ============
+
+Every figure is an estimate that rests on the stated register file power.
+The run fails on the bank's share in the sustained workload, and passes the
+3% over both levels and the top's share. The top's worst lies in the spine
+near (180, 133), on the adder cells whose propagated activity is above the
+sign-off command's even after the bound (7.4 mV there at 1.0 times in the
+sign-off run, 13.0 mV in the estimate). At the sign-off command's own worst
+node the two agree within 5%, so the top's figure is on the high side.
+
+The bank misses its share only from feed sets 1 and 2. In set 1 the last
+crossing is at x = 82.5 um and the header register file (``u_header``, x =
+85.7 to 91.7 um) is fed along 8 to 9 um of M6 pins; in set 2 the first
+crossing is at x = 10.6 um and ``u_data0`` (x = 0.5 to 8.9 um) is as far
+away. The worst nodes are the M4 rails of those files:
+
+=======  ======  =====================  ====================  =================
+Set      Rail    Worst node             Place (um)            At 1.25 times
+=======  ======  =====================  ====================  =================
+set1     VSS     ``u_header`` M4 rail   (90.67, 66.48)        5.865 mV, 0.838%
+set1     VDD     ``u_header`` M4 rail   (90.67, 67.25)        4.751 mV, 0.679%
+set2     VDD     ``u_data0`` M4 rail    (1.66, 74.50)         4.251 mV, 0.607%
+set2     VSS     ``u_data0`` M4 rail    (1.66, 55.30)         4.019 mV, 0.574%
+=======  ======  =====================  ====================  =================
+
+From sets 0 and 3, with a crossing within 4 um of each edge, the same bank
+reads at most 2.53 mV (0.36%). The drop map of the worst case
+(``map_bank_workload_set1_VDD.png``) shows the header register file alone
+beyond the last column of feed points.
+
+The proposed change is to give every bank the crossings of bank 0: place the M7 straps over the banks by the banks' own
+macro grid (``-grid banks`` in the top's grid script), at the 10.8 um pitch
+from 3.2 um inside each bank's edge, or place banks 1, 2, 5 and 6 on the
+strap pitch (x origin 114.048 and 222.048 um in place of 110.352 and
+214.608 um). The grid scripts were not changed.
+
+Before and after
+----------------
+
+The earlier estimate read 6.98% over both levels on older layouts (Own
+layout checks, first results, section Static drop), ten times the sign-off
+command's bank drop. Its solver session had Liberty loaded. On the placed
+bank with the same given power, the analyzer with Liberty loaded counted
+27.9 mW where 18.0 mW was given, and its worst drop rose from 1.8 mV to
+155 mV. The analyzer already spreads a macro's current over
+a node at the centre of each of its pin shapes. Spreading each register file
+over pieces of its rails moved the bank's worst drop in the sign-off case
+from 1.812 mV to 1.767 mV (VDD).
+
+=========================  ======================  ======================
+Figure                     Earlier estimate        This estimate
+=========================  ======================  ======================
+Bank, sustained, VDD       3.837%                  0.679%
+Top, sustained, VDD        3.186%                  2.304%
+Over both levels           7.024%                  2.304%
+Activity                   0.2 per cycle on every  the testbench's runs,
+                           net                     propagated and bounded
+Power in the solver        with Liberty loaded     exactly as given
+=========================  ======================  ======================
+
+Bad inputs
+----------
+
+``make own-checks-cases`` runs the estimate on two bad inputs in
+``tests/cases/ir_drop_bad/``, and each must fail:
+
+- ``sparse_bumps.mk``: bumps at a 200 um pitch, which leaves one VDD and one
+  VSS bump (3 M9 points each). The sign-off case still matches, and the top
+  and every sum miss.
+- ``signoff_bank_report.json``: a bank report that states 18.2 mV on VDD and
+  18.9 mV on VSS and names no layout. The calibration fails.
+
+.. code-block:: text
+
+   ir_drop: FAIL, worst 39.008% of 0.70 V over both levels (workload VDD) with bumps at
+     200 um, an estimate on the stated register file power, 13 figures over their limits
+   ir_drop: the sign-off report of the bank judged another layout (DEF , here ea10822ee861)
+   ir_drop: FAIL, the sign-off case is more than 10.0% from the sign-off command's drop,
+     so the estimate is not trusted; worst 2.304% of 0.70 V over both levels (workload
+     VDD) with bumps at 50 um, an estimate on the stated register file power
+
+The estimate on the real feed points fails on the bank's share as well, so
+the first case shows only that the figure follows the feed: with two bumps
+the top's drop in the sustained workload rises from 2.3% to 38% of the
+supply.
+
+Not checked
+-----------
+
+Glitches are left out, as in the sign-off command, and power is taken at
+the typical corner. The activity of the combinational logic is propagated
+from the registers and ports, not simulated, so single cells can be far from
+their real power even where the totals agree (16.45 mW against 17.54 mW at
+the top). One bank's activity stands for all eight. The 1.25 factor scales
+every instance, the register files included. The bounded nets take a duty of
+0.5. M8 and M9 take M7's sheet resistance (0.401 ohm a square), as the
+sign-off command does. A ``set_layer_rc`` of 8.4e-3 and 8.9e-3 kOhm/um would
+give them 0.336 and 0.356 ohm a square at their 40 nm width, 11 to 16% less,
+and was not used, so that the calibration compares like with like. Current
+density and electromigration are not judged. The top was built again at
+13:38, and neither the sign-off command nor the estimate was run on that
+layout.
