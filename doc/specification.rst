@@ -861,8 +861,9 @@ modeled as the M9 points under its pad.
      - spine straps over the rails, sparse because their via stacks block M4
    * - top
      - M7
-     - 0.62, 10.8
-     - straps that land on the banks' M6 pins, just under the 0.64 um limit
+     - 0.62, 5.4
+     - straps that land on the banks' M6 pins, just under the 0.64 um limit, so
+       that every bank has a feed column of each rail within 5.4 um
    * - top
      - M8, M9
      - 1.92, 6.4

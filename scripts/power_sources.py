@@ -4,7 +4,7 @@
 The top is fed at its bumps: a 50 um grid over the die, VDD and VSS in a
 checkerboard, each bump modeled as the points of its own net's M9 straps under
 a 16 um pad. The bank is fed where the top's M7 straps land on its M6 supply
-pins, taken at u_bank0.
+pins, taken at the bank whose width lies farthest from a feed column.
 """
 
 import argparse
@@ -92,6 +92,26 @@ def bank_points(top_text, units, bank_text, bank_units, instance):
     return points, orient
 
 
+def worst_bank(top_text, units, bank_text, bank_units):
+    """The bank with the longest way from a point of its width to a feed column of one net."""
+    _, _, bank_die = read_def_text(bank_text, bank_units)
+    width = bank_die[2] - bank_die[0]
+    worst, worst_gap = None, -1.0
+    for instance in sorted(set(re.findall(r"- (\S+) rob_bank ", top_text))):
+        points, _ = bank_points(top_text, units, bank_text, bank_units, instance)
+        gap = 0.0
+        for net in ("VDD", "VSS"):
+            columns = sorted(set(x for _, x, _ in points[net]))
+            inner = [(b - a) / 2 for a, b in zip(columns, columns[1:])]
+            gap = max([gap, columns[0], width - columns[-1]] + inner)
+        print("power_sources: %s is at most %.2f um from a feed column" % (instance, gap))
+        if gap > worst_gap + 1e-6:
+            worst, worst_gap = instance, gap
+    if worst is None:
+        sys.exit("power_sources: no rob_bank is placed in the top")
+    return worst
+
+
 def read_def_text(text, units):
     die = [int(v) / units for v in re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text).groups()]
     return text, units, die
@@ -115,7 +135,7 @@ def main():
     parser.add_argument("--bank-def", required=True)
     parser.add_argument("--top-out", required=True)
     parser.add_argument("--bank-out", required=True)
-    parser.add_argument("--instance", default="u_bank0")
+    parser.add_argument("--instance", default="worst")
     args = parser.parse_args()
 
     top_text, units, die = read_def(args.top_def)
@@ -124,10 +144,13 @@ def main():
     write(args.top_out, top_points(top_text, units, die),
           ["Bumps every %.0f um over the die, VDD and VSS alternating, each fed" % BUMP_PITCH,
            "at its own net's M9 stripes under a %.0f um pad." % PAD])
-    points, orient = bank_points(top_text, units, bank_text, bank_units, args.instance)
+    instance = args.instance
+    if instance == "worst":
+        instance = worst_bank(top_text, units, bank_text, bank_units)
+    points, orient = bank_points(top_text, units, bank_text, bank_units, instance)
     write(args.bank_out, points,
           ["Where the top's M7 stripes land on the bank's M6 supply pins,",
-           "taken at %s (%s), in the bank's own coordinates." % (args.instance, orient)])
+           "taken at %s (%s), in the bank's own coordinates." % (instance, orient)])
 
 
 if __name__ == "__main__":

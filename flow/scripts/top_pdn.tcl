@@ -23,7 +23,11 @@ add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offs
 # a 12.5 um pitch and 0.544 um on M7 the drop at the south banks was 4.3%
 # against the top's 2.0%. M8 and M9 carry no signals, so their straps are
 # 1.92 um wide, under the deck's 2 um limit, for the spread from the bumps.
-add_pdn_stripe -grid top -layer M7 -width 0.62 -spacing 0.544 -pitch 10.8 -offset 2.0
+# The M7 straps come every 5.4 um. At 10.8 um the banks that the pitch missed
+# at their edges, 1, 2, 5 and 6, had their register files up to 11 um from a
+# feed column of one rail, and the drop estimate read 0.84% in the bank at
+# 1.25 times the workload against its 0.5% share.
+add_pdn_stripe -grid top -layer M7 -width 0.62 -spacing 0.544 -pitch 5.4 -offset 2.0
 add_pdn_stripe -grid top -layer M8 -width 1.92 -spacing 1.28 -pitch 6.4 -offset 3.0
 add_pdn_stripe -grid top -layer M9 -width 1.92 -spacing 1.28 -pitch 6.4 -offset 3.0
 
