@@ -27,18 +27,30 @@ model:
 
 # Whole sign-off of each level, outside CI. The top's run reads the bank's
 # report, so the bank goes first.
+SIGNOFF_FLAGS ?=
+
 signoff-bank:
-	$(SIGNOFF) run signoff/rob_bank.toml
+	$(SIGNOFF) run signoff/rob_bank.toml $(SIGNOFF_FLAGS)
 
 signoff-top:
-	$(SIGNOFF) run signoff/rob_top.toml
+	$(SIGNOFF) run signoff/rob_top.toml $(SIGNOFF_FLAGS)
 
-# Every level from a clean checkout to GDS, then the sign-off command and the
-# project's own scripts, each stage with a log of its own
-SIGNOFF_STAGES ?= gds views-bank power-sources-check signoff-bank signoff-top own-checks reset-xcheck scan-shift bist-netlist
+# Every level from a clean checkout to GDS, then the sign-off runs and the
+# project's own scripts, each stage with a log of its own. The scripts that
+# need no sign-off report run beside the sign-off runs; the drop estimate and
+# the views' readback compare with those reports, so they come last.
+LAYOUT_STAGES ?= gds views-bank power-sources-check
+SIGNOFF_STAGES ?= signoff-bank signoff-top ir-drop handoff-views
+OWN_STAGES ?= layout-figures flat-timing reset-xcheck scan-shift bist-netlist handoff-test bench-invariants
+STAGE_LOGS := build/signoff_stages
 
 signoff:
-	STAGE_LOGS=build/signoff_stages scripts/stages.sh $(SIGNOFF_STAGES)
+	STAGE_LOGS=$(STAGE_LOGS) scripts/stages.sh $(LAYOUT_STAGES)
+	@STAGE_LOGS=$(STAGE_LOGS) scripts/stages.sh $(SIGNOFF_STAGES) > $(STAGE_LOGS)/signoff_lane.log 2>&1 & lane=$$!; \
+	STAGE_LOGS=$(STAGE_LOGS) scripts/stages.sh $(OWN_STAGES) > $(STAGE_LOGS)/own_lane.log 2>&1; own=$$?; \
+	wait $$lane; signed=$$?; \
+	cat $(STAGE_LOGS)/signoff_lane.log $(STAGE_LOGS)/own_lane.log; \
+	test $$signed -eq 0 -a $$own -eq 0
 
 # Hand-off to chip integration and the tester, on the layouts that make gds built
 .PHONY: handoff
