@@ -87,7 +87,7 @@ endef
 
 .PHONY: place-bank abstract-bank place-top check-floorplan
 
-place-bank:
+place-bank: synth-bank
 	$(call take_netlist,$(BANK_RESULTS),$(BANK_NETLIST),$(BANK_SDC))
 	$(call drop_stale,$(BANK_RESULTS),$(BANK_HOOKS),$(CURDIR)/flow/rob_bank/config.mk)
 	$(BANK_ORFS) -o $(BANK_RESULTS)/1_2_yosys.v -o $(BANK_RESULTS)/1_2_yosys.sdc place
@@ -103,7 +103,7 @@ abstract-bank: place-bank
 	    ABSTRACT_CORNER=$$corner ABSTRACT_DIR=$(BANK_WORK)/abstract run > /dev/null; \
 	done
 
-place-top: views-bank
+place-top: synth-top views-bank
 	$(call take_netlist,$(TOP_RESULTS),$(TOP_NETLIST),$(TOP_SDC))
 	$(call drop_stale,$(TOP_RESULTS),$(TOP_HOOKS),$(CURDIR)/flow/rob_top/config.mk)
 	$(call take_views,$(BANK_VIEWS),$(TOP_WORK)/bank,$(TOP_RESULTS))
