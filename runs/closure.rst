@@ -126,3 +126,59 @@ the grid alone then left no M7 inside the keep-out. The placer snaps banks to
 a 0.048 um grid, to the nearest point, which widened two channels to
 12.02 um. The bank columns are now rounded down on that grid, giving three
 channels of 11.97 um, and the floorplan stops on a channel over the limit.
+
+Whole runs on the 54% outline
+-----------------------------
+
+The first whole bank run failed bench, coverage, mutants, gatesim, power and
+ir because the bank's bench files lacked the reset wrapper (above). With it
+listed, the bank's whole run gave SIGNOFF PASS (28 checks): setup +97.4 ps at
+SS, hold +13.3 ps at FF, 15.33 mW, drop 0.26% on VDD and 0.28% on VSS
+against 0.4%, die 7,724 um2 against the 7,730 um2 goal.
+
+The top's whole run on the layout with the M7 obstruction and the channels
+mended passed 27 checks and failed two::
+
+   FAIL  electrical   24 of 25 items passed
+         fail port_buffers: 1 ports meet logic with no buffer or pad between: dn_ready
+   FAIL  levels       0 of 1 items passed
+         fail rob_bank: no run of its own has judged this GDS
+
+Placement had put a buffer at ``dn_ready``, and a later repair took it out.
+The top's ECO now keeps every buffer that a port's net reaches out of
+repair, and puts a BUFx2 between any port and a logic cell that it meets;
+on that layout only ``dn_ready`` needed one. A first form of that step also
+took unread ports, ports that feed bank pins and nets that already end in
+several buffers, and put in eleven buffers; it was narrowed to what the
+check reads. The levels check compares the bank GDS that the top reads with
+the one that the bank's run judged. Every make of the GDS had merged the
+bank's stream anew, with a new time of writing in it, so no bank run had
+judged the bank GDS of the top. A level is now streamed again only when the
+content of its final database, its settings or a stream that it takes in
+has changed.
+
+M7 pitch and the bank's feed
+----------------------------
+
+The reworked drop estimate (runs/ir_drop.rst) calibrated within 8% of the
+sign-off command at both levels and then read the bank's own drop at 0.84%
+of VSS at 1.25 times the workload, against the bank's 0.5% share, although
+the sum over both levels stayed at 2.30% against 3%. The top's M7 straps,
+every 10.8 um, land on each bank at another offset. Banks 1, 2, 5 and 6 had
+their register files up to 11 um from a feed column of one rail, while bank
+0, which the sign-off configuration fed, had one within 5.4 um. The sign-off
+check of the bank therefore never saw its worst copies. The M7 straps now
+come every 5.4 um, and the bank's sign-off feed points are those of the copy
+that lies farthest from a feed column::
+
+   power_sources: u_bank0 is at most 3.89 um from a feed column
+   power_sources: u_bank1 is at most 5.74 um from a feed column
+   power_sources: u_bank2 is at most 5.25 um from a feed column
+   power_sources: u_bank3 is at most 3.60 um from a feed column
+
+===========================  ==================  ==================
+Bank feed                    M7 every 10.8 um    M7 every 5.4 um
+===========================  ==================  ==================
+Worst copy, farthest point   10.94 um (u_bank1)  5.74 um (u_bank1)
+Feed points of that copy     128 a rail          352 VDD, 336 VSS
+===========================  ==================  ==================
