@@ -35,8 +35,6 @@ export KEEPOUT_X = 0.4
 export KEEPOUT_Y = 0.5
 export KEEPOUT_HALO = 3
 export KEEPOUT_LAYERS = M1 M2 M3 M4 M5 M6 M7
-# The global router's gcell grid, to which the routing obstruction is widened
-export KEEPOUT_ROUTE_GRID = 0.57
 export PDN_TCL = $(FLOW_SCRIPTS)/top_pdn.tcl
 
 # Routing layers

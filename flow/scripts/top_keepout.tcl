@@ -23,22 +23,15 @@ set core [$block getCoreArea]
 set column [odb::dbBlockage_create $block [expr {$x1 - $halo}] [$core yMin] [expr {$x2 + $halo}] [$core yMax]]
 $column setSoft
 
-# Block routing on every signal layer, out to whole gcells of the global
-# router. A gcell that the keep-out covers in part offers a few tracks, which
-# the wires turning round the keep-out's corners then overfill. The grid
-# generator ends the M7 supply straps that it cuts up to 0.24 um inside the
-# obstruction, so M7 is blocked 1 um wider first, to keep them out of the
-# keep-out itself.
+# Block routing on every signal layer. The grid generator ends the M7 supply
+# straps that it cuts at the obstruction up to 0.24 um inside it, so M7 is
+# blocked 1 um wider to keep the straps out of the keep-out itself.
 set tech [[ord::get_db] getTech]
-set gcell [expr {round($::env(KEEPOUT_ROUTE_GRID) * $dbu)}]
 set strap_margin [expr {round(1.0 * $dbu)}]
 foreach name $::env(KEEPOUT_LAYERS) {
   set margin [expr {$name eq "M7" ? $strap_margin : 0}]
-  set left [expr {(($x1 - $margin) / $gcell) * $gcell}]
-  set bottom [expr {(($y1 - $margin) / $gcell) * $gcell}]
-  set right [expr {(($x2 + $margin + $gcell - 1) / $gcell) * $gcell}]
-  set top [expr {(($y2 + $margin + $gcell - 1) / $gcell) * $gcell}]
-  odb::dbObstruction_create $block [$tech findLayer $name] $left $bottom $right $top
+  odb::dbObstruction_create $block [$tech findLayer $name] [expr {$x1 - $margin}] [expr {$y1 - $margin}] \
+    [expr {$x2 + $margin}] [expr {$y2 + $margin}]
 }
 
 # Cut the rows under the keep-out
