@@ -182,3 +182,18 @@ Bank feed                    M7 every 10.8 um    M7 every 5.4 um
 Worst copy, farthest point   10.94 um (u_bank1)  5.74 um (u_bank1)
 Feed points of that copy     128 a rail          352 VDD, 336 VSS
 ===========================  ==================  ==================
+
+The keep-out's corners
+----------------------
+
+With the M7 straps every 5.4 um the global route ended two tracks over in
+the gcell at the keep-out's north-east corner (178.98, 142.50 um), which the
+keep-out covers in part and which offered 5 to 6 horizontal tracks to the
+wires turning round it. Widening the routing obstruction out to whole gcells
+of the global router (0.57 um) took half a micron more of each corridor, and
+the global route then failed::
+
+   [INFO GRT-9038] Overflow: 78 tracks on 64 gcell edges, 64 edges short of tracks.
+   [ERROR GRT-0116] Global routing finished with congestion.
+
+That change was taken back.

@@ -221,3 +221,33 @@ give.
      - 0
      - IR 1.73%, 140.2 mW; M7 inside the keep-out, channels 12.02 um
      - closure.rst
+   * - whole top sign-off, port buffer removed by repair
+     - top
+     - sign-off
+     - +137.5
+     - 0
+     - +12.7
+     - 0
+     - 0
+     - electrical (dn_ready unbuffered) and levels (bank GDS streamed again) fail, 27 pass
+     - closure.rst
+   * - M7 straps every 5.4 um
+     - top
+     - GDS
+     - \-
+     - \-
+     - \-
+     - 2
+     - 0
+     - keep-out's north-east corner
+     - closure.rst
+   * - keep-out obstruction out to whole gcells
+     - top
+     - global route
+     - \-
+     - \-
+     - \-
+     - 78
+     - \-
+     - global route failed, taken back
+     - closure.rst
