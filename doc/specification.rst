@@ -895,11 +895,22 @@ drop near 0.2%. The sign-off check analyses each level at the workload's own
 power and uses the right-hand column, and the project's IR script (``make ir-drop``) applies the
 1.25 factor to each of the three workloads.
 
+The sign-off check of the bank is fed at the copy of the bank that lies
+farthest from a feed column of the top's M7 straps, because the straps land
+on each copy at another offset.
+
 The macros' Liberty charges about 5 mW for a clock edge on both pins every
 cycle, far above the stated figures, and the sign-off command can only add
-power to a view. The IR script therefore sets each macro to exactly the stated
-power (1.8 mW per 64x64 and 1.0 mW per 32x46 macro, 65.6 mW for all 40) in all
-three workloads. In the sign-off run, ``[power] macro_mw`` brings each macro
+power to a view. The IR script therefore sets each macro to the stated power
+(1.8 mW per 64x64 and 1.0 mW per 32x46 macro, 65.6 mW for all 40) in the
+sustained workload, spread over the macro's own supply rails. In BIST, March
+C- makes one access a cycle in each macro, so it draws half the stated power.
+In scan shift, ``scan_en`` opens the wrappers' clock gates, so each macro
+draws the stated energy of a cycle at 100 MHz. The standard cells take each
+workload's activity: the sustained workload and BIST runs of the testbench,
+and in shift every scan flop toggling in half the cycles. Before it reports,
+the script must reproduce the sign-off command's drop at the workload's power
+within 10% at each level. In the sign-off run, ``[power] macro_mw`` brings each macro
 to the stated power, that is the stated figure less the view's own power in
 the same workload, never below zero. IR figures rest on these stated powers
 and are estimates.
