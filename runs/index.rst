@@ -251,3 +251,23 @@ give.
      - \-
      - global route failed, taken back
      - closure.rst
+   * - make signoff from a clean checkout, bank
+     - bank
+     - sign-off
+     - +97.4
+     - 0
+     - +13.3
+     - 0
+     - 0
+     - SIGNOFF PASS, 28 checks, IR 0.24%, 7,724 um2
+     - signoff_runs.rst
+   * - make signoff from a clean checkout, top
+     - top
+     - sign-off
+     - +136.6
+     - 0
+     - +14.2
+     - 2
+     - 0
+     - SIGNOFF PASS, 29 checks, IR 1.38%, 108,815 um2
+     - signoff_runs.rst

@@ -135,3 +135,63 @@ IR drop, VSS           2.70%            under 1.91%      2.0%
 
 The top's power counts each bank at the 15.4 mW of the bank's own run. The
 ``levels`` check passed in both runs, on the bank's SIGNOFF PASS.
+
+Both levels from a clean checkout
+---------------------------------
+
+``make signoff SIGNOFF_FLAGS=--record`` ran in a clean checkout of commit
+20f39db, with 8 threads for the layout. It synthesized both levels, built
+them to GDS with their ECOs (13 minutes), checked the committed feed points
+against the layouts, and then ran the sign-off command at each level, whole,
+beside the project's own scripts::
+
+   SIGNOFF PASS rob_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS rob_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+   drop/VDD: 0.22771 % (at most 0.4), 1.59 mV at clkbuf_leaf_1_clk (72.414, 74.79)
+   drop/VSS: 0.24057 % (at most 0.4), 1.68 mV at u_header_u_macro (88.706, 74.16)
+   drop/VDD: 1.3806 % (at most 2), 9.66 mV at rebuffer15715 (271.269, 91.26)
+   drop/VSS: 1.3291 % (at most 2), 9.3 mV at u_bank5 (156.447, 48.357)
+   die_area_um2: 1.0882e+05 (at most 1.09e+05)
+   rob_bank: build/signoff/rob_bank/report.json says PASS
+
+The bank's run took 18 minutes and the top's 37, 25 of them in DRC.
+
+=========================  ==============  ==============  ==============
+Figure                     rob_bank        rob_top         limit
+=========================  ==============  ==============  ==============
+Setup slack, SS            +97.4 ps        +136.6 ps       0
+Hold slack, FF             +13.3 ps        +14.2 ps        0
+Power, workload            15.33 mW        140.57 mW
+IR drop, VDD / VSS         0.23% / 0.24%   1.38% / 1.33%   0.4%, 2.0%
+Die area                   7,724 um2       108,815 um2     7,730, 109,000
+Cells (synthesis)          17,342          11,113
+Cells, all levels                          149,723
+Mutants, all / control     30/30, 20/20    29/30, 18/20    85%, 70%
+Coverage, lines            412 of 412      877 of 877      90%
+Clock skew at the top                      20.4 ps
+=========================  ==============  ==============  ==============
+
+The own scripts ran in the same checkout, beside the sign-off runs:
+
+==================  ======  ==========================================================
+Stage               Result  Line
+==================  ======  ==========================================================
+layout-figures      pass    SLVT 0.62%, hold buffers 3.83% of cell area, chains 293
+                            (0.3%) in the bank and 224 (0.4%) at the top, bank
+                            utilization 53.8%
+flat-timing         pass    worst setup 113.1 ps, worst hold 13.8 ps in func, bist,
+                            shift and capture at SS and FF, 37 of 198,936 nets without
+                            parasitics (named in the run's listing)
+reset-xcheck        pass    no control output unknown after each reset
+scan-shift          pass    12 bank chains and 108 top chains, every scan flop
+bist-netlist        pass    43 register operations and 3,140 TCK cycles replayed
+handoff-test        pass    chain files, BIST and TAP pattern sets read back
+bench-invariants    pass    eleven runs in both simulators, no assertion fired
+==================  ======  ==========================================================
+
+The top's global route ended two tracks over the adjusted capacity in the
+gcell at the keep-out's north-east corner (178.98, 142.50 um), where the
+router still had free tracks, and the detailed router finished without
+violations. Detailed routing should start at no overflow, so this stays open
+(runs/closure.rst, section The keep-out's corners).
