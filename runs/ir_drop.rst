@@ -274,6 +274,50 @@ the first case shows only that the figure follows the feed: with two bumps
 the top's drop in the sustained workload rises from 2.3% to 38% of the
 supply.
 
+Run on the signed-off layouts
+----------------------------
+
+In ``make signoff`` from a clean checkout of commit 20f39db (M7 straps every
+5.4 um, the bank's sign-off check fed at u_bank1), the estimate ran after
+both whole sign-off runs and failed its calibration at the top::
+
+   ir_drop: calibration, bank at 1.0 times the workload: VDD worst 1.631 mV against the
+     sign-off's 1.590 mV (+2.6%) and 1.631 mV at its clkbuf_leaf_1_clk (+2.6%), VSS worst
+     1.683 mV against the sign-off's 1.680 mV (+0.2%) and 1.683 mV at its u_header_u_macro
+     (+0.2%), power 15.65 mW against 15.33 mW
+   ir_drop: calibration, top at 1.0 times the workload: VDD worst 11.311 mV against the
+     sign-off's 9.660 mV (+17.1%) and 10.154 mV at its rebuffer15715 (+5.1%), VSS worst
+     9.892 mV against the sign-off's 9.300 mV (+6.4%) and 9.444 mV at its u_bank5 (+1.5%),
+     power 139.50 mW against 140.57 mW
+   ir_drop: FAIL, the sign-off case is more than 10.0% from the sign-off command's drop,
+     so the estimate is not trusted; worst 1.991% of 0.70 V over both levels (workload
+     VDD) with bumps at 50 um, an estimate on the stated register file power
+
+With the denser M7 straps the sign-off command's own drop at the top fell to
+9.66 mV, and the estimate's worst node is no longer the one that sign-off
+finds. It lies in the spine at ``_14988_`` (183.2, 132.8 um), beside the
+keep-out, among the adder cells whose propagated activity the estimate
+overstates. At the sign-off command's worst node the two agree within 5.1%.
+The figures below are therefore not trusted by the script's own rule, and
+they stand open in the pending list. They read, at 1.25 times:
+
+===============  ============  ============  ============  ============
+Workload, rail   Bank (0.5%)   Top (2.5%)    Sum           Both (3%)
+===============  ============  ============  ============  ============
+Sustained, VDD   0.291         1.991         1.577         1.991
+Sustained, VSS   0.312         1.765         1.493         1.765
+BIST, VDD        0.309         1.580         1.276         1.580
+BIST, VSS        0.254         1.480         1.181         1.480
+Shift, VDD       0.028         0.229         0.127         0.229
+Shift, VSS       0.035         0.205         0.124         0.205
+===============  ============  ============  ============  ============
+
+Every figure is within its share and within 3% over both levels, and every
+one is an estimate that rests on the stated register file power. The bank's
+share, 0.84% with the M7 straps every 10.8 um, is 0.31% with them every
+5.4 um. To close the calibration the combinational activity must come from a
+simulation of the netlist rather than from propagation.
+
 Not checked
 -----------
 

@@ -12,68 +12,95 @@ register-file macros, and an IEEE 1149.1 test port. It is built in ASAP7 at
 ![The routed top: eight banks, their register files, the spine and the sensor keep-out](doc/images/rob_top_layout.png)
 
 The specification is [doc/specification.rst](doc/specification.rst), the
-ports and registers are in [doc/interface.rst](doc/interface.rst), and the
-review table is [doc/design_review.rst](doc/design_review.rst).
+ports and registers are in [doc/interface.rst](doc/interface.rst), the review
+table is [doc/design_review.rst](doc/design_review.rst), and the guide for
+chip integration is [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
-The bank partition is signed off: its whole sign-off run gives SIGNOFF PASS.
-The top is **not signed off**: its last whole run failed the crossing list, which was completed after that run started, and DRC on M7 power straps wider than the deck allows; on the final grid (0.62 um M7 straps) DRC, IR, power and slack pass when run alone, and a whole run on that grid is still to be made. Each open item stands in
+The sign-off command gives **SIGNOFF PASS at both levels**: one `make
+signoff` from a clean checkout of commit 20f39db passed `rob_bank` (28
+checks) and `rob_top` (29 checks), on the outline goals that joined the
+limits at RTL freeze. In the same run the own scripts passed (layout
+figures, flat timing, the four-state reset check, chain shift, BIST and TAP
+replays on the final netlists, the hand-off files and the invariant
+assertions) but one: the project's own drop estimate at 1.25 times the three
+workloads reads 1.99% over both levels against 3%, yet misses its own
+calibration against the sign-off command at the top (+17.1% against 10%), so
+its figure is not trusted. The design is therefore **not signed off** by the
+project's rule until that estimate is, and the item stands in
 [signoff/pending](signoff/pending) with its figure and cause.
 
 **RTL freeze** is declared at commit e94e09a ("Add the top-level RTL and list
-the bank as a hardened macro"), the last commit that changed `rtl/`. From
-here on an RTL change needs a reason from a report, a review or a failing
-test, named in its commit message.
+the bank as a hardened macro"). One RTL change has been made since, with its
+reason in its commit message: the test-mode reset bypass moved into the reset
+synchronizer wrapper `rob_reset_sync` (commit 6c34fe8), so that synthesis can
+no longer merge it into the reset gates.
 
 ## Targets and results
 
-Figures come from the layouts that the flow builds from commit 739ea25,
-and from the runs named in the last column (records in [runs/](runs/), table
-in [runs/index.rst](runs/index.rst)). Power and IR figures are estimates that
-rest on the stated SRAM power, and paths through the register files rest on
-their typical view.
+Figures come from one `make signoff` from a clean checkout of commit
+20f39db, which built both levels from synthesis to GDS and ran the sign-off
+command and the project's own scripts (records in [runs/](runs/), table in
+[runs/index.rst](runs/index.rst), sign-off figures in
+[runs/signoff.csv](runs/signoff.csv)). Power and IR figures are estimates that
+rest on the stated register-file power, and paths through the register files
+rest on their typical view, derated by 10%.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| line rate, sustained workload | at least 95% of one line per two cycles | 99.5% | testbench `workload`, sign-off bench |
-| same-ID gap | at most 5 cycles | 3 cycles (2 after a line, 3 after a write completion) | testbench `same_id` |
-| setup at SS with OCV, every mode | no negative slack | bank +97.0 ps; top +99.4 ps | whole sign-off runs; the top's final grid by `--only slack`, runs/signoff_runs.rst |
-| hold at SS and FF, every mode | no negative slack | bank +10.5 ps; top +12.4 ps | whole sign-off runs; the top's final grid by `--only slack` |
-| flat timing, top and eight banks | no negative slack | setup +96.6 ps, hold +10.5 ps | `make flat-timing`, runs/own_checks.rst |
-| SLVT share | at most 35% of cells | 0.52% over the block | `make layout-figures` |
-| hold buffers | under 10% of cell area | 4.0% over the block (bank 3.9%, top 7.5%) | `make layout-figures` |
-| static IR, sign-off, at the workload's power | bank 0.4%, top 2.0% per rail | bank 0.29%; top 1.96% (final grid, `--only ir`) | whole sign-off runs |
-| static IR at 1.25 times, three workloads | 3% per rail over both levels | 6.98% by the own estimate (open, see below) | `make ir-drop` |
-| chains | 12 a level, at most 350 flops, within 5% | bank 292 to 293 (0.3%), top 223 to 224 (0.4%) | `make layout-figures`, `make scan-shift` |
-| shift through every chain, final netlists | every chain passes | 12 bank chains and all 108 top chains | `make scan-shift` |
-| eight BIST controllers on the final netlists | done with go high | all eight, together and one after another, from the registers and the TAP | `make bist-netlist` |
+| setup at SS with OCV, every mode | no negative slack | bank +97.4 ps, top +136.6 ps | sign-off slack, runs/signoff_runs.rst |
+| hold at SS and FF, every mode | no negative slack | bank +13.3 ps, top +14.2 ps | sign-off slack |
+| flat timing, top and eight banks | no negative slack | setup +113.1 ps, hold +13.8 ps | `make flat-timing` in the same run |
+| SLVT share | at most 35% of cells | 0.62% over the block | `make layout-figures` |
+| hold buffers | under 10% of cell area | 3.83% over the block | `make layout-figures` |
+| static IR at the workload's power, sign-off | bank 0.4%, top 2.0% per rail | bank 0.24%, top 1.38% | sign-off ir |
+| static IR at 1.25 times the worst of three workloads, estimate | 3% per rail over both levels | 1.99% over both levels (bank 0.31%, top 1.99%), sustained workload, VDD; not trusted, since the top misses the calibration (+17.1% against 10%) | `make ir-drop`, runs/ir_drop.rst |
+| chains | 12 a level, at most 350 flops, within 5% | bank 292 to 293 (0.3%), top 223 to 224 (0.4%) | `make layout-figures`, `make handoff-test` |
+| shift through every chain, final netlists | every chain | 12 bank chains and 108 top chains, every scan flop checked each cycle | `make scan-shift` |
+| eight BIST controllers on the final netlists | done with go high | all eight together, one after another and each alone, from the register port and the TAP | `make bist-netlist` |
 | no unknown control output after each reset | none | none | `make reset-xcheck` |
-| bank outline | at most 2:1, 54% routed utilization | 93.74 x 85.86 um, 51.8% routed | runs/placement.rst, `make layout-figures` |
-| top outline | about 1.6:1 | 423.04 x 264.60 um (1.599:1), 0.1119 mm2 | runs/placement.rst |
-| cells | 21,000 a bank and 16,000 at the top planned | 17,347 a bank and 11,138 at the top at the first synthesis (`SLOTS` = 32); the planned size is corrected in the specification | runs/synthesis.rst |
-| coverage and mutants | 90% of lines and branches; the mutant bars | top 100% of lines and branches; mutants bank 30 of 30 and 20 of 20, top 29 of 30 and 18 of 20 | runs/mutants.rst |
+| line rate, sustained workload | at least 95% of one line per two cycles | 99.5% | sign-off goals |
+| same-ID gap | at most 5 cycles | 3 cycles | sign-off goals |
+| bank outline | at most 2:1, 54% routed, die at most 7,730 um2 | 92.286 x 83.700 um (1.10:1), 53.8% routed, 7,724 um2 | sign-off goals, `make layout-figures` |
+| top outline | about 1.6:1, die at most 109,000 um2, channels at most 12 um | 417.204 x 260.820 um (1.60:1), 108,815 um2, channels 11.97 um | sign-off goals, `make layout-figures` |
+| cells | 21,000 a bank and 16,000 at the top planned | 17,342 a bank and 11,113 at the top at synthesis (`SLOTS` = 32), 149,723 over all levels after layout | runs/synthesis.rst, sign-off size |
+| coverage and mutants | 90% of lines and branches; the mutant bars | top 100% of lines (877) and branches (389); mutants bank 30 of 30 and 20 of 20, top 29 of 30 and 18 of 20 | sign-off coverage and mutants, runs/mutants.rst |
 
 ## Closed and open
 
-Closed: the specification, interface and review table; both protocol models
-(`make model`); the RTL of every unit; the self-checking testbench with its
-reference model; constraints by mode; synthesis with `SLOTS` = 32; both
-levels placed, routed and streamed to GDS on the designed floorplan with
-scan stitched by placement; the bank's whole sign-off (SIGNOFF PASS); the
-project's own checks of flat timing, chain shift, BIST on the final
-netlists, the four-state reset, and the layout figures.
+Closed: the specification, interface, review table and integration guide;
+both protocol models; the RTL and its self-checking testbench; constraints by
+mode; both levels from synthesis to GDS on the 54% outline, with scan stitched
+by placement and the ECO as a scripted stage; the sign-off of both levels;
+every own script but the drop estimate; the test hand-off files and the hand-off views with their
+read-back (`make handoff`).
 
 Open:
 
-- A whole sign-off run of the top on its final grid (M7 power straps 0.62 um wide). The last whole run passed 27 checks and failed `crossings` (completed since, `--only crossings` passes 17 of 17) and `drc` (77 markers of the M7 width limit on the 0.8 um straps of that run; `--only drc` passes on the final grid).
-- The project's own IR estimate at 1.25 times each workload reads 6.98% over
-  both levels against 3%, where the sign-off command reads the bank at 0.29%
-  at the workload's power. The estimate injects each register file's current
-  at one node and uses one toggle rate for every net, so its figure is not yet
-  trusted either way.
-- The top's global route ends with a few tracks of overflow beside the
-  keep-out, which the detailed router clears with no violation.
+- The own drop estimate misses its calibration at the top: its worst VDD node
+  at the workload's power reads 11.31 mV against the sign-off command's
+  9.66 mV (+17.1%, limit 10%), at adder cells in the spine whose propagated
+  activity it overstates; at the sign-off command's worst node it agrees
+  within 5.1%. The combinational activity must come from a simulation of the
+  netlist to close it (runs/ir_drop.rst).
+- The top's global route ends two tracks over its adjusted capacity in the
+  gcell at the keep-out's north-east corner (178.98, 142.50 um), where the
+  router still has free tracks; the detailed router finishes without
+  violations. Detailed routing should start at no overflow. The spine straps
+  were thinned, the kept share of M2 to M7 lowered step by step, and the
+  obstruction widened to whole gcells (which failed the global route); each
+  is recorded in runs/closure.rst.
+- The three top mutants that survive are equivalent under assertions that
+  only the project's own bench runs (`make bench-invariants`), because the
+  sign-off bench may not reach inside the design. They are not proved.
+- The own checks' bad inputs are not yet entered in the sign-off
+  configuration as `[[fault]]` entries, and no `signoff run --release` has
+  been made.
+- The register files have a typical view only, derated by 10%, and power and
+  IR rest on their stated power: these figures are estimates.
+- The bank's own drop in the estimate uses the activity of the busiest bank
+  for all eight, and glitches and electromigration are not covered.
 
 ## Use
 
@@ -83,19 +110,27 @@ Open:
 | `make synth-bank`, `make synth-top` | synthesis of each level |
 | `make place-bank`, `make place-top` | floorplan, power grid, scan and placement of each level |
 | `make gds` | clock trees, routing, ECO and GDS of both levels, and the bank's views |
+| `make signoff` | everything from a clean checkout: both levels to GDS, the sign-off command at each level and every own script |
+| `make signoff-bank`, `make signoff-top` | the whole sign-off run of one level |
 | `make check-floorplan` | holds both placed levels to the floorplan and scan targets |
-| `make own-checks` | layout figures, flat timing and the IR estimate |
-| `make reset-xcheck`, `make scan-shift`, `make bist-netlist` | the project's own simulations |
+| `make layout-figures`, `make flat-timing`, `make ir-drop` | the own layout checks: SLVT, hold buffers, chains, utilization and floorplan; flat timing over both levels; the drop estimate at 1.25 times each workload |
+| `make reset-xcheck`, `make scan-shift`, `make bist-netlist`, `make tap-netlist`, `make bench-invariants` | the project's own simulations |
+| `make handoff` | the hand-off: chain definitions, BIST and TAP pattern sets and chain balance (`handoff-test`), and GDS, LEF, Liberty, netlist, SPEF and SDC of both levels with their read-back (`handoff-views`), in `build/handoff/` |
+| `make pictures` | the layout pictures of both levels |
+| `make power-sources` | the feed points of the sign-off IR check, from the final layouts |
 | `make model` | the protocol models (outside CI) |
-| `make signoff-bank`, `make signoff-top` | the whole sign-off run of each level (outside CI) |
 
-Build outputs go to `build/`, which is never committed.
+Each own check has a target that shows it failing on its bad input from
+`tests/cases/` (`own-checks-cases`, `scan-shift-bad`, `bist-netlist-bad`,
+`tap-netlist-bad`, `handoff-test-bad`, `handoff-views-bad`,
+`bench-invariants-bad`, `pictures-bad`, and `RESET_XCHECK_PATCH` for the reset
+check). Build outputs go to `build/`, which is never committed.
 
 ## Tools
 
 The project needs the sign-off command `signoff` (the project's sign-off; only
 SIGNOFF PASS is signed off), OpenROAD-flow-scripts with the ASAP7 platform,
-OpenROAD and OpenSTA, Verilator, KLayout, Debian's rumur for the protocol
-models, and the team's synthesis, place-and-route, simulation and equivalence
-tools. Which tool runs each step, and their versions, are in
-[tools/README.rst](tools/README.rst).
+OpenROAD and OpenSTA, Verilator, KLayout and its Python module, Debian's rumur
+for the protocol models, and the team's synthesis, place-and-route,
+simulation and equivalence tools. Which tool runs each step, and their
+versions, are in [tools/README.rst](tools/README.rst).
