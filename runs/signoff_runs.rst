@@ -172,7 +172,8 @@ Coverage, lines            412 of 412      877 of 877      90%
 Clock skew at the top                      20.4 ps
 =========================  ==============  ==============  ==============
 
-The own scripts ran in the same checkout, beside the sign-off runs:
+The own scripts ran in the same checkout, beside the sign-off runs, and the
+drop estimate and the views' read-back after them:
 
 ==================  ======  ==========================================================
 Stage               Result  Line
@@ -188,7 +189,14 @@ scan-shift          pass    12 bank chains and 108 top chains, every scan flop
 bist-netlist        pass    43 register operations and 3,140 TCK cycles replayed
 handoff-test        pass    chain files, BIST and TAP pattern sets read back
 bench-invariants    pass    eleven runs in both simulators, no assertion fired
+ir-drop             fail    calibration at the top +17.1% against 10%; 1.99% over both
+                            levels at 1.25 times (runs/ir_drop.rst)
+handoff-views       pass    44 read-backs; the top's slack from its own views within
+                            1 ps of the sign-off run in all 24 figures
 ==================  ======  ==========================================================
+
+The whole ``make signoff`` took 2 hours 17 minutes and ended with one failed
+stage, ``ir-drop``.
 
 The top's global route ended two tracks over the adjusted capacity in the
 gcell at the keep-out's north-east corner (178.98, 142.50 um), where the
