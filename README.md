@@ -23,7 +23,8 @@ signoff` from a clean checkout of commit 20f39db passed `rob_bank` (28
 checks) and `rob_top` (29 checks), on the outline goals that joined the
 limits at RTL freeze. In the same run the own scripts passed (layout
 figures, flat timing, the four-state reset check, chain shift, BIST and TAP
-replays on the final netlists, the hand-off files and the invariant
+replays on the final netlists, the hand-off files and views with their
+read-back, and the invariant
 assertions) but one: the project's own drop estimate at 1.25 times the three
 workloads reads 1.99% over both levels against 3%, yet misses its own
 calibration against the sign-off command at the top (+17.1% against 10%), so
