@@ -1,15 +1,17 @@
 #!/usr/bin/env bash
-# RTL activity for the drop estimate with poppy
+# Activity of the final netlists for the drop estimate with poppy
 
 set -uo pipefail
 
 usage() {
-  echo "usage: tools/ir_activity.sh --out DIR [--threads N] [--seed N]" >&2
+  echo "usage: tools/ir_activity.sh --out DIR --bank-netlist FILE --top-netlist FILE [--threads N] [--seed N]" >&2
   exit 2
 }
 
 POPPY=${POPPY:-poppy}
 OUT=""
+BANK_NETLIST=""
+TOP_NETLIST=""
 THREADS=3
 SEED=1
 SIM_TIMEOUT=${SIM_TIMEOUT:-1800}
@@ -17,12 +19,14 @@ SIM_TIMEOUT=${SIM_TIMEOUT:-1800}
 while [ $# -gt 0 ]; do
   case "$1" in
     --out) OUT=${2:-}; shift 2 || usage ;;
+    --bank-netlist) BANK_NETLIST=${2:-}; shift 2 || usage ;;
+    --top-netlist) TOP_NETLIST=${2:-}; shift 2 || usage ;;
     --threads) THREADS=${2:-}; shift 2 || usage ;;
     --seed) SEED=${2:-}; shift 2 || usage ;;
     *) usage ;;
   esac
 done
-[ -n "$OUT" ] || usage
+[ -n "$OUT" ] && [ -n "$BANK_NETLIST" ] && [ -n "$TOP_NETLIST" ] || usage
 
 ROOT=$(cd "$(dirname "$0")/.." && pwd)
 cd "$ROOT" || exit 1
@@ -32,32 +36,37 @@ fail() {
   exit 1
 }
 
-# Find the simulator, the sources and the kit's models of the cells the RTL names
+# Find the simulator, the netlists, the register file models and the bench
 command -v "$POPPY" >/dev/null 2>&1 || fail "simulator '$POPPY' not found"
 [ -n "${FLOW_HOME:-}" ] || fail "FLOW_HOME is not set, so the kit's cell models cannot be found"
-CELL_DIR=$FLOW_HOME/platforms/asap7/verilog/stdcell
-MODELS=()
-for cell in ICGx1_ASAP7_75t_R INVx1_ASAP7_75t_R AO22x1_ASAP7_75t_R; do
-  model=$(grep -l "^module $cell " "$CELL_DIR"/*.v 2>/dev/null | head -1)
-  [ -n "$model" ] || fail "no model of $cell in $CELL_DIR"
-  case " ${MODELS[*]:-} " in
-    *" $model "*) ;;
-    *) MODELS+=("$model") ;;
-  esac
+for file in "$BANK_NETLIST" "$TOP_NETLIST"; do
+  [ -s "$file" ] || fail "netlist $file not found"
 done
 mapfile -t SOURCES < <(python3 -c '
 import json
 design = json.load(open("design.json"))
 seen = []
-for path in [m for macro in design["macros"] for m in macro.get("model", [])] + design["files"] + design["bench"]["files"]:
+for path in [m for macro in design["macros"] for m in macro.get("model", [])] + design["bench"]["files"]:
     if path not in seen:
         seen.append(path)
 print("\n".join(seen))') || fail "cannot read design.json"
-[ "${#SOURCES[@]}" -gt 0 ] || fail "design.json lists no sources"
+[ "${#SOURCES[@]}" -gt 0 ] || fail "design.json lists no bench"
 
 mkdir -p "$OUT"
 OUT=$(cd "$OUT" && pwd)
-printf '%s\n' "${MODELS[@]}" "${SOURCES[@]/#/$ROOT/}" > "$OUT/files.f"
+echo "ir_activity: bank $BANK_NETLIST (sha256 $(sha256sum "$BANK_NETLIST" | cut -c1-12))"
+echo "ir_activity: top $TOP_NETLIST (sha256 $(sha256sum "$TOP_NETLIST" | cut -c1-12))"
+
+# Make run-time copies of the kit's cell models, without timing checks
+python3 scripts/netlist_cells.py --kit "$FLOW_HOME/platforms/asap7/verilog/stdcell" --out "$OUT/cells" --delay 0.02 \
+  || fail "cannot prepare the cell models"
+{
+  printf '%s\n' "${SOURCES[@]/#/$ROOT/}" | grep -v "/tb/"
+  cat "$OUT/cells/cells.f"
+  readlink -f "$BANK_NETLIST"
+  readlink -f "$TOP_NETLIST"
+  printf '%s\n' "${SOURCES[@]/#/$ROOT/}" | grep "/tb/"
+} > "$OUT/files.f"
 
 # Run one test, keeping the activity of the DUT. A run cut off by -timeout
 # exits with 1, so the caller says which status it expects.
@@ -65,7 +74,7 @@ simulate() {
   local name=$1 expected=$2
   shift 2
   echo "ir_activity: simulating $name ($*)"
-  (cd "$OUT" && exec timeout "$SIM_TIMEOUT" "$POPPY" sim -f files.f --top rob_tb \
+  (cd "$OUT" && exec timeout "$SIM_TIMEOUT" "$POPPY" sim -f files.f --top rob_tb -nospecify \
       --threads "$THREADS" --build-threads "$THREADS" --seed "$SEED" "$@") > "$OUT/$name.log" 2>&1
   local status=$?
   [ $status -eq "$expected" ] || fail "the $name run ended with status $status, see $OUT/$name.log"
