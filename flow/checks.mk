@@ -22,7 +22,6 @@ CHECK_MACRO_LEFS := $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef $(PLATFORM_DIR)/le
 CHECK_TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 CHECK_BANK_LEF ?= $(TOP_WORK)/bank/rob_bank.lef
 CHECK_BANK_LIB ?= $(TOP_WORK)/bank/rob_bank_slow.lib
-CHECK_BANK_TYPICAL_LIB ?= $(CURDIR)/build/rob_bank/views/rob_bank_typical.lib
 
 # The top counts as routed once its final DEF is newer than its placement
 TOP_STAGE := $(shell test $(TOP_RESULTS)/6_final.def -nt $(TOP_RESULTS)/3_5_place_dp.def && echo routed || echo placed)
@@ -64,14 +63,15 @@ IR_TOP_FEEDS ?= $(CURDIR)/signoff/rob_top_power.toml
 IR_ACTIVITY = $(CHECKS_OUT)/ir_drop/activity
 
 ir-drop:
-	tools/ir_activity.sh --out $(IR_ACTIVITY) --threads $(IR_THREADS)
+	tools/ir_activity.sh --out $(IR_ACTIVITY) --threads $(IR_THREADS) \
+	    --bank-netlist $(BANK_RESULTS)/6_final.v --top-netlist $(TOP_RESULTS)/6_final.v
 	IR_OUT=$(CHECKS_OUT)/ir_drop IR_SUPPLY=0.7 IR_BUMP_PITCH=$(IR_BUMP_PITCH) IR_THREADS=$(IR_THREADS) \
 	PLATFORM_DIR=$(PLATFORM_DIR) IR_ACTIVITY=$(IR_ACTIVITY) \
 	IR_BANK_DEF=$(BANK_RESULTS)/6_final.def IR_TOP_DEF=$(TOP_LAYOUT_DEF) \
 	IR_BANK_SPEF=$(BANK_RESULTS)/6_final.spef IR_TOP_SPEF=$(if $(filter routed,$(TOP_STAGE)),$(TOP_RESULTS)/6_final.spef) \
 	IR_BANK_SDC=$(CURDIR)/flow/sdc/rob_bank.sdc IR_TOP_SDC=$(CURDIR)/flow/sdc/rob_top.sdc \
 	IR_LEFS="$(CHECK_TECH_LEF) $(CHECK_CELL_LEFS)" IR_MACRO_LEFS="$(CHECK_MACRO_LEFS)" \
-	IR_BANK_LEF=$(CHECK_BANK_LEF) IR_BANK_LIB=$(CHECK_BANK_TYPICAL_LIB) IR_LIBS="$(CHECK_LIBS_TT)" \
+	IR_BANK_LEF=$(CHECK_BANK_LEF) IR_LIBS="$(CHECK_LIBS_TT)" \
 	IR_BANK_FEEDS=$(IR_BANK_FEEDS) IR_TOP_FEEDS=$(IR_TOP_FEEDS) \
 	IR_SIGNOFF_BANK=$(IR_SIGNOFF_BANK) IR_SIGNOFF_TOP=$(IR_SIGNOFF_TOP) \
 	    tclsh scripts/ir_drop.tcl

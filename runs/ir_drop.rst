@@ -318,6 +318,30 @@ share, 0.84% with the M7 straps every 10.8 um, is 0.31% with them every
 5.4 um. To close the calibration the combinational activity must come from a
 simulation of the netlist rather than from propagation.
 
+Activity from the final netlists
+--------------------------------
+
+The propagated activity above is replaced by a run of the testbench on the
+final netlists. ``tools/ir_activity.sh`` now simulates ``rob_tb`` with the
+bank's and the top's ``6_final.v``, the kit's cell models (timing checks
+removed) and the register file models, and keeps the activity of every net
+of ``rob_tb.dut``. ``scripts/ir_activity.py`` gives each net's activity to
+every pin on that net in the level's DEF. Run by hand on the signed-off
+layouts of commit 20f39db, the workload run took 92 s and passed (line rate
+99.3%), and every connected net of both levels was named in the run
+(26,972 of 26,972 at the top, 21,482 of 21,482 in ``u_bank1``).
+
+That trial also showed why single top cells were off. With the bank's
+timing view loaded, the power analysis left 7,367 output pins at the top
+without activity, although the run annotated them. Each lies behind an
+output of a bank instance (``_14309_``, for example, is fed from
+``u_bank3`` through ``_14308_``), and such cells then drew no power at all,
+leakage included. The top's power session therefore no longer reads the
+bank's timing view, and with that every output pin took the run's activity.
+
+The whole estimate has not been run again with these changes, so the
+figures above and the open item in the pending list still stand.
+
 Not checked
 -----------
 

@@ -7,17 +7,12 @@ import sys
 
 PORT_LINE = re.compile(r"^\s*- (\S+) \+ NET \S+(.*)$")
 CELL_LINE = re.compile(r"^\s*- (\S+) (\S+) ")
-REGISTER_NAME = re.compile(r"^(.*)__([A-Z][A-Z0-9]*(?:_[A-Z0-9]+)+)_$")
 CLOCKS = {"clk", "cfg_clk", "tap_tck"}
 
 
 def fail(text):
     print("ir_activity: FAIL, %s" % text)
     sys.exit(1)
-
-
-def plain(name):
-    return name.replace("[", "__").replace("]", "__").replace("\\", "")
 
 
 def read_saif(path):
@@ -55,16 +50,19 @@ def read_saif(path):
 
 
 def read_def(path):
-    # Design name, signal ports and cells with their masters
+    # Design name, signal ports, cells with their masters, and the pins on
+    # each net
     design = None
     ports = []
     cells = []
+    nets = {}
     section = None
+    net = None
     with open(path) as handle:
         for line in handle:
             if line.startswith("DESIGN "):
                 design = line.split()[1]
-            elif line.startswith(("COMPONENTS ", "PINS ")):
+            elif line.startswith(("COMPONENTS ", "PINS ", "NETS ")):
                 section = line.split()[0]
             elif line.startswith("END "):
                 section = None
@@ -76,25 +74,23 @@ def read_def(path):
                 match = CELL_LINE.match(line)
                 if match:
                     cells.append((match.group(1).replace("\\", ""), match.group(2)))
+            elif section == "NETS":
+                words = line.split()
+                if words[:1] == ["-"]:
+                    net = words[1].replace("\\", "")
+                    nets[net] = []
+                    words = words[2:]
+                if net is None:
+                    continue
+                for index, word in enumerate(words):
+                    if word in ("+", ";"):
+                        net = None
+                        break
+                    if word == "(" and index + 3 < len(words) and words[index + 3] == ")":
+                        nets[net].append((words[index + 1].replace("\\", ""), words[index + 2]))
     if not design or not cells:
         fail("no design or no cells in %s" % path)
-    return design, ports, cells
-
-
-def read_lef_pins(paths):
-    # Signal pins of each macro
-    pins = {}
-    for path in paths:
-        master = None
-        with open(path) as handle:
-            for line in handle:
-                words = line.split()
-                if len(words) >= 2 and words[0] == "MACRO":
-                    master = words[1]
-                    pins[master] = []
-                elif master and len(words) >= 2 and words[0] == "PIN" and words[1] not in ("VDD", "VSS"):
-                    pins[master].append(words[1].replace("\\", ""))
-    return pins
+    return design, ports, cells, nets
 
 
 def output_pin(master):
@@ -115,16 +111,14 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--out", required=True)
-    parser.add_argument("--saif", help="the simulator's activity of the RTL run")
+    parser.add_argument("--saif", help="the simulator's activity of the run on the final netlists")
     parser.add_argument("--scope", help="the level's instance in the run, such as rob_tb/dut/u_bank0")
-    parser.add_argument("--below", action="append", default=[], help="instances of the scope to leave out")
     parser.add_argument("--shift-cycles", type=int, help="write scan shift instead, for this many cycles")
     parser.add_argument("--shift-period-ps", type=float, default=10000.0)
     parser.add_argument("--min-matched", type=float, default=90.0)
-    parser.add_argument("--lef", action="append", default=[], help="LEF of the macros, whose pins take the run's activity")
     args = parser.parse_args()
 
-    design, ports, cells = read_def(args.def_file)
+    design, ports, cells, def_nets = read_def(args.def_file)
     registers = [(name, master, output_pin(master)) for name, master in cells if output_pin(master)]
     lines = []
 
@@ -147,76 +141,47 @@ def main():
         print("ir_activity: %s, scan shift over %d cycles of %.0f ps: %d of %d registers toggle in half the cycles"
               % (design, args.shift_cycles, args.shift_period_ps, shifted, len(registers)))
 
-    # Run of the RTL: registers and ports under the scope, joined with underscores
+    # Run of the final netlists: every net of the level under the scope
+    # gives its activity to each pin on it, ports included
     else:
         if not (args.saif and args.scope):
             fail("give --saif and --scope, or --shift-cycles")
         duration, nets = read_saif(args.saif)
         scope = tuple(args.scope.split("/"))
-        flat = {}
-        for path, value in nets.items():
-            if path[:len(scope)] != scope or (len(path) > len(scope) + 1 and path[len(scope)] in args.below):
-                continue
-            flat[plain("_".join(path[len(scope):]))] = value
-        if not flat:
+        run_nets = {path[-1]: value for path, value in nets.items()
+                    if len(path) == len(scope) + 1 and path[:len(scope)] == scope}
+        if not run_nets:
             fail("no net of %s in %s" % (args.scope, args.saif))
 
+        outputs = {name: pin for name, master, pin in registers}
+        by_instance = {}
         matched = 0
+        driven = 0
         register_toggles = 0
-        for name, master, pin in registers:
-            match = REGISTER_NAME.match(name)
-            value = flat.get(match.group(1)) if match else None
+        for net, pins in def_nets.items():
+            if not pins:
+                continue
+            driven += 1
+            value = run_nets.get(net)
             if value is None:
                 continue
             matched += 1
             zeros, ones, toggles = value
-            register_toggles += toggles
             high = ones / float(zeros + ones) if zeros + ones else 0.0
-            if pin == "QN":
-                high = 1.0 - high
-            lines.append("(INSTANCE %s (NET %s))" % (name, entry(pin, duration, high, toggles)))
-        # Pins of the macros, which the timer cannot see through, from the
-        # run's nets of the same instance
-        macro_pins = read_lef_pins(args.lef)
-        scopes = {}
-        for path in nets:
-            if path[:len(scope)] == scope and len(path) > len(scope) + 1:
-                scopes.setdefault(plain("_".join(path[len(scope):-1])), path[:-1])
-        macros = [(name, master) for name, master in cells if master in macro_pins]
-        annotated = 0
-        for name, master in macros:
-            if name not in scopes:
-                fail("the macro %s (%s) has no instance in the run" % (name, master))
-            pins = []
-            for pin in macro_pins[master]:
-                value = nets.get(scopes[name] + (pin,))
-                if value is None:
+            for instance, pin in pins:
+                if instance == "PIN":
+                    lines.append(entry(pin, duration, high, toggles))
                     continue
-                zeros, ones, toggles = value
-                pins.append(entry(pin, duration, ones / float(zeros + ones) if zeros + ones else 0.0, toggles))
-            if not pins:
-                fail("no pin of the macro %s is named in the run" % name)
-            annotated += len(pins)
-            lines.append("(INSTANCE %s (NET %s))" % (name, " ".join(pins)))
-        if macros:
-            print("ir_activity: %s: %d pins of %d macros named in the run" % (design, annotated, len(macros)))
-
-        inputs = [name for name, is_input in ports if is_input and name not in CLOCKS]
-        found = 0
-        for name in inputs:
-            value = flat.get(plain(name))
-            if value is None:
-                continue
-            found += 1
-            zeros, ones, toggles = value
-            lines.append(entry(name, duration, ones / float(zeros + ones) if zeros + ones else 0.0, toggles))
-        register_share = 100.0 * matched / len(registers) if registers else 0.0
-        port_share = 100.0 * found / len(inputs) if inputs else 100.0
-        print("ir_activity: %s from %s over %.1f ns: %d of %d registers (%.1f%%) and %d of %d inputs (%.1f%%) named in the run, "
-              "%d register toggles" % (design, args.scope, duration / 1e3, matched, len(registers), register_share, found,
-                                       len(inputs), port_share, register_toggles))
-        if register_share < args.min_matched or port_share < args.min_matched:
-            fail("fewer than %.0f%% of the registers or inputs of %s are named in the run" % (args.min_matched, design))
+                by_instance.setdefault(instance, []).append(entry(pin, duration, high, toggles))
+                if outputs.get(instance) == pin:
+                    register_toggles += toggles
+        for instance, entries in by_instance.items():
+            lines.append("(INSTANCE %s (NET\n%s\n))" % (instance, "\n".join(entries)))
+        share = 100.0 * matched / driven if driven else 0.0
+        print("ir_activity: %s from %s over %.1f ns: %d of %d connected nets (%.1f%%) named in the run, "
+              "%d register toggles" % (design, args.scope, duration / 1e3, matched, driven, share, register_toggles))
+        if share < args.min_matched:
+            fail("fewer than %.0f%% of the nets of %s are named in the run" % (args.min_matched, design))
 
     with open(args.out, "w") as handle:
         handle.write('(SAIFILE\n(SAIFVERSION "2.0")\n(DIRECTION "backward")\n(DESIGN "%s")\n(DIVIDER / )\n'

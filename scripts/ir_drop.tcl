@@ -31,7 +31,7 @@ set macro_power {
 set modes {workload func bist bist shift shift}
 
 # Check the inputs
-foreach name {IR_BANK_DEF IR_TOP_DEF IR_BANK_SDC IR_TOP_SDC IR_BANK_LEF IR_BANK_LIB IR_SIGNOFF_BANK IR_SIGNOFF_TOP
+foreach name {IR_BANK_DEF IR_TOP_DEF IR_BANK_SDC IR_TOP_SDC IR_BANK_LEF IR_SIGNOFF_BANK IR_SIGNOFF_TOP
               IR_BANK_FEEDS IR_TOP_FEEDS} {
   if {![info exists ::env($name)] || ![file isfile $::env($name)]} {
     fail "missing $name [expr {[info exists ::env($name)] ? $::env($name) : {(not set)}}]"
@@ -228,7 +228,6 @@ foreach workload {workload bist} {
   foreach bank $banks {
     set lines [run [file join $activity ${workload}_$bank.log] {FAIL} python3 [file join $here ir_activity.py] \
       --def $input(bank,def) --saif [file join $::env(IR_ACTIVITY) $workload.saif] --scope rob_tb/dut/$bank \
-      {*}[concat {*}[lmap lef $::env(IR_MACRO_LEFS) {list --lef $lef}]] \
       --out [file join $activity ${workload}_$bank.saif]]
     if {![regexp {(\d+) register toggles} [lindex $lines end] -> toggles]} {
       fail "unreadable activity summary: [lindex $lines end]"
@@ -242,7 +241,6 @@ foreach workload {workload bist} {
   puts "ir_drop: $workload: $busiest has the most register toggles ($most) and stands for every bank"
   run [file join $activity ${workload}_top.log] {^ir_activity} python3 [file join $here ir_activity.py] \
     --def $input(top,def) --saif [file join $::env(IR_ACTIVITY) $workload.saif] --scope rob_tb/dut \
-    {*}[concat {*}[lmap bank $banks {list --below $bank}]] --lef $::env(IR_BANK_LEF) \
     --out [file join $activity ${workload}_top.saif]
 }
 foreach level {bank top} {
@@ -265,12 +263,15 @@ dict for {workload mode} $modes {
       lappend jobs $workload [file join $activity ${workload}_$level.saif]
     }
     # Give each run a session of its own, because the nets bounded in one
-    # run would keep their bound in the next
+    # run would keep their bound in the next. The top reads no timing view
+    # of the bank: the power analysis leaves every pin behind the view's
+    # outputs without activity, even where the run annotates it, and the
+    # banks draw their own level's power here anyway.
     foreach {job saif} $jobs {
       set settings [list IR_OUT $out IR_LEVEL $level IR_MODE $mode PLATFORM_DIR $::env(PLATFORM_DIR) \
         IR_DEF $input($level,def) IR_SDC $::env([string toupper IR_${level}_SDC]) \
         IR_LEFS [expr {$level eq "bank" ? $bank_lefs : $top_lefs}] \
-        IR_LIBS [expr {$level eq "bank" ? $::env(IR_LIBS) : [concat $::env(IR_LIBS) [list $::env(IR_BANK_LIB)]]}] \
+        IR_LIBS $::env(IR_LIBS) \
         IR_JOBS [list $job $saif]]
       if {[info exists input($level,spef)]} {
         lappend settings IR_SPEF $input($level,spef)
