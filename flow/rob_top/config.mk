@@ -34,6 +34,7 @@ export KEEPOUT_SIZE = 25
 export KEEPOUT_X = 0.4
 export KEEPOUT_Y = 0.5
 export KEEPOUT_HALO = 3
+export KEEPOUT_CLEARANCE = 1
 export KEEPOUT_LAYERS = M1 M2 M3 M4 M5 M6 M7
 export PDN_TCL = $(FLOW_SCRIPTS)/top_pdn.tcl
 

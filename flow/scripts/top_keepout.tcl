@@ -34,10 +34,17 @@ foreach name $::env(KEEPOUT_LAYERS) {
     [expr {$x2 + $margin}] [expr {$y2 + $margin}]
 }
 
-# Cut the rows under the keep-out
+# Cut the rows under the keep-out and a ring around it. The global router's
+# gcells that the keep-out covers in part keep only a few tracks, and a pin
+# placed in them still draws its wires in.
+set clearance [expr {round($::env(KEEPOUT_CLEARANCE) * $dbu)}]
+set cut_x1 [expr {$x1 - $clearance}]
+set cut_y1 [expr {$y1 - $clearance}]
+set cut_x2 [expr {$x2 + $clearance}]
+set cut_y2 [expr {$y2 + $clearance}]
 foreach row [$block getRows] {
   set box [$row getBBox]
-  if {[$box yMin] >= $y2 || [$box yMax] <= $y1 || [$box xMin] >= $x2 || [$box xMax] <= $x1} {
+  if {[$box yMin] >= $cut_y2 || [$box yMax] <= $cut_y1 || [$box xMin] >= $cut_x2 || [$box xMax] <= $cut_x1} {
     continue
   }
   set name [$row getName]
@@ -48,11 +55,11 @@ foreach row [$block getRows] {
   set row_right [$box xMax]
   set row_y [$box yMin]
   odb::dbRow_destroy $row
-  set west_sites [expr {($x1 - $row_left) / $site_width}]
+  set west_sites [expr {($cut_x1 - $row_left) / $site_width}]
   if {$west_sites > 0} {
     odb::dbRow_create $block ${name}_west $site $row_left $row_y $orient HORIZONTAL $west_sites $site_width
   }
-  set east_left [expr {$row_left + int(ceil(($x2 - $row_left) / double($site_width))) * $site_width}]
+  set east_left [expr {$row_left + int(ceil(($cut_x2 - $row_left) / double($site_width))) * $site_width}]
   set east_sites [expr {($row_right - $east_left) / $site_width}]
   if {$east_sites > 0} {
     odb::dbRow_create $block ${name}_east $site $east_left $row_y $orient HORIZONTAL $east_sites $site_width
