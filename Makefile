@@ -72,4 +72,4 @@ ci:
 -include flow/handoff_test.mk
 -include flow/handoff_views.mk
 -include flow/images.mk
--include tb/invariants.mk
+-include tools/bench_invariants.mk

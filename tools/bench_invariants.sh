@@ -15,7 +15,7 @@ set -uo pipefail
 
 usage() {
   cat >&2 <<'EOF'
-usage: tools/bench_invariants.sh good [--sims "poppy verilator"] [--jobs N]
+usage: tools/bench_invariants.sh good [--sims "poppy verilator"] [--runs "tap bist"] [--jobs N]
        tools/bench_invariants.sh bad [--case DIR]... [--jobs N]
 EOF
   exit 2
@@ -34,11 +34,13 @@ case "$MODE" in
 esac
 
 SIMS="poppy verilator"
+SELECTED=""
 JOBS=3
 CASES=()
 while [ $# -gt 0 ]; do
   case "$1" in
     --sims) SIMS=${2:-}; shift 2 || usage ;;
+    --runs) SELECTED=${2:-}; shift 2 || usage ;;
     --jobs) JOBS=${2:-}; shift 2 || usage ;;
     --case) CASES+=("${2:-}"); shift 2 || usage ;;
     *) usage ;;
@@ -80,6 +82,22 @@ EOF
 ) || fail "cannot read the bench's runs from design.json"
 [ ${#RUNS[@]} -gt 0 ] || fail "design.json names no runs of the bench"
 
+# Keep only the runs asked for by their +test name
+if [ -n "$SELECTED" ]; then
+  KEPT=()
+  for test in $SELECTED; do
+    found=0
+    for args in "${RUNS[@]}"; do
+      case " $args " in
+        *" +test=$test "*) KEPT+=("$args"); found=1 ;;
+      esac
+    done
+    [ $found -eq 1 ] || fail "design.json has no run +test=$test"
+  done
+  RUNS=("${KEPT[@]}")
+  echo "bench-invariants: only the runs $SELECTED"
+fi
+
 run_name() {
   echo "$1" | sed 's/ +period_ns=[^ ]*//; s/^+//; s/ +/,/g; s/[^A-Za-z0-9_.,=-]/_/g'
 }
@@ -113,8 +131,10 @@ EOF
 # Judge one run's log: BENCH PASS last, no assertion or $error
 judge_good() {
   local log=$1 status=$2
-  if grep -q "^INVARIANT [a-z_]*:" "$log" || grep -q "INVARIANT [a-z_]*:" "$log"; then
-    echo "fail ($(grep -m 1 -o 'INVARIANT [a-z_]*:.*' "$log"))"
+  if grep -q "INVARIANT [a-z_]*:" "$log"; then
+    local fired
+    fired=$(grep -o "INVARIANT [a-z_]*:" "$log" | sort | uniq -c | awk '{ sub(":", "", $3); printf "%s%s x%d", sep, $3, $1; sep = ", " }')
+    echo "fail (fired: $fired; first $(grep -m 1 -o 'INVARIANT [a-z_]*:.*' "$log"))"
   elif [ "$status" -ne 0 ]; then
     echo "fail (exit $status; $(grep -m 1 -i -e 'error' -e 'fatal' "$log" | cut -c1-160))"
   elif ! grep -q "^BENCH PASS" "$log" || grep -q "BENCH FAIL" "$log"; then

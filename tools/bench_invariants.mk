@@ -6,12 +6,20 @@
 
 BENCH_INVARIANTS_SIMS ?= poppy verilator
 BENCH_INVARIANTS_JOBS ?= 3
+# Runs by their +test name, all when empty
+BENCH_INVARIANTS_RUNS ?=
 
-.PHONY: bench-invariants bench-invariants-bad
+.PHONY: bench-invariants bench-invariants-one bench-invariants-bad
 
 # Every run of the bench on the RTL, with the assertions, in each simulator
 bench-invariants:
-	tools/bench_invariants.sh good --sims "$(BENCH_INVARIANTS_SIMS)" --jobs $(BENCH_INVARIANTS_JOBS)
+	tools/bench_invariants.sh good --sims "$(BENCH_INVARIANTS_SIMS)" --jobs $(BENCH_INVARIANTS_JOBS) \
+	    $(if $(BENCH_INVARIANTS_RUNS),--runs "$(BENCH_INVARIANTS_RUNS)")
+
+# The same in the first simulator alone, for the sign-off faults
+bench-invariants-one:
+	tools/bench_invariants.sh good --sims "$(firstword $(BENCH_INVARIANTS_SIMS))" --jobs $(BENCH_INVARIANTS_JOBS) \
+	    $(if $(BENCH_INVARIANTS_RUNS),--runs "$(BENCH_INVARIANTS_RUNS)")
 
 # Each case of tests/cases/invariant_*/ patches a copy of rtl/ under
 # build/invariants/bad/ and must make its assertion fire
