@@ -22,6 +22,7 @@ CHECK_MACRO_LEFS := $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef $(PLATFORM_DIR)/le
 CHECK_TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 CHECK_BANK_LEF ?= $(TOP_WORK)/bank/rob_bank.lef
 CHECK_BANK_LIB ?= $(TOP_WORK)/bank/rob_bank_slow.lib
+CHECK_BANK_TYPICAL_LIB ?= $(CURDIR)/build/rob_bank/views/rob_bank_typical.lib
 
 # The top counts as routed once its final DEF is newer than its placement
 TOP_STAGE := $(shell test $(TOP_RESULTS)/6_final.def -nt $(TOP_RESULTS)/3_5_place_dp.def && echo routed || echo placed)
@@ -71,7 +72,7 @@ ir-drop:
 	IR_BANK_SPEF=$(BANK_RESULTS)/6_final.spef IR_TOP_SPEF=$(if $(filter routed,$(TOP_STAGE)),$(TOP_RESULTS)/6_final.spef) \
 	IR_BANK_SDC=$(CURDIR)/flow/sdc/rob_bank.sdc IR_TOP_SDC=$(CURDIR)/flow/sdc/rob_top.sdc \
 	IR_LEFS="$(CHECK_TECH_LEF) $(CHECK_CELL_LEFS)" IR_MACRO_LEFS="$(CHECK_MACRO_LEFS)" \
-	IR_BANK_LEF=$(CHECK_BANK_LEF) IR_LIBS="$(CHECK_LIBS_TT)" \
+	IR_BANK_LEF=$(CHECK_BANK_LEF) IR_BANK_LIB=$(CHECK_BANK_TYPICAL_LIB) IR_LIBS="$(CHECK_LIBS_TT)" \
 	IR_BANK_FEEDS=$(IR_BANK_FEEDS) IR_TOP_FEEDS=$(IR_TOP_FEEDS) \
 	IR_SIGNOFF_BANK=$(IR_SIGNOFF_BANK) IR_SIGNOFF_TOP=$(IR_SIGNOFF_TOP) \
 	    tclsh scripts/ir_drop.tcl
@@ -88,9 +89,11 @@ own-checks-cases:
 	    --bank-chains tests/cases/layout_figures_bad/bank_chains.txt \
 	    --top-chains tests/cases/layout_figures_bad/top_chains.txt \
 	    $(foreach lef,$(CHECK_CELL_LEFS) $(CHECK_MACRO_LEFS) tests/cases/layout_figures_bad/rob_bank.lef,--lef $(lef))
-	@echo "own checks: flat timing on tests/cases/flat_timing_bad, func at SS"
+	@echo "own checks: flat timing with tests/cases/flat_timing_bad/rob_top_sdc.patch, func at SS"
+	@mkdir -p $(CASES_OUT)
+	@patch -s -o $(CASES_OUT)/flat_timing_bad.sdc flow/sdc/rob_top.sdc < tests/cases/flat_timing_bad/rob_top_sdc.patch
 	@! $(MAKE) --no-print-directory -f flow/checks.mk flat-timing CHECKS_OUT=$(CASES_OUT) \
-	    FLAT_SDC=$(CURDIR)/tests/cases/flat_timing_bad/rob_top.sdc FLAT_MODES=func FLAT_CORNERS=SS
+	    FLAT_SDC=$(CASES_OUT)/flat_timing_bad.sdc FLAT_MODES=func FLAT_CORNERS=SS
 	@echo "own checks: static drop with bumps at 200 um, tests/cases/ir_drop_bad/sparse_bumps.mk"
 	@! $(MAKE) --no-print-directory -f flow/checks.mk -f tests/cases/ir_drop_bad/sparse_bumps.mk ir-drop \
 	    CHECKS_OUT=$(CASES_OUT)

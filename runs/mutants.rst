@@ -120,18 +120,17 @@ bench, the invariants that make the three survivors equivalent.
 Runs with the assertions
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-``make bench-invariants`` (tb/invariants.mk, which the Makefile is to
-include; until then ``make -f Makefile -f tb/invariants.mk``) runs the eleven
-runs of design.json's bench with the assertions, in poppy and in Verilator with
-the sign-off command's flags. All 22 end on BENCH PASS with no assertion
+``make bench-invariants`` (tools/bench_invariants.mk) runs the eleven
+runs of design.json's bench with the assertions, in the simulator and in
+Verilator with the sign-off command's flags. All 22 end on BENCH PASS with no assertion
 failing. Over the eleven runs the assertions judged 4 reads of ``tap_serial``
 (reset_core 1, reset_tap 1, tap 2), 404 DRAIN cycles and 65,044 cycles with
-``bist_sel`` high in poppy, and 4, 408 and 65,688 in Verilator. The five runs
+``bist_sel`` high in the simulator, and 4, 408 and 65,688 in Verilator. The five runs
 without BIST (workload, same_id, same_line, mixed, reset_cfg) judge none.
 
 ``make bench-invariants-bad`` applies each case of ``tests/cases/invariant_*/``
 to a copy of rtl/ under build/h_invariants/bad/, runs the run that its
-``expect.txt`` names in poppy, and fails unless that case's assertion fires:
+``expect.txt`` names in the simulator, and fails unless that case's assertion fires:
 
 =====================  =========================================  =====  =====================================
 Case                   Patch                                      Run    Result

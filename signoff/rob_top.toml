@@ -135,3 +135,65 @@ scheme = "reset"
 from = ["rst_n"]
 to = ["u_core_rst_sync_*"]
 reason = "core reset, synchronized in clk by a two-flop synchronizer"
+
+# Own checks on their bad inputs from tests/cases/. The drop estimate's bad
+# inputs stay in make own-checks-cases, because the estimate calibrates
+# against this run's own report, which a copy taken during the run lacks.
+[[fault]]
+name = "steering_skid_without_reset"
+patch = "tests/cases/reset_xcheck_bad/rob_req_steer.patch"
+command = "make reset-xcheck"
+says = "req_ready failed"
+
+[[fault]]
+name = "scan_enable_tied_low"
+build = "python3 tests/cases/scan_shift_enable_low/plant.py build/rob_bank/flow/results/asap7/rob_bank/base/6_final.v"
+command = "make scan-shift"
+says = "SCAN FAIL: 1 of 12 chains"
+needs = ["build/rob_bank/flow/results/asap7/rob_bank/base/6_final.v", "build/rob_top/flow/results/asap7/rob_top/base/6_final.v"]
+
+[[fault]]
+name = "register_file_stuck_bit"
+patch = "tests/cases/bist_netlist_fault/macro_pkg.patch"
+command = "make bist-netlist"
+says = "BIST: mismatched fields: go0 go1 go2 go3 go4 go5 go6 go7"
+needs = ["build/rob_bank/flow/results/asap7/rob_bank/base/6_final.v", "build/rob_top/flow/results/asap7/rob_top/base/6_final.v"]
+
+[[fault]]
+name = "bist_patterns_expect_go_low"
+patch = "tests/cases/handoff_register_wrong_expected/bist_patterns.patch"
+command = "make handoff-test"
+says = "BIST: MISMATCH register table"
+needs = ["build/rob_bank/flow/results/asap7/rob_bank/base/6_final.v", "build/rob_top/flow/results/asap7/rob_top/base/6_final.v"]
+
+[[fault]]
+name = "cell_in_keepout"
+build = "python3 tests/cases/layout_figures_bad/plant_keepout.py build/rob_top/flow/results/asap7/rob_top/base/6_final.def flow/rob_top/config.mk"
+command = "make layout-figures"
+says = "FAIL  no cell inside the keep-out (1 found"
+needs = ["build/rob_bank/flow/results/asap7/rob_bank/base/6_final.def", "build/rob_top/flow/results/asap7/rob_top/base/6_final.def", "build/rob_top/flow/results/asap7/rob_top/base/3_5_place_dp.def"]
+
+[[fault]]
+name = "flat_setup_uncertainty"
+patch = "tests/cases/flat_timing_bad/rob_top_sdc.patch"
+command = "make flat-timing FLAT_MODES=func FLAT_CORNERS=SS"
+says = "(setup in func at SS)"
+needs = ["build/rob_bank/flow/results/asap7/rob_bank/base/6_final.v", "build/rob_bank/flow/results/asap7/rob_bank/base/6_final.spef", "build/rob_top/flow/results/asap7/rob_top/base/6_final.v", "build/rob_top/flow/results/asap7/rob_top/base/6_final.spef", "build/rob_top/flow/results/asap7/rob_top/base/3_5_place_dp.def", "build/rob_top/flow/results/asap7/rob_top/base/6_final.def", "build/rob_top/flow/bank/rob_bank_slow.lib"]
+
+[[fault]]
+name = "tap_serial_one_stage_late"
+patch = "tests/cases/invariant_tap_serial/rtl.patch"
+command = "make bench-invariants-one BENCH_INVARIANTS_RUNS=tap"
+says = "fired: tap_serial_loaded x"
+
+[[fault]]
+name = "bist_releases_before_drain"
+patch = "tests/cases/invariant_bist_drain/rtl.patch"
+command = "make bench-invariants-one BENCH_INVARIANTS_RUNS=bist"
+says = "bist_drain_empty x"
+
+[[fault]]
+name = "bist_takes_macros_early"
+patch = "tests/cases/invariant_bist_sel/rtl.patch"
+command = "make bench-invariants-one BENCH_INVARIANTS_RUNS=bist"
+says = "bist_sel_quiet x"
