@@ -31,44 +31,37 @@ of the worst case (``map_LEVEL_CASE_NET.png``) are written to
 Method
 ------
 
-Activity comes from two runs of the RTL testbench in the simulator
-(``tools/ir_activity.sh``), each writing the activity of ``rob_tb.dut``:
-the sustained workload (``+test=workload``) over its whole run, as the
-sign-off command counts it, and the BIST run (``+test=bist``) from the start
-of all eight controllers together to their finish (cycles 60 to 815). The
-testbench itself is not changed. ``scripts/ir_activity.py`` turns each run
-into the routed netlist's names: a register's RTL name joined with
-underscores, brackets written as ``__``, names its flop, whose output takes
-the register's rate and duty (inverted on ``QN``). The level's input ports
-and the pins of its macros take the run's nets of the same names.
-
-=====================  ===========================  ==========================
-Annotated from the     Bank                         Top
-run
-=====================  ===========================  ==========================
-Registers              3,507 of 3,519 (the 12       2,826 of 2,837
-                       lockup latches have no RTL
-                       name)
-Input ports            362 of 362                   496 of 496
-Macro pins             984 on 5 register files      5,760 on 8 banks
-=====================  ===========================  ==========================
+Activity comes from two runs of the testbench on the final netlists of both
+levels (``tools/ir_activity.sh``), with the kit's cell models (timing checks
+removed, 20 ps on each register output) and the register file models. Each
+run writes the activity of every net under ``rob_tb.dut``: the sustained
+workload (``+test=workload``) over its whole run, as the sign-off command
+counts it, and the BIST run (``+test=bist``) from the start of all eight
+controllers together to their finish. The testbench itself is not changed.
+``scripts/ir_activity.py`` gives each net's activity to every pin on that net
+in the level's DEF, ports included, and writes a table of pins with their
+transitions a second and share of time high. A run that names fewer than 90%
+of a level's connected nets fails.
 
 ``scripts/ir_power.tcl`` reads each routed level with its SPEF, the typical
-libraries and the constraints of the workload's mode, and propagates the
-activity through the logic. The propagation takes the inputs of a gate as
-independent, which in adder and parity trees sums their rates to several
-transitions a cycle. Such nets are bounded to one transition a cycle of
-``clk``, which a netlist without glitches cannot exceed (260 nets at the top
-in the workload). Without the bound a few adder cells of the top drew up to
-60 times their power in the sign-off run. With it the top's own cells draw
-16.45 mW against the sign-off command's 17.54 mW on the same layout.
+libraries and the constraints of the workload's mode, and sets every pin and
+input port that the table names. The constraints' clocks are then removed,
+because the power analysis takes a clock's own activity over the run's on
+every pin that the clock reaches, and the run already gives the clock nets
+theirs. The register files' and the bank's views carry clock-to-output arcs,
+behind which the power analysis leaves pins without activity and without any
+power, even where they are set. The power sessions therefore read copies of
+these views in which those arcs are combinational, as the sign-off command's
+power check does. A pin that the run does not name is propagated, and such
+nets are bounded to one transition a cycle of ``clk``, which a netlist
+without glitches cannot exceed.
 
 Scan shift has no run. Both core clocks run at 10 ns, every scan flop and
 lockup latch toggles in half the cycles with a duty of 0.5, ``scan_in``
 toggles alike, ``scan_en`` and ``test_mode`` are held high, the resets
 inactive and the other inputs still. The logic behind the flops is
 propagated from them, because it sees the shifted values as it would in
-capture.
+capture, and the constraints' clocks stay.
 
 Each bank is solved with the power of the bank with the most register
 toggles in the run (``u_bank1`` in the workload, ``u_bank2`` in BIST), and
@@ -321,40 +314,84 @@ simulation of the netlist rather than from propagation.
 Activity from the final netlists
 --------------------------------
 
-The propagated activity above is replaced by a run of the testbench on the
-final netlists. ``tools/ir_activity.sh`` now simulates ``rob_tb`` with the
-bank's and the top's ``6_final.v``, the kit's cell models (timing checks
-removed) and the register file models, and keeps the activity of every net
-of ``rob_tb.dut``. ``scripts/ir_activity.py`` gives each net's activity to
-every pin on that net in the level's DEF. Run by hand on the signed-off
-layouts of commit 20f39db, the workload run took 92 s and passed (line rate
-99.3%), and every connected net of both levels was named in the run
-(26,972 of 26,972 at the top, 21,482 of 21,482 in ``u_bank1``).
+The propagated activity was replaced by a run of the testbench on the final
+netlists (Method, above). Run by hand on the signed-off layouts of commit
+20f39db, the workload run passed (line rate 99.3%) and named every connected
+net of both levels (26,972 of 26,972 at the top, 21,482 of 21,482 in
+``u_bank1``).
 
-That trial also showed why single top cells were off. With the bank's
-timing view loaded, the power analysis left 7,367 output pins at the top
-without activity, although the run annotated them. Each lies behind an
-output of a bank instance (``_14309_``, for example, is fed from
-``u_bank3`` through ``_14308_``), and such cells then drew no power at all,
-leakage included. The top's power session therefore no longer reads the
-bank's timing view, and with that every output pin took the run's activity.
+The first whole run with it left the top 17% short of power, and its
+calibration missed at the sign-off command's worst node (6.86 against
+9.66 mV at ``rebuffer15715``). Without the bank's view the cells that drive
+the banks' inputs saw only their short wires: ``rebuffer15716``, for
+example, drives ``u_bank6/rtn_data[224]`` over 0.18 fF of wire, while the
+bank's pin stands for about 17 fF, and it drew 0.11 uW against the sign-off
+command's 2.05 uW. With the view loaded again, 7,367 top pins behind the
+banks' outputs kept no activity and drew no power at all (``_14308_`` and
+``_14309_``, for example, behind ``u_bank3/rsp_valid``). A trial showed that
+this comes from the view's clock-to-output arcs, and that the pins keep the
+run's activity once those arcs are combinational and the constraints' clocks
+are removed, which is what the sign-off command's own power check does. Both
+are now part of the estimate.
 
-The whole estimate has not been run again with these changes, so the
-figures above and the open item in the pending list still stand.
+``make ir-drop`` on the same layouts then passed its calibration at both
+levels, at the same worst nodes as the sign-off command::
+
+   ir_drop: calibration, bank at 1.0 times the workload: VDD worst 1.599 mV against the
+     sign-off's 1.590 mV (+0.6%) and 1.599 mV at its clkbuf_leaf_1_clk (+0.6%), VSS worst
+     1.683 mV against the sign-off's 1.680 mV (+0.2%) and 1.683 mV at its u_header_u_macro
+     (+0.2%), power 15.38 mW against 15.33 mW
+   ir_drop: calibration, top at 1.0 times the workload: VDD worst 10.338 mV against the
+     sign-off's 9.660 mV (+7.0%) and 10.338 mV at its rebuffer15715 (+7.0%), VSS worst
+     9.491 mV against the sign-off's 9.300 mV (+2.1%) and 9.491 mV at its u_bank5 (+2.1%),
+     power 140.98 mW against 140.57 mW
+   ir_drop: PASS, worst 1.744% of 0.70 V over both levels (workload VDD) with bumps at
+     50 um, an estimate on the stated register file power
+
+===============  ==================  ==================  ===================
+Calibration      Propagated          Run of the          Sign-off command
+(1.0 times)      activity            netlists
+===============  ==================  ==================  ===================
+Top power        139.50 mW           140.98 mW           140.57 mW
+Top VDD worst    11.311 mV (+17.1%)  10.338 mV (+7.0%)   9.660 mV
+Top VSS worst    9.892 mV (+6.4%)    9.491 mV (+2.1%)    9.300 mV
+Bank VDD worst   1.631 mV (+2.6%)    1.599 mV (+0.6%)    1.590 mV
+Bank VSS worst   1.683 mV (+0.2%)    1.683 mV (+0.2%)    1.680 mV
+===============  ==================  ==================  ===================
+
+At 1.25 times, in percent of 0.70 V (limits in the header):
+
+===============  ============  ============  ============  ============
+Workload, rail   Bank (0.5%)   Top (2.5%)    Sum           Both (3%)
+===============  ============  ============  ============  ============
+Sustained, VDD   0.286         1.744         1.555         1.744
+Sustained, VSS   0.312         1.598         1.476         1.598
+BIST, VDD        0.305         1.542         1.190         1.542
+BIST, VSS        0.250         1.408         1.097         1.408
+Shift, VDD       0.029         0.455         0.202         0.455
+Shift, VSS       0.035         0.450         0.193         0.450
+===============  ============  ============  ============  ============
+
+Every figure is within its share and within 3% over both levels, and every
+one is an estimate that rests on the stated register file power. The top's
+shift figure rose from 0.23% to 0.46% with the combinational views. Scan
+shift keeps the constraints' clocks, so those arcs give the banks' outputs
+the 10 ns clock's activity, two transitions a cycle, which overstates the
+logic behind them. This reading was not traced pin by pin, and shift stays
+far below the other workloads either way. These figures are of the layouts
+of commit 20f39db. The layouts that the release run builds are estimated
+again in that run, and its figures are recorded in runs/signoff_runs.rst.
 
 Not checked
 -----------
 
-Glitches are left out, as in the sign-off command, and power is taken at
-the typical corner. The activity of the combinational logic is propagated
-from the registers and ports, not simulated, so single cells can be far from
-their real power even where the totals agree (16.45 mW against 17.54 mW at
-the top). One bank's activity stands for all eight. The 1.25 factor scales
+Glitches are left out, as in the sign-off command, because the netlist run
+gives each cell output 20 ps and no wire delay, and power is taken at the
+typical corner. Scan shift has no run, and the logic behind its flops is
+propagated. One bank's activity stands for all eight. The 1.25 factor scales
 every instance, the register files included. The bounded nets take a duty of
 0.5. M8 and M9 take M7's sheet resistance (0.401 ohm a square), as the
 sign-off command does. A ``set_layer_rc`` of 8.4e-3 and 8.9e-3 kOhm/um would
 give them 0.336 and 0.356 ohm a square at their 40 nm width, 11 to 16% less,
 and was not used, so that the calibration compares like with like. Current
-density and electromigration are not judged. The top was built again at
-13:38, and neither the sign-off command nor the estimate was run on that
-layout.
+density and electromigration are not judged.

@@ -101,10 +101,10 @@ def output_pin(master):
     return None
 
 
-def entry(name, duration, high, toggles):
+def record(name, duration, high, toggles):
+    # One pin or port: transitions a second and the share of time high
     high = min(max(high, 0.0), 1.0)
-    return "(%s (T0 %d) (T1 %d) (TC %d))" % (name.replace("[", "\\[").replace("]", "\\]"),
-                                              round(duration * (1 - high)), round(duration * high), round(toggles))
+    return (name, toggles / (duration * 1e-12), high)
 
 
 def main():
@@ -129,15 +129,15 @@ def main():
         for name, master, pin in registers:
             toggles = 0.5 * args.shift_cycles if master.startswith(("SDF", "DLL", "DHL")) else 0.0
             shifted += toggles > 0
-            lines.append("(INSTANCE %s (NET %s))" % (name, entry(pin, duration, 0.5 if toggles else 0.0, toggles)))
+            lines.append(record(name + "/" + pin, duration, 0.5 if toggles else 0.0, toggles))
         held_high = {"scan_en", "test_mode", "rst_n", "cfg_rst_n", "tap_trst_n"}
         for name, is_input in ports:
             if not is_input or name in CLOCKS:
                 continue
             if name.startswith("scan_in"):
-                lines.append(entry(name, duration, 0.5, 0.5 * args.shift_cycles))
+                lines.append(record(name, duration, 0.5, 0.5 * args.shift_cycles))
             else:
-                lines.append(entry(name, duration, 1.0 if name in held_high else 0.0, 0))
+                lines.append(record(name, duration, 1.0 if name in held_high else 0.0, 0))
         print("ir_activity: %s, scan shift over %d cycles of %.0f ps: %d of %d registers toggle in half the cycles"
               % (design, args.shift_cycles, args.shift_period_ps, shifted, len(registers)))
 
@@ -154,7 +154,6 @@ def main():
             fail("no net of %s in %s" % (args.scope, args.saif))
 
         outputs = {name: pin for name, master, pin in registers}
-        by_instance = {}
         matched = 0
         driven = 0
         register_toggles = 0
@@ -170,28 +169,24 @@ def main():
             high = ones / float(zeros + ones) if zeros + ones else 0.0
             for instance, pin in pins:
                 if instance == "PIN":
-                    lines.append(entry(pin, duration, high, toggles))
+                    lines.append(record(pin, duration, high, toggles))
                     continue
-                by_instance.setdefault(instance, []).append(entry(pin, duration, high, toggles))
+                lines.append(record(instance + "/" + pin, duration, high, toggles))
                 if outputs.get(instance) == pin:
                     register_toggles += toggles
-        for instance, entries in by_instance.items():
-            lines.append("(INSTANCE %s (NET\n%s\n))" % (instance, "\n".join(entries)))
         share = 100.0 * matched / driven if driven else 0.0
         print("ir_activity: %s from %s over %.1f ns: %d of %d connected nets (%.1f%%) named in the run, "
               "%d register toggles" % (design, args.scope, duration / 1e3, matched, driven, share, register_toggles))
         if share < args.min_matched:
             fail("fewer than %.0f%% of the nets of %s are named in the run" % (args.min_matched, design))
 
+    # Write a Tcl table for the power session, which sets each pin and input
+    # port by name
     with open(args.out, "w") as handle:
-        handle.write('(SAIFILE\n(SAIFVERSION "2.0")\n(DIRECTION "backward")\n(DESIGN "%s")\n(DIVIDER / )\n'
-                     "(TIMESCALE 1 ps)\n(DURATION %d)\n(INSTANCE %s\n" % (design, round(duration), design))
-        ports_part = [line for line in lines if not line.startswith("(INSTANCE")]
-        if ports_part:
-            handle.write("(NET\n%s\n)\n" % "\n".join(ports_part))
-        handle.write("\n".join(line for line in lines if line.startswith("(INSTANCE")))
-        handle.write("\n)\n)\n")
-
+        handle.write("# Activity of %s over %.1f ns, written by scripts/ir_activity.py:\n" % (design, duration / 1e3))
+        handle.write("# pin or port, transitions a second, share of time high\n")
+        for name, density, high in lines:
+            handle.write("set {::ir_activity(%s)} {%.6g %.6f}\n" % (name, density, high))
 
 if __name__ == "__main__":
     main()

@@ -31,7 +31,7 @@ set macro_power {
 set modes {workload func bist bist shift shift}
 
 # Check the inputs
-foreach name {IR_BANK_DEF IR_TOP_DEF IR_BANK_SDC IR_TOP_SDC IR_BANK_LEF IR_SIGNOFF_BANK IR_SIGNOFF_TOP
+foreach name {IR_BANK_DEF IR_TOP_DEF IR_BANK_SDC IR_TOP_SDC IR_BANK_LEF IR_BANK_LIB IR_SIGNOFF_BANK IR_SIGNOFF_TOP
               IR_BANK_FEEDS IR_TOP_FEEDS} {
   if {![info exists ::env($name)] || ![file isfile $::env($name)]} {
     fail "missing $name [expr {[info exists ::env($name)] ? $::env($name) : {(not set)}}]"
@@ -48,7 +48,7 @@ foreach name {workload bist} {
   }
 }
 file mkdir $out
-foreach stale [glob -nocomplain -directory $out *.summary *.tsv *.saif *.txt *.csv *.log] {
+foreach stale [glob -nocomplain -directory $out *.summary *.tsv *.saif *.txt *.csv *.log *.lib] {
   file delete $stale
 }
 
@@ -228,7 +228,7 @@ foreach workload {workload bist} {
   foreach bank $banks {
     set lines [run [file join $activity ${workload}_$bank.log] {FAIL} python3 [file join $here ir_activity.py] \
       --def $input(bank,def) --saif [file join $::env(IR_ACTIVITY) $workload.saif] --scope rob_tb/dut/$bank \
-      --out [file join $activity ${workload}_$bank.saif]]
+      --out [file join $activity ${workload}_$bank.tcl]]
     if {![regexp {(\d+) register toggles} [lindex $lines end] -> toggles]} {
       fail "unreadable activity summary: [lindex $lines end]"
     }
@@ -241,12 +241,36 @@ foreach workload {workload bist} {
   puts "ir_drop: $workload: $busiest has the most register toggles ($most) and stands for every bank"
   run [file join $activity ${workload}_top.log] {^ir_activity} python3 [file join $here ir_activity.py] \
     --def $input(top,def) --saif [file join $::env(IR_ACTIVITY) $workload.saif] --scope rob_tb/dut \
-    --out [file join $activity ${workload}_top.saif]
+    --out [file join $activity ${workload}_top.tcl]
 }
 foreach level {bank top} {
   run [file join $activity shift_$level.log] {^ir_activity} python3 [file join $here ir_activity.py] \
-    --def $input($level,def) --shift-cycles 10000 --out [file join $activity shift_$level.saif]
+    --def $input($level,def) --shift-cycles 10000 --out [file join $activity shift_$level.tcl]
 }
+
+# Views of the register files and the bank for the power sessions, with
+# their clock-to-output arcs made combinational. With them left as they are,
+# the power analysis gives no activity and no power at all to the pins behind
+# such outputs (7,367 at the top), even where the run annotates them.
+proc power_view {library} {
+  set handle [open $library]
+  set view [read $handle]
+  close $handle
+  set edges [regsub -all {timing_type : rising_edge;} $view {timing_type : combinational;} view]
+  if {!$edges} {
+    fail "no clock-to-output arc in $library"
+  }
+  set copy [file join $::out power_[file tail $library]]
+  set handle [open $copy w]
+  puts -nonewline $handle $view
+  close $handle
+  puts "ir_drop: $edges clock-to-output arcs of [file tail $library] made combinational for the power sessions"
+  return $copy
+}
+set power_libs [lmap library $::env(IR_LIBS) {
+  expr {[string match fakeregfile_* [file tail $library]] ? [power_view $library] : $library}
+}]
+set bank_power_lib [power_view $::env(IR_BANK_LIB)]
 
 # Power of every instance, for each level and workload
 set bank_lefs [concat $::env(IR_LEFS) $::env(IR_MACRO_LEFS)]
@@ -257,22 +281,20 @@ dict for {workload mode} $modes {
     set jobs {}
     if {$level eq "bank" && $workload ne "shift"} {
       foreach bank [lsort -unique [list $stand($workload) {*}[expr {$workload eq "workload" ? "u_bank0" : ""}]]] {
-        lappend jobs ${workload}_$bank [file join $activity ${workload}_$bank.saif]
+        lappend jobs ${workload}_$bank [file join $activity ${workload}_$bank.tcl]
       }
     } else {
-      lappend jobs $workload [file join $activity ${workload}_$level.saif]
+      lappend jobs $workload [file join $activity ${workload}_$level.tcl]
     }
     # Give each run a session of its own, because the nets bounded in one
-    # run would keep their bound in the next. The top reads no timing view
-    # of the bank: the power analysis leaves every pin behind the view's
-    # outputs without activity, even where the run annotates it, and the
-    # banks draw their own level's power here anyway.
-    foreach {job saif} $jobs {
+    # run would keep their bound in the next. The top reads the bank's
+    # typical view for the load of its input pins.
+    foreach {job table} $jobs {
       set settings [list IR_OUT $out IR_LEVEL $level IR_MODE $mode PLATFORM_DIR $::env(PLATFORM_DIR) \
         IR_DEF $input($level,def) IR_SDC $::env([string toupper IR_${level}_SDC]) \
         IR_LEFS [expr {$level eq "bank" ? $bank_lefs : $top_lefs}] \
-        IR_LIBS $::env(IR_LIBS) \
-        IR_JOBS [list $job $saif]]
+        IR_LIBS [expr {$level eq "bank" ? $power_libs : [concat $power_libs [list $bank_power_lib]]}] \
+        IR_JOBS [list $job $table]]
       if {[info exists input($level,spef)]} {
         lappend settings IR_SPEF $input($level,spef)
       }

@@ -33,10 +33,37 @@ if {[info exists ::env(IR_SPEF)] && [file isfile $::env(IR_SPEF)]} {
 set scene [sta::cmd_scene]
 
 # Write each instance's power under the activity of each run
-set clock [get_clocks clk]
+set period [[get_clocks clk] period]
 set outputs [get_pins -hierarchical * -filter "direction == output"]
-foreach {name saif} $::env(IR_JOBS) {
-  read_saif -scope $design $saif
+set pins [get_pins -hierarchical *]
+set inputs [all_inputs]
+foreach {name table} $::env(IR_JOBS) {
+  array unset ::ir_activity
+  source $table
+  set annotated 0
+  foreach pin $pins {
+    set key [string map {\\ {}} [get_full_name $pin]]
+    if {[info exists ::ir_activity($key)]} {
+      sta::set_power_pin_activity $pin {*}$::ir_activity($key)
+      incr annotated
+    }
+  }
+  foreach port $inputs {
+    set key [string map {\\ {}} [get_full_name $port]]
+    if {[info exists ::ir_activity($key)]} {
+      sta::set_power_input_port_activity $port {*}$::ir_activity($key)
+      incr annotated
+    }
+  }
+  progress "$name: set $annotated of [array size ::ir_activity] pins and ports from $table"
+
+  # A run of the netlists gives the clock nets their activity too. Remove
+  # the constraints' clocks then, because the power analysis takes a clock's
+  # own activity over the run's on every pin that the clock reaches.
+  if {[info exists ::ir_activity(clk)] && [llength [all_clocks]]} {
+    delete_clock [all_clocks]
+    progress "$name: clocks removed, the run gives every clock pin its activity"
+  }
 
   # Bound every propagated net to one transition a core clock cycle. The
   # propagation takes the inputs of a gate as independent, and through adder
@@ -46,15 +73,17 @@ foreach {name saif} $::env(IR_JOBS) {
     set bounded {}
     foreach pin $outputs {
       lassign [get_property $pin activity] density duty origin
-      if {$origin eq "propagated" && $density * [$clock period] > 1.0} {
+      if {$origin eq "propagated" && $density * $period > 1.0} {
         lappend bounded $pin
       }
     }
     if {![llength $bounded]} {
       break
     }
-    set_power_activity -pins $bounded -activity 1.0 -duty 0.5 -clock $clock
-    progress "$name: bounded [llength $bounded] nets to one transition a cycle of [get_full_name $clock]"
+    foreach pin $bounded {
+      sta::set_power_pin_activity $pin [expr {1.0 / $period}] 0.5
+    }
+    progress "$name: bounded [llength $bounded] nets to one transition a cycle of clk"
   }
   set table [open [file join $out power_$name.tsv] w]
   set total 0.0
