@@ -197,3 +197,56 @@ the global route then failed::
    [ERROR GRT-0116] Global routing finished with congestion.
 
 That change was taken back.
+
+Rows cut clear of the keep-out
+------------------------------
+
+The congestion report of the signed-off layout (commit 20f39db) named five
+nets in the north-east corner gcell, (178.98, 142.50) to (179.55, 143.07) um,
+which the keep-out covers for 0.40 of its 0.57 um height. Read back from the
+global route's database, they were:
+
+===================  ==========================================================
+Net                  Pins
+===================  ==========================================================
+clknet_1_0_0_clk     clock buffer at (207.31, 143.91) to one at (153.04, 142.83),
+                     against the keep-out's north-west corner, under the
+                     clock tree's non-default rule (M4 width 24 nm, spacing 48 nm)
+net1386              buffer at (179.17, 143.64) to one at (179.50, 142.29), both
+                     in the corner gcell
+net2810, net2994,    repair buffers near x = 211 um to logic near x = 132 to
+net6727, net8039     150 um, passing the keep-out along its north edge
+===================  ==========================================================
+
+The soft placement blockage beside the keep-out lets repair put buffers
+there, and the rows ended at the keep-out's edges, so cells stood against its
+corners and their pins drew wires into gcells that keep only a few tracks.
+The rows are now cut 1 um clear of the keep-out on every side
+(``KEEPOUT_CLEARANCE``), so no pin lies in a gcell that the keep-out covers in
+part. A hard placement blockage of the same ring was tried first, and failed
+detailed placement, because the tap and end cells at the row ends then lay
+under it.
+
+A trial of the top from the floorplan on, on the signed-off bank views, gave:
+
+=================================  =====================  ==================
+Figure                             Rows cut at the edges   Rows cut 1 um clear
+=================================  =====================  ==================
+Global route overflow              2 tracks (north-east)   1 track (south-west)
+Setup before the ECO, SS           +109.0 ps               +77.1 ps
+Hold before the ECO, FF            +7.4 ps                +0.3 ps
+Router violations                  0                       0
+=================================  =====================  ==================
+
+The remaining track is one over the adjusted capacity of 25 on the horizontal
+edge at (153.90, 117.42) um, where the keep-out takes a 0.08 um sliver off the
+gcell row beneath it. All 26 nets on that edge pass through without a pin
+there: repair buffers east of the keep-out, near x = 215 to 255 um and
+y = 114 to 123 um, drive logic of the response merge near x = 130 to 150 um at
+the same height, so their shortest paths run just under the keep-out's south
+edge. A gcell origin that put the keep-out's edges a third of the way into
+their gcells (``-grid_origin``) left the same edge and nets. The router
+reported free tracks on that edge in every iteration, and detailed routing
+ended without violations. This is the third attempt at the keep-out's
+corners, after the thinner spine straps and the obstruction widened to whole
+gcells, and the figure stays open in the README at one track.

@@ -271,3 +271,13 @@ give.
      - 0
      - SIGNOFF PASS, 29 checks, IR 1.38%, 108,815 um2
      - signoff_runs.rst
+   * - rows cut 1 um clear of the keep-out, trial
+     - top
+     - detailed route
+     - +77.1 (before the ECO)
+     - 0
+     - +0.3 (before the ECO)
+     - 1
+     - 0
+     - keep-out's south-west corner, through-wires only
+     - closure.rst
