@@ -216,10 +216,10 @@ each case.
        sign-off drop stood at 1.96% against its 2.0% share.
      - medium
      - The estimate spreads each register file's stated power over the
-       macro, takes each workload's own activity, solves on the sign-off
-       grids and feed points, and must reproduce the sign-off drop at the
-       workload's power within 10% before it reports. The top's M8 and M9
-       straps are 1.92 um wide.
+       macro, takes each workload's activity from a run of the testbench on
+       the final netlists, solves on the sign-off grids and feed points, and
+       must reproduce the sign-off drop at the workload's power within 10%
+       before it reports. The top's M8 and M9 straps are 1.92 um wide.
      - ``make ir-drop`` (calibration line and the three workloads),
        sign-off ir at both levels
 

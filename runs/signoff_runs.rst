@@ -203,3 +203,52 @@ gcell at the keep-out's north-east corner (178.98, 142.50 um), where the
 router still had free tracks, and the detailed router finished without
 violations. Detailed routing should start at no overflow, so this stays open
 (runs/closure.rst, section The keep-out's corners).
+
+Faults of the own checks
+------------------------
+
+The bad inputs of the own checks now stand in ``signoff/rob_top.toml`` as
+``[[fault]]`` entries, so that the top's whole run plants each in a copy of
+the project and shows its check failing. Each was run first with
+``signoff run signoff/rob_top.toml --only faults`` on the layouts of commit
+20f39db.
+
+============================  ===============================================  ========================
+Fault                         Planted in the copy                              Command and line
+============================  ===============================================  ========================
+steering_skid_without_reset   patch: the steering skid's valid bit loses its   ``make reset-xcheck``:
+                              reset                                            req_ready failed
+scan_enable_tied_low          the bank netlist's first scan flop gets SE tied  ``make scan-shift``:
+                              to 0 (reset_n__DFF_P_, chain 10)                 SCAN FAIL: 1 of 12 chains
+register_file_stuck_bit       patch: bit 5 of word 37 stuck at 1 in every      ``make bist-netlist``:
+                              64x64 register file                              go low on all eight
+bist_patterns_expect_go_low   patch: the BIST register patterns expect bank    ``make handoff-test``:
+                              0's go low                                       MISMATCH register table
+cell_in_keepout               a logic cell of the top's DEF moved to the       ``make layout-figures``:
+                              keep-out's centre                                no cell inside the
+                                                                               keep-out (1 found)
+flat_setup_uncertainty        patch: 900 ps of setup uncertainty on ``clk``    ``make flat-timing``,
+                                                                               func at SS: setup missed
+tap_serial_one_stage_late     patch: the three invariant cases of              ``make
+bist_releases_before_drain    tests/cases/invariant_*                          bench-invariants-one``:
+bist_takes_macros_early                                                        the planted invariant
+                                                                               fires
+============================  ===============================================  ========================
+
+The first run passed 8 of 9::
+
+   FAIL  faults       8 of 9 items passed, 690 s
+         fail bist_releases_before_drain: the command exited with 2 and did not print 'INVARIANT bist_drain_empty'
+
+The early release of a draining bank also takes the register files while
+slots are allocated, so ``bist_sel_quiet`` fired first, and the invariant
+runs printed only the first assertion of a failing run. They now list every
+invariant that fired with its count, and the three faults name their own.
+The second run passed 9 of 9 in 697 s, with every clean copy passing its
+command.
+
+The drop estimate's two bad inputs (``tests/cases/ir_drop_bad``) stay in
+``make own-checks-cases``: the estimate calibrates against the sign-off
+run's own report, which a copy taken during that run does not have yet. The
+views' read-back keeps its bad inputs in ``make handoff-views-bad``, because
+its command writes every view anew and takes 13 minutes, twice for a fault.
