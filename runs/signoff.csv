@@ -15,16 +15,16 @@ rob_bank,timed_endpoints,34703
 rob_bank,wire_length_um,168478
 rob_top,bench_line_rate_pct,99.5
 rob_top,bench_same_id_gap_cycles,3
-rob_top,cell_area_um2,2893.17
+rob_top,cell_area_um2,2861.44
 rob_top,core_area_um2,100629
 rob_top,die_area_um2,108815
 rob_top,excepted_endpoints,632
 rob_top,exceptions,17
-rob_top,hold_slack_ns,0.014173
+rob_top,hold_slack_ns,0.008919
 rob_top,max_delays_ns,6.111
 rob_top,period_ns,1.111
-rob_top,power_mw,140.569
-rob_top,setup_slack_ns,0.13664
+rob_top,power_mw,17.7065
+rob_top,setup_slack_ns,0.104484
 rob_top,synth_cells,11113
 rob_top,timed_endpoints,38584
-rob_top,wire_length_um,745801
+rob_top,wire_length_um,751608
