@@ -23,7 +23,7 @@ rob_top,exceptions,17
 rob_top,hold_slack_ns,0.008919
 rob_top,max_delays_ns,6.111
 rob_top,period_ns,1.111
-rob_top,power_mw,17.7065
+rob_top,power_mw,140.354
 rob_top,setup_slack_ns,0.104484
 rob_top,synth_cells,11113
 rob_top,timed_endpoints,38584
