@@ -324,9 +324,12 @@ and the limit is shared as 0.5% for a bank and 2.5% for the top, which is
 each level to.
 
 Every figure is an estimate, because the register files are charged at their
-stated power (section What the macro does not cover). The figures of each
-workload, rail and level come from the IR run and stand in its record,
-``runs/ir_drop.rst`` (section Results), to which each cell below refers.
+stated power (section What the macro does not cover). The figures below come
+from the IR run of release 1.0, whose record is ``runs/ir_drop.rst`` (section
+Release 1.0). Before it reports, that run reproduces the sign-off command's
+own drop at the workload's power within 10% at each level. "Both levels" is
+the larger of the top's worst drop and the worst sum of a bank's own drop and
+the top's drop at that bank's feed points.
 
 .. list-table::
    :header-rows: 1
@@ -340,39 +343,39 @@ workload, rail and level come from the IR run and stand in its record,
      - Limit
    * - Sustained traffic
      - VDD
-     - ``runs/ir_drop.rst``
-     - ``runs/ir_drop.rst``
-     - ``runs/ir_drop.rst``
+     - 0.29%
+     - 1.76%
+     - 1.76%
      - 3%
    * - Sustained traffic
      - VSS
-     - ``runs/ir_drop.rst``
-     - ``runs/ir_drop.rst``
-     - ``runs/ir_drop.rst``
+     - 0.31%
+     - 1.52%
+     - 1.52%
      - 3%
    * - Eight BIST controllers
      - VDD
-     - ``runs/ir_drop.rst``
-     - ``runs/ir_drop.rst``
-     - ``runs/ir_drop.rst``
+     - 0.31%
+     - 1.57%
+     - 1.57%
      - 3%
    * - Eight BIST controllers
      - VSS
-     - ``runs/ir_drop.rst``
-     - ``runs/ir_drop.rst``
-     - ``runs/ir_drop.rst``
+     - 0.25%
+     - 1.31%
+     - 1.31%
      - 3%
    * - Scan shift
      - VDD
-     - ``runs/ir_drop.rst``
-     - ``runs/ir_drop.rst``
-     - ``runs/ir_drop.rst``
+     - 0.03%
+     - 0.42%
+     - 0.42%
      - 3%
    * - Scan shift
      - VSS
-     - ``runs/ir_drop.rst``
-     - ``runs/ir_drop.rst``
-     - ``runs/ir_drop.rst``
+     - 0.04%
+     - 0.49%
+     - 0.49%
      - 3%
 
 ``make ir-drop`` runs the three workloads at 1.25 times over both levels.

@@ -281,3 +281,23 @@ give.
      - 0
      - keep-out's south-west corner, through-wires only
      - closure.rst
+   * - release 1.0, bank, --release
+     - bank
+     - sign-off
+     - +97.4
+     - 0
+     - +13.3
+     - 0
+     - 0
+     - SIGNOFF PASS, 29 checks, IR 0.24%, 7,724 um2
+     - signoff_runs.rst
+   * - release 1.0, top, --release
+     - top
+     - sign-off
+     - +104.5
+     - 0
+     - +8.9
+     - 1
+     - 0
+     - SIGNOFF PASS, 31 checks with 9 faults, IR 1.39%, 108,815 um2
+     - signoff_runs.rst

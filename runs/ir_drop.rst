@@ -268,7 +268,7 @@ the top's drop in the sustained workload rises from 2.3% to 38% of the
 supply.
 
 Run on the signed-off layouts
-----------------------------
+-----------------------------
 
 In ``make signoff`` from a clean checkout of commit 20f39db (M7 straps every
 5.4 um, the bank's sign-off check fed at u_bank1), the estimate ran after
@@ -379,8 +379,48 @@ shift keeps the constraints' clocks, so those arcs give the banks' outputs
 the 10 ns clock's activity, two transitions a cycle, which overstates the
 logic behind them. This reading was not traced pin by pin, and shift stays
 far below the other workloads either way. These figures are of the layouts
-of commit 20f39db. The layouts that the release run builds are estimated
-again in that run, and its figures are recorded in runs/signoff_runs.rst.
+of commit 20f39db.
+
+Release 1.0
+-----------
+
+On the layouts of the release run (built at commit 456f19c, with the top's
+rows cut clear of the keep-out), after both sign-off runs::
+
+   ir_drop: calibration, bank at 1.0 times the workload: VDD worst 1.599 mV against the
+     sign-off's 1.590 mV (+0.6%) and 1.599 mV at its clkbuf_leaf_1_clk (+0.6%), VSS worst
+     1.683 mV against the sign-off's 1.680 mV (+0.2%) and 1.683 mV at its u_header_u_macro
+     (+0.2%), power 15.38 mW against 15.33 mW
+   ir_drop: calibration, top at 1.0 times the workload: VDD worst 10.435 mV against the
+     sign-off's 9.760 mV (+6.9%) and 10.435 mV at its rebuffer15257 (+6.9%), VSS worst
+     9.490 mV against the sign-off's 9.300 mV (+2.0%) and 9.490 mV at its u_bank5 (+2.0%),
+     power 140.77 mW against 140.35 mW
+   ir_drop: PASS, worst 1.755% of 0.70 V over both levels (workload VDD) with bumps at
+     50 um, an estimate on the stated register file power
+
+At 1.25 times, in percent of 0.70 V:
+
+===============  ============  ============  ============  ============
+Workload, rail   Bank (0.5%)   Top (2.5%)    Sum           Both (3%)
+===============  ============  ============  ============  ============
+Sustained, VDD   0.286         1.755         1.554         1.755
+Sustained, VSS   0.312         1.524         1.478         1.524
+BIST, VDD        0.305         1.570         1.189         1.570
+BIST, VSS        0.250         1.314         1.097         1.314
+Shift, VDD       0.034         0.422         0.203         0.422
+Shift, VSS       0.035         0.490         0.189         0.490
+===============  ============  ============  ============  ============
+
+The worst is the sustained workload on VDD at the top, 1.755% against 3%, and
+every figure is within its level's share. All are estimates that rest on the
+stated register file power.
+
+The bad inputs of ``tests/cases/ir_drop_bad`` were run again with the new
+activity on the layouts of commit 20f39db, and both failed: with bumps at
+200 um the estimate read 36.9% over both levels with 12 figures over their
+limits, and against the bank report that states tenfold drop the calibration failed
+(bank VDD -91.2% and VSS -91.1% against the report's 18.2 and 18.9 mV), so
+the estimate was not trusted.
 
 Not checked
 -----------

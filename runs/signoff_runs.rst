@@ -213,9 +213,9 @@ the project and shows its check failing. Each was run first with
 ``signoff run signoff/rob_top.toml --only faults`` on the layouts of commit
 20f39db.
 
-============================  ===============================================  ========================
+============================  ===============================================  ================================
 Fault                         Planted in the copy                              Command and line
-============================  ===============================================  ========================
+============================  ===============================================  ================================
 steering_skid_without_reset   patch: the steering skid's valid bit loses its   ``make reset-xcheck``:
                               reset                                            req_ready failed
 scan_enable_tied_low          the bank netlist's first scan flop gets SE tied  ``make scan-shift``:
@@ -229,11 +229,10 @@ cell_in_keepout               a logic cell of the top's DEF moved to the       `
                                                                                keep-out (1 found)
 flat_setup_uncertainty        patch: 900 ps of setup uncertainty on ``clk``    ``make flat-timing``,
                                                                                func at SS: setup missed
-tap_serial_one_stage_late     patch: the three invariant cases of              ``make
-bist_releases_before_drain    tests/cases/invariant_*                          bench-invariants-one``:
-bist_takes_macros_early                                                        the planted invariant
-                                                                               fires
-============================  ===============================================  ========================
+tap_serial_one_stage_late     patch: the three invariant cases of              ``make bench-invariants-one``:
+bist_releases_before_drain    tests/cases/invariant_*                          the planted invariant
+bist_takes_macros_early                                                        fires
+============================  ===============================================  ================================
 
 The first run passed 8 of 9::
 
@@ -252,3 +251,88 @@ The drop estimate's two bad inputs (``tests/cases/ir_drop_bad``) stay in
 run's own report, which a copy taken during that run does not have yet. The
 views' read-back keeps its bad inputs in ``make handoff-views-bad``, because
 its command writes every view anew and takes 13 minutes, twice for a fault.
+
+Release 1.0
+-----------
+
+The release run started as ``make signoff SIGNOFF_FLAGS="--release
+--record"`` in a clean checkout of commit 456f19c, with 8 threads for the
+layout. It synthesized both levels and built them to GDS with their ECOs
+(12 minutes), checked the committed feed points against the layouts, and ran
+the own scripts. Both sign-off runs stopped at once::
+
+   SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own
+
+The two flags do not go together, so the same layouts were signed off in
+three runs of their own. The bank's layout was the one recorded before
+(its final netlist has the same hash, 7877b3d1236a), so its figures stood:
+
+1. ``signoff run signoff/rob_bank.toml --release``, whole.
+2. ``signoff run signoff/rob_top.toml --record`` with ``--only`` the checks
+   that give the recorded figures, and ``--only power`` again once the
+   bank's report was back, because the first counted the banks at nothing
+   while the bank's run had emptied its folder (17.71 mW against 140.35 mW).
+   The record was committed (commits b1fd3ed and e26332c), and the checkout
+   brought to e26332c, which changes nothing else.
+3. ``signoff run signoff/rob_top.toml --release``, whole.
+
+::
+
+   SIGNOFF PASS rob_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS rob_top: 31 passed; not applicable: frozen, antenna, rebuilt
+
+   drop/VDD: 0.22771 % (at most 0.4), 1.59 mV at clkbuf_leaf_1_clk (72.414, 74.79)
+   drop/VSS: 0.24057 % (at most 0.4), 1.68 mV at u_header_u_macro (88.706, 74.16)
+   drop/VDD: 1.3949 % (at most 2), 9.76 mV at rebuffer15257 (269.514, 91.26)
+   drop/VSS: 1.3291 % (at most 2), 9.3 mV at u_bank5 (156.447, 48.357)
+   PASS  faults       9 of 9 items passed, 698 s
+   PASS  record       17 of 17 items passed, 0 s
+
+The bank's run took 26 minutes and the top's 62, of which DRC took 44 and
+the nine faults 12 beside it.
+
+=========================  ==============  ==============  ==============
+Figure                     rob_bank        rob_top         limit
+=========================  ==============  ==============  ==============
+Setup slack, SS            +97.4 ps        +104.5 ps       0
+Hold slack, FF             +13.3 ps        +8.9 ps         0
+Power, workload            15.33 mW        140.35 mW
+IR drop, VDD / VSS         0.23% / 0.24%   1.39% / 1.33%   0.4%, 2.0%
+Die area                   7,724 um2       108,815 um2     7,730, 109,000
+Cells (synthesis)          17,342          11,113
+Cells, all levels                          149,723
+Mutants, all / control     30/30, 20/20    29/30, 18/20    85%, 70%
+Coverage, lines            412 of 412      877 of 877      90%
+Clock skew at the top                      27.8 ps
+Global route overflow      0               1 track
+=========================  ==============  ==============  ==============
+
+The own scripts ran on the same layouts, beside the sign-off runs, and the
+drop estimate and the views' read-back after them:
+
+==================  ======  ==========================================================
+Stage               Result  Line
+==================  ======  ==========================================================
+layout-figures      pass    SLVT 0.57%, hold buffers 3.67% of cell area, chains 293
+                            (0.3%) in the bank and 224 (0.4%) at the top, bank
+                            utilization 53.8%
+flat-timing         pass    worst setup 96.8 ps, worst hold 13.8 ps in func, bist,
+                            shift and capture at SS and FF, 37 of 199,174 nets
+                            without parasitics
+reset-xcheck        pass    no control output unknown after each reset
+scan-shift          pass    12 bank chains and 108 top chains, every scan flop
+bist-netlist        pass    register port and TAP replays on the final netlists
+handoff-test        pass    chain files, BIST and TAP pattern sets read back
+bench-invariants    pass    eleven runs in both simulators, no assertion fired
+ir-drop             pass    calibration top +6.9% (VDD) and +2.0% (VSS), bank +0.6% and
+                            +0.2%; worst 1.755% over both levels at 1.25 times
+                            (sustained workload, VDD), runs/ir_drop.rst
+handoff-views       pass    44 read-backs; the top's slack from its own views within
+                            1 ps of the sign-off run in all 24 figures
+==================  ======  ==========================================================
+
+The top's setup slack fell from +136.6 to +104.5 ps and its hold slack from
++14.2 to +8.9 ps with the rows cut clear of the keep-out (runs/closure.rst),
+both still positive in every mode and corner. Its global route ended one
+track over at the keep-out's south-west corner, and detailed routing ended
+without violations.

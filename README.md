@@ -18,19 +18,17 @@ chip integration is [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
-The sign-off command gives **SIGNOFF PASS at both levels**: one `make
-signoff` from a clean checkout of commit 20f39db passed `rob_bank` (28
-checks) and `rob_top` (29 checks), on the outline goals that joined the
-limits at RTL freeze. In the same run the own scripts passed (layout
-figures, flat timing, the four-state reset check, chain shift, BIST and TAP
-replays on the final netlists, the hand-off files and views with their
-read-back, and the invariant
-assertions) but one: the project's own drop estimate at 1.25 times the three
-workloads reads 1.99% over both levels against 3%, yet misses its own
-calibration against the sign-off command at the top (+17.1% against 10%), so
-its figure is not trusted. The design is therefore **not signed off** by the
-project's rule until that estimate is, and the item stands in
-[signoff/pending](signoff/pending) with its figure and cause.
+**Release 1.0.** The layouts that the flow builds from commit 456f19c give
+**SIGNOFF PASS at both levels** in whole sign-off runs with `--release`:
+`rob_bank` (29 checks) and `rob_top` (31 checks, nine planted faults of
+the own checks among them), on the outline goals that joined the limits at
+RTL freeze. Every own script passed on the same layouts: layout figures,
+flat timing, the four-state reset check, chain shift, BIST and TAP replays on
+the final netlists, the hand-off files and views with their read-back, the
+invariant assertions and the drop estimate, which now reproduces the
+sign-off command's own drop within 10% at both levels. signoff/pending is
+empty. Power and IR figures are estimates that rest on the stated
+register-file power.
 
 **RTL freeze** is declared at commit e94e09a ("Add the top-level RTL and list
 the bank as a hardened macro"). One RTL change has been made since, with its
@@ -40,68 +38,67 @@ no longer merge it into the reset gates.
 
 ## Targets and results
 
-Figures come from one `make signoff` from a clean checkout of commit
-20f39db, which built both levels from synthesis to GDS and ran the sign-off
-command and the project's own scripts (records in [runs/](runs/), table in
+Figures come from the release run (runs/signoff_runs.rst, section Release
+1.0). `make signoff SIGNOFF_FLAGS="--release --record"` built both levels
+from a clean checkout of commit 456f19c to GDS and ran the own scripts on
+them, but its two sign-off runs stopped at once, because the sign-off command
+takes `--release` and `--record` only in separate runs. In that checkout the
+bank was then signed off with `--release`, the top's figures were recorded
+(commits b1fd3ed and e26332c, which change nothing else), the top was signed
+off with `--release` at e26332c, and the drop estimate and the views'
+read-back ran after them (records in [runs/](runs/), table in
 [runs/index.rst](runs/index.rst), sign-off figures in
-[runs/signoff.csv](runs/signoff.csv)). Power and IR figures are estimates that
-rest on the stated register-file power, and paths through the register files
+[runs/signoff.csv](runs/signoff.csv)). Paths through the register files
 rest on their typical view, derated by 10%.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| setup at SS with OCV, every mode | no negative slack | bank +97.4 ps, top +136.6 ps | sign-off slack, runs/signoff_runs.rst |
-| hold at SS and FF, every mode | no negative slack | bank +13.3 ps, top +14.2 ps | sign-off slack |
-| flat timing, top and eight banks | no negative slack | setup +113.1 ps, hold +13.8 ps | `make flat-timing` in the same run |
-| SLVT share | at most 35% of cells | 0.62% over the block | `make layout-figures` |
-| hold buffers | under 10% of cell area | 3.83% over the block | `make layout-figures` |
-| static IR at the workload's power, sign-off | bank 0.4%, top 2.0% per rail | bank 0.24%, top 1.38% | sign-off ir |
-| static IR at 1.25 times the worst of three workloads, estimate | 3% per rail over both levels | 1.99% over both levels (bank 0.31%, top 1.99%), sustained workload, VDD; not trusted, since the top misses the calibration (+17.1% against 10%) | `make ir-drop`, runs/ir_drop.rst |
+| setup at SS with OCV, every mode | no negative slack | bank +97.4 ps, top +104.5 ps | sign-off slack |
+| hold at SS and FF, every mode | no negative slack | bank +13.3 ps, top +8.9 ps | sign-off slack |
+| flat timing, top and eight banks | no negative slack | setup +96.8 ps, hold +13.8 ps | `make flat-timing` |
+| SLVT share | at most 35% of cells | 0.57% over the block | `make layout-figures` |
+| hold buffers | under 10% of cell area | 3.67% over the block | `make layout-figures` |
+| static IR at the workload's power, sign-off | bank 0.4%, top 2.0% per rail | bank 0.23% VDD and 0.24% VSS, top 1.39% VDD and 1.33% VSS | sign-off ir |
+| static IR at 1.25 times the worst of three workloads, estimate | 3% per rail over both levels | 1.755% over both levels (bank 0.31%, top 1.76%), sustained workload, VDD; calibration against sign-off +6.9% (top VDD), +2.0% (top VSS), +0.6% and +0.2% (bank) | `make ir-drop`, runs/ir_drop.rst |
 | chains | 12 a level, at most 350 flops, within 5% | bank 292 to 293 (0.3%), top 223 to 224 (0.4%) | `make layout-figures`, `make handoff-test` |
 | shift through every chain, final netlists | every chain | 12 bank chains and 108 top chains, every scan flop checked each cycle | `make scan-shift` |
-| eight BIST controllers on the final netlists | done with go high | all eight together, one after another and each alone, from the register port and the TAP | `make bist-netlist` |
+| eight BIST controllers on the final netlists | done with go high | all eight together, one after another and each alone, from the register port and the TAP | `make bist-netlist`, `make handoff-test` |
 | no unknown control output after each reset | none | none | `make reset-xcheck` |
 | line rate, sustained workload | at least 95% of one line per two cycles | 99.5% | sign-off goals |
 | same-ID gap | at most 5 cycles | 3 cycles | sign-off goals |
 | bank outline | at most 2:1, 54% routed, die at most 7,730 um2 | 92.286 x 83.700 um (1.10:1), 53.8% routed, 7,724 um2 | sign-off goals, `make layout-figures` |
 | top outline | about 1.6:1, die at most 109,000 um2, channels at most 12 um | 417.204 x 260.820 um (1.60:1), 108,815 um2, channels 11.97 um | sign-off goals, `make layout-figures` |
 | cells | 21,000 a bank and 16,000 at the top planned | 17,342 a bank and 11,113 at the top at synthesis (`SLOTS` = 32), 149,723 over all levels after layout | runs/synthesis.rst, sign-off size |
-| coverage and mutants | 90% of lines and branches; the mutant bars | top 100% of lines (877) and branches (389); mutants bank 30 of 30 and 20 of 20, top 29 of 30 and 18 of 20 | sign-off coverage and mutants, runs/mutants.rst |
+| coverage and mutants | 90% of lines and branches; the mutant bars | 100% of lines and branches at both levels (bank 412 and 149, top 877 and 389); mutants bank 30 of 30 and 20 of 20, top 29 of 30 and 18 of 20 | sign-off coverage and mutants, runs/mutants.rst |
 
 ## Closed and open
 
 Closed: the specification, interface, review table and integration guide;
 both protocol models; the RTL and its self-checking testbench; constraints by
 mode; both levels from synthesis to GDS on the 54% outline, with scan stitched
-by placement and the ECO as a scripted stage; the sign-off of both levels;
-every own script but the drop estimate; the test hand-off files and the hand-off views with their
-read-back (`make handoff`).
+by placement and the ECO as a scripted stage; the sign-off of both levels
+with `--release`; every own script, each also shown failing on its bad input
+(nine of them as sign-off faults of the top); the test hand-off files and the
+hand-off views with their read-back (`make handoff`).
 
 Open:
 
-- The own drop estimate misses its calibration at the top: its worst VDD node
-  at the workload's power reads 11.31 mV against the sign-off command's
-  9.66 mV (+17.1%, limit 10%), at adder cells in the spine whose propagated
-  activity it overstates; at the sign-off command's worst node it agrees
-  within 5.1%. The combinational activity must come from a simulation of the
-  netlist to close it (runs/ir_drop.rst).
-- The top's global route ends two tracks over its adjusted capacity in the
-  gcell at the keep-out's north-east corner (178.98, 142.50 um), where the
-  router still has free tracks; the detailed router finishes without
-  violations. Detailed routing should start at no overflow. The spine straps
-  were thinned, the kept share of M2 to M7 lowered step by step, and the
-  obstruction widened to whole gcells (which failed the global route); each
-  is recorded in runs/closure.rst.
+- The top's global route ends one track over its adjusted capacity, on the
+  horizontal gcell edge at (153.90, 117.42 um) beside the keep-out's
+  south-west corner, where 26 repair-buffer and merge nets pass under the
+  keep-out without a pin; the router reports free tracks there, and the
+  detailed router finishes without violations. Detailed routing should start
+  at no overflow. Three attempts are recorded in runs/closure.rst (thinner
+  spine straps, the obstruction widened to whole gcells, rows cut 1 um clear
+  of the keep-out, which took it from two tracks to one).
 - The three top mutants that survive are equivalent under assertions that
   only the project's own bench runs (`make bench-invariants`), because the
   sign-off bench may not reach inside the design. They are not proved.
-- The own checks' bad inputs are not yet entered in the sign-off
-  configuration as `[[fault]]` entries, and no `signoff run --release` has
-  been made.
 - The register files have a typical view only, derated by 10%, and power and
   IR rest on their stated power: these figures are estimates.
-- The bank's own drop in the estimate uses the activity of the busiest bank
-  for all eight, and glitches and electromigration are not covered.
+- The drop estimate uses the activity of the busiest bank for all eight, has
+  no run of scan shift (its logic is propagated from the flops), and leaves
+  out glitches and electromigration.
 
 ## Use
 
@@ -112,7 +109,7 @@ Open:
 | `make place-bank`, `make place-top` | floorplan, power grid, scan and placement of each level |
 | `make gds` | clock trees, routing, ECO and GDS of both levels, and the bank's views |
 | `make signoff` | everything from a clean checkout: both levels to GDS, the sign-off command at each level and every own script |
-| `make signoff-bank`, `make signoff-top` | the whole sign-off run of one level |
+| `make signoff-bank`, `make signoff-top` | the whole sign-off run of one level; `SIGNOFF_FLAGS=--release` adds the release bars, and `SIGNOFF_FLAGS=--record` renews runs/signoff.csv after a change that moves the figures (the two do not go together) |
 | `make check-floorplan` | holds both placed levels to the floorplan and scan targets |
 | `make layout-figures`, `make flat-timing`, `make ir-drop` | the own layout checks: SLVT, hold buffers, chains, utilization and floorplan; flat timing over both levels; the drop estimate at 1.25 times each workload |
 | `make reset-xcheck`, `make scan-shift`, `make bist-netlist`, `make tap-netlist`, `make bench-invariants` | the project's own simulations |
@@ -125,7 +122,9 @@ Each own check has a target that shows it failing on its bad input from
 `tests/cases/` (`own-checks-cases`, `scan-shift-bad`, `bist-netlist-bad`,
 `tap-netlist-bad`, `handoff-test-bad`, `handoff-views-bad`,
 `bench-invariants-bad`, `pictures-bad`, and `RESET_XCHECK_PATCH` for the reset
-check). Build outputs go to `build/`, which is never committed.
+check). Nine of these bad inputs are also planted as `[[fault]]` entries of
+the top's sign-off configuration, so that its whole run shows each check
+failing. Build outputs go to `build/`, which is never committed.
 
 ## Tools
 
