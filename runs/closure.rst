@@ -250,3 +250,48 @@ reported free tracks on that edge in every iteration, and detailed routing
 ended without violations. This is the third attempt at the keep-out's
 corners, after the thinner spine straps and the obstruction widened to whole
 gcells, and the figure stays open in the README at one track.
+
+The obstruction out to whole gcells, with the rows cut clear
+-------------------------------------------------------------
+
+The obstruction widened to whole gcells had failed (above) while the rows
+still ended at the keep-out's edges, so cells stood under the wider
+obstruction with their pins in gcells that kept no track. With the rows cut
+1 um clear, no pin lies under an obstruction widened by at most one gcell
+(0.57 um), so the two changes were tried together as a fourth attempt: the
+M1 to M7 obstructions rounded out to the global router's 0.57 um grid, the
+rows still cut 1 um clear. A trial of the top from the floorplan on, in a
+checkout of commit 84b1e96 with only that change, on the bank of that
+commit, gave::
+
+   Top keep-out: 154.382 117.910 179.382 142.910 um on M1 M2 M3 M4 M5 M6 M7
+   [INFO GRT-9010] 3 gcell edges exceed the adjusted capacity by 3 tracks; all have free tracks.
+   [INFO GRT-9011] Tightest area (176.7, 116.3) (179.0, 118.6) um: 114% of what detailed routing can fill; 0.6% of the die is above 100%.
+   ...
+   global_route -end_incremental -congestion_report_file .../congestion_post_repair_timing.rpt
+   [INFO GRT-9010] 1 gcell edges exceed the adjusted capacity by 1 tracks; all have free tracks.
+
+   violation type: Vertical congestion
+        comment: capacity:32 usage:33 congestion:1
+        bbox = (152.1900, 142.5000) - (152.7600, 143.0700) on Layer -
+
+=================================  =====================  =====================
+Figure                             Rows cut 1 um clear    Same, and obstruction
+                                                          to whole gcells
+=================================  =====================  =====================
+Overflow, first global route       1 track                3 tracks
+Overflow, detailed routing start   1 track (south-west,   1 track (north-west,
+                                   horizontal)            vertical)
+Setup at global route, SS          +87.9 ps               +82.5 ps
+Hold at global route, FF           +10.6 ps               +11.0 ps
+Router violations                  0                      0
+=================================  =====================  =====================
+
+The shortfall moved from the south-west corner to the gcell column just west
+of the north-west corner, where 33 nets climb past the keep-out on vertical
+layers, and the first route was worse. The gcells that the keep-out covers
+in part were not its whole cause: the wires of the response merge and of the
+repair buffers that turn round the keep-out's west corners fill the gcells
+beside them to within a track, wherever the edge lies. The change was taken
+back. This is the fourth attempt; the figure stays open in the README at
+one track.

@@ -281,6 +281,16 @@ give.
      - 0
      - keep-out's south-west corner, through-wires only
      - closure.rst
+   * - rows cut 1 um clear and obstruction out to whole gcells, trial
+     - top
+     - detailed route
+     - +82.5 (global route)
+     - 0
+     - +11.0 (global route)
+     - 1
+     - 0
+     - keep-out's north-west corner, taken back
+     - closure.rst
    * - release 1.0, bank, --release
      - bank
      - sign-off

@@ -88,9 +88,10 @@ Open:
   south-west corner, where 26 repair-buffer and merge nets pass under the
   keep-out without a pin; the router reports free tracks there, and the
   detailed router finishes without violations. Detailed routing should start
-  at no overflow. Three attempts are recorded in runs/closure.rst (thinner
+  at no overflow. Four attempts are recorded in runs/closure.rst (thinner
   spine straps, the obstruction widened to whole gcells, rows cut 1 um clear
-  of the keep-out, which took it from two tracks to one).
+  of the keep-out, which took it from two tracks to one, and the last two
+  together, which moved the track to the north-west corner).
 - The three top mutants that survive are equivalent under assertions that
   only the project's own bench runs (`make bench-invariants`), because the
   sign-off bench may not reach inside the design. They are not proved.
