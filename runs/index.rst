@@ -281,16 +281,6 @@ give.
      - 0
      - keep-out's south-west corner, through-wires only
      - closure.rst
-   * - rows cut 1 um clear and obstruction out to whole gcells, trial
-     - top
-     - detailed route
-     - +82.5 (global route)
-     - 0
-     - +11.0 (global route)
-     - 1
-     - 0
-     - keep-out's north-west corner, taken back
-     - closure.rst
    * - release 1.0, bank, --release
      - bank
      - sign-off
@@ -302,6 +292,36 @@ give.
      - SIGNOFF PASS, 29 checks, IR 0.24%, 7,724 um2
      - signoff_runs.rst
    * - release 1.0, top, --release
+     - top
+     - sign-off
+     - +104.5
+     - 0
+     - +8.9
+     - 1
+     - 0
+     - SIGNOFF PASS, 31 checks with 9 faults, IR 1.39%, 108,815 um2
+     - signoff_runs.rst
+   * - rows cut 1 um clear and obstruction out to whole gcells, trial
+     - top
+     - detailed route
+     - +82.5 (global route)
+     - 0
+     - +11.0 (global route)
+     - 1
+     - 0
+     - keep-out's north-west corner, taken back
+     - closure.rst
+   * - release 1.0 in one make signoff, bank
+     - bank
+     - sign-off
+     - +97.4
+     - 0
+     - +13.3
+     - 0
+     - 0
+     - SIGNOFF PASS, 29 checks, IR 0.24%, 7,724 um2
+     - signoff_runs.rst
+   * - release 1.0 in one make signoff, top
      - top
      - sign-off
      - +104.5

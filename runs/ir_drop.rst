@@ -415,6 +415,11 @@ The worst is the sustained workload on VDD at the top, 1.755% against 3%, and
 every figure is within its level's share. All are estimates that rest on the
 stated register file power.
 
+The one-piece release run (``make signoff SIGNOFF_FLAGS=--release`` in a
+clean checkout of commit 84b1e96, runs/signoff_runs.rst) printed the same
+calibration lines and the same table, to the last digit, and passed at
+1.755%.
+
 The bad inputs of ``tests/cases/ir_drop_bad`` were run again with the new
 activity on the layouts of commit 20f39db, and both failed: with bumps at
 200 um the estimate read 36.9% over both levels with 12 figures over their

@@ -336,3 +336,54 @@ The top's setup slack fell from +136.6 to +104.5 ps and its hold slack from
 both still positive in every mode and corner. Its global route ended one
 track over at the keep-out's south-west corner, and detailed routing ended
 without violations.
+
+Release 1.0 in one run
+----------------------
+
+``make signoff SIGNOFF_FLAGS=--release`` ran once, uninterrupted, in a clean
+checkout of commit 84b1e96 with an empty build folder on a newly laid
+machine, from 05:56 to 07:36 UTC (1 hour 40 minutes), with 8 threads for the
+layout. It synthesized both levels, built them to GDS with their ECOs, wrote
+the bank's views, checked the committed feed points, and then ran the two
+lanes side by side::
+
+   === stage: gds passed in 631 s
+   === stage: views-bank passed in 13 s
+   === stage: power-sources-check passed in 14 s
+   === stage: signoff-bank passed in 962 s
+   === stage: signoff-top passed in 2635 s
+   === stage: ir-drop passed in 1138 s
+   === stage: handoff-views passed in 619 s
+   4 passed, 0 failed
+   === stage: layout-figures passed in 36 s
+   === stage: flat-timing passed in 1474 s
+   === stage: reset-xcheck passed in 9 s
+   === stage: scan-shift passed in 20 s
+   === stage: bist-netlist passed in 11 s
+   === stage: handoff-test passed in 43 s
+   === stage: bench-invariants passed in 496 s
+   7 passed, 0 failed
+
+   SIGNOFF PASS rob_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS rob_top: 31 passed; not applicable: frozen, antenna, rebuilt
+   PASS  drc          3 of 3 items passed, 2173 s
+   PASS  faults       9 of 9 items passed, 455 s
+   PASS  record       17 of 17 items passed, 0 s
+
+   drop/VDD: 0.22771 % (at most 0.4), 1.59 mV at clkbuf_leaf_1_clk (72.414, 74.79)
+   drop/VSS: 0.24057 % (at most 0.4), 1.68 mV at u_header_u_macro (88.706, 74.16)
+   drop/VDD: 1.3949 % (at most 2), 9.76 mV at rebuffer15257 (269.514, 91.26)
+   drop/VSS: 1.3291 % (at most 2), 9.3 mV at u_bank5 (156.447, 48.357)
+
+   flat_timing: PASS, worst setup 96.8 ps, worst hold 13.8 ps in func/bist/shift/capture at SS/FF, top routed
+   ir_drop: PASS, worst 1.755% of 0.70 V over both levels (workload VDD) with bumps at 50 um, an estimate on the stated register file power
+   handoff readback: PASS rob_top signoff_slack: worst setup 104.5 ps and hold 8.9 ps from the views, 24 figures within 1.0 ps of sign-off
+
+The layouts equal those of the split release run above: both sign-off runs'
+figures (setup +97.4 and +104.5 ps, hold +13.3 and +8.9 ps, 15.33 and
+140.35 mW, the four drops) and the own scripts' figures (SLVT 0.57%, hold
+buffers 3.67%, chains 292 to 293 and 223 to 224, the drop estimate's
+calibration of +6.9%, +2.0%, +0.6% and +0.2%) came out the same, and the
+record check passed against runs/signoff.csv without a new record. The
+top's global route again ended one track over beside the keep-out's
+south-west corner, with no violation after detailed routing.

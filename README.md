@@ -18,17 +18,17 @@ chip integration is [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
-**Release 1.0.** The layouts that the flow builds from commit 456f19c give
-**SIGNOFF PASS at both levels** in whole sign-off runs with `--release`:
-`rob_bank` (29 checks) and `rob_top` (31 checks, nine planted faults of
-the own checks among them), on the outline goals that joined the limits at
-RTL freeze. Every own script passed on the same layouts: layout figures,
-flat timing, the four-state reset check, chain shift, BIST and TAP replays on
-the final netlists, the hand-off files and views with their read-back, the
-invariant assertions and the drop estimate, which now reproduces the
-sign-off command's own drop within 10% at both levels. signoff/pending is
-empty. Power and IR figures are estimates that rest on the stated
-register-file power.
+**Release 1.0.** One `make signoff SIGNOFF_FLAGS=--release` in a clean
+checkout of commit 84b1e96 built both levels from the RTL to GDS and gave
+**SIGNOFF PASS at both levels**: `rob_bank` (29 checks) and `rob_top` (31
+checks, nine planted faults of the own checks among them), on the outline
+goals that joined the limits at RTL freeze. Every own script passed in the
+same run on the same layouts: layout figures, flat timing, the four-state
+reset check, chain shift, BIST and TAP replays on the final netlists, the
+hand-off files and views with their read-back, the invariant assertions and
+the drop estimate, which reproduces the sign-off command's own drop within
+10% at both levels. signoff/pending is empty. Power and IR figures are
+estimates that rest on the stated register-file power.
 
 **RTL freeze** is declared at commit e94e09a ("Add the top-level RTL and list
 the bank as a hardened macro"). One RTL change has been made since, with its
@@ -38,18 +38,15 @@ no longer merge it into the reset gates.
 
 ## Targets and results
 
-Figures come from the release run (runs/signoff_runs.rst, section Release
-1.0). `make signoff SIGNOFF_FLAGS="--release --record"` built both levels
-from a clean checkout of commit 456f19c to GDS and ran the own scripts on
-them, but its two sign-off runs stopped at once, because the sign-off command
-takes `--release` and `--record` only in separate runs. In that checkout the
-bank was then signed off with `--release`, the top's figures were recorded
-(commits b1fd3ed and e26332c, which change nothing else), the top was signed
-off with `--release` at e26332c, and the drop estimate and the views'
-read-back ran after them (records in [runs/](runs/), table in
-[runs/index.rst](runs/index.rst), sign-off figures in
-[runs/signoff.csv](runs/signoff.csv)). Paths through the register files
-rest on their typical view, derated by 10%.
+Figures come from that run (runs/signoff_runs.rst, section Release 1.0 in
+one run; 1 hour 40 minutes), in a clean checkout of commit 84b1e96; the
+commits after it change records and documents only. They equal those of the
+earlier split release run of commit 456f19c, built from the same inputs,
+and runs/signoff.csv holds them as the sign-off record (written in a run of
+its own, since the sign-off command takes `--release` and `--record` only
+apart). Records are in [runs/](runs/), with the table in
+[runs/index.rst](runs/index.rst). Paths through the register files rest on
+their typical view, derated by 10%.
 
 | target | specification | measured | run |
 |---|---|---|---|
