@@ -476,6 +476,29 @@ that reads it. The format of each file is given in its own header.
    * - ``tap_test.vec``
      - TAP patterns: reset, IDCODE, BYPASS and the segment-insertion network
 
+The TAP files are plain per-TCK vector tables, not SVF. Each line is one TCK
+cycle, oldest first, with six fields::
+
+   TRST_N TMS TDI TDO MASK LABEL
+
+``tap_trst_n``, ``tap_tms`` and ``tap_tdi`` take TRST_N, TMS and TDI while
+``tap_tck`` is low, at least 5 ns before its rising edge, and hold them
+through it. TDO is the value expected on ``tap_tdo`` at that rising edge, and
+is compared only where MASK is 1. LABEL names the bit that TDO carries (such
+as ``go3`` for bank 3's go, ``sib4`` for segment-insertion bit 4, ``mark``
+for the marker that shows a register's length), or ``-``. Lines that begin
+with ``#`` are comments, and those that begin with ``## `` name the step that
+follows. TCK runs at 50 MHz (20 ns), and ``clk`` at 900 MHz wherever the TAP
+starts BIST.
+
+``bist_register.txt`` has one register access or reset a line, with the
+fields ``OPERATION ADDRESS DATA MASK EXPECTED LIMIT`` (hexadecimal, ``-``
+where the operation uses none): ``reset`` holds ``rst_n`` low for LIMIT
+``cfg_clk`` cycles; ``write`` writes DATA to ADDRESS; ``read`` reads ADDRESS
+once and compares its data under MASK with EXPECTED; ``poll`` reads ADDRESS
+until its data under MASK equals EXPECTED, at most LIMIT times. Every access
+must end with ``cfg_error`` at 0.
+
 Hand-off views
 ==============
 
