@@ -73,3 +73,4 @@ ci:
 -include flow/handoff_views.mk
 -include flow/images.mk
 -include tools/bench_invariants.mk
+-include eco/eco1.mk

@@ -345,7 +345,9 @@ Register map
 ============
 
 The registers are 32 bits wide, live in the ``clk`` domain and reset to zero
-with ``rst_n``, except ID.
+with ``rst_n``, except ID. This is revision 2 of the register map, built by
+release 1.1. Revision 1 (release 1.0) ends at BIST_STATUS, so an access to
+0x0014 to 0x0020 ends with ``cfg_error`` there, and its ID reads 0x524F_4201.
 
 .. list-table::
    :header-rows: 1
@@ -358,7 +360,8 @@ with ``rst_n``, except ID.
    * - 0x0000
      - ID
      - RO
-     - 0x524F_4201
+     - 0x524F_4202. The upper three bytes are "ROB" in ASCII, and the low
+       byte is the revision.
    * - 0x0004
      - SCRATCH
      - RW
@@ -375,6 +378,22 @@ with ``rst_n``, except ID.
      - BIST_STATUS
      - RO
      - BIST state of each bank
+   * - 0x0014
+     - PERF_CTRL
+     - mixed
+     - Counter enable and clear
+   * - 0x0018
+     - RESPONSE_COUNT
+     - RW
+     - Responses that left on the response port
+   * - 0x001C
+     - STALL_COUNT
+     - RW
+     - Cycles in which a request was offered and not taken
+   * - 0x0020
+     - CYCLE_COUNT
+     - RW
+     - ``clk`` cycles while counting
 
 .. list-table:: Fields
    :header-rows: 1
@@ -422,10 +441,81 @@ with ``rst_n``, except ID.
      - [31:24]
      - RO
      - ``wait`` of banks 7 to 0
+   * - PERF_CTRL
+     - [0]
+     - RW
+     - ``enable``, 1 to count
+   * - PERF_CTRL
+     - [1]
+     - WO
+     - ``clear``, writing 1 sets the three counts to 0. Reads 0.
+   * - RESPONSE_COUNT
+     - [31:0]
+     - RW
+     - Count of cycles with ``rsp_valid`` and ``rsp_last`` high
+   * - STALL_COUNT
+     - [31:0]
+     - RW
+     - Count of cycles with ``req_valid`` high and ``req_ready`` low
+   * - CYCLE_COUNT
+     - [31:0]
+     - RW
+     - Count of ``clk`` cycles
 
 Bits not listed read 0. Writes to read-only bits are ignored without an error.
 An access to any other address, or with ``cfg_addr[1:0]`` not zero, ends with
 ``cfg_error`` 1 and ``cfg_rdata`` 0 and has no effect.
+
+Performance counters
+--------------------
+
+The three counters let a system test measure the line rate and the stalls of
+the request port on the part. While ``enable`` is 1, each counts its event
+once for every ``clk`` cycle in which it happens.
+
+* RESPONSE_COUNT counts the responses that leave on the response port: a read
+  line once, at its last beat, and a write completion once. That is a cycle
+  with ``rsp_valid`` and ``rsp_last`` high.
+* STALL_COUNT counts the cycles in which ``req_valid`` is high and
+  ``req_ready`` is low.
+* CYCLE_COUNT counts ``clk`` cycles.
+
+A count stops at 0xFFFF_FFFF and holds there until a clear, a write of the
+count or a core reset. A write of a count register sets the count to the
+written value, and counting goes on from there if ``enable`` is 1. A read
+returns the count as it stood at one ``clk`` edge during the access and does
+not disturb counting. So the usual sequence is a write of PERF_CTRL with
+``clear`` and ``enable`` both 1, the traffic, a write of PERF_CTRL with
+``enable`` 0, and three reads.
+
+Every write takes effect at one rising edge of ``clk`` during the access,
+here called edge E. The register port cannot place E more closely than
+between the rise of ``cfg_req`` and ``cfg_ack``, so change ``enable`` while
+the ports are idle if you need exact counts. Relative to E, the counters
+behave as follows.
+
+* Each response and stall is counted one edge after the cycle in which it is
+  seen at the ports, that is, an event in the cycle that ends at edge N
+  changes the count at edge N+1. It counts if ``enable`` stood at 1 before
+  edge N+1. A write that sets ``enable`` at E therefore counts the events of
+  the cycle that ends at E and of every later cycle. A write that clears it
+  at E counts those of the cycles that end before E.
+* CYCLE_COUNT rises at every edge before which ``enable`` stood at 1. With
+  ``enable`` set at edge E and cleared at edge D, it rises by D - E.
+* A clear sets the three counts to 0 at E, and ``enable`` takes its new value
+  at the same edge. With ``clear`` and ``enable`` both 1 the counts start from
+  0 and count the events of the cycle that ends at E onwards. An event whose
+  count would have changed at E itself, such as a response in the cycle
+  before the one that ends at E, is lost.
+* A write of a count register likewise wins over a count of that register at
+  E.
+
+The counts and ``enable`` reset to 0 with ``rst_n``, so nothing is counted
+during a core reset or after it until ``enable`` is written again. A reset of
+the register port alone (``cfg_rst_n``) or of the TAP leaves the counts and
+``enable`` as they are, and counting goes on. A write that is in flight when
+``cfg_rst_n`` falls may or may not take effect, as for every register (see
+section Register access during a reset).
 
 TAP
 ===
