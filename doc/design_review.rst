@@ -10,7 +10,9 @@ the Raven-ROB specification now carry. A second review of the refined ordering
 rules found two more cases, listed as R2-1 and R2-2. The changes made for
 closure after RTL freeze, to the outline, the reset bypass and the grid with
 its drop estimate, were reviewed in the same way and are listed as R3-1 to
-R3-3.
+R3-3. The performance counters of release 1.1 and the plan of their ECO on the
+released layout were reviewed by a reviewer who had not seen the change, and
+its findings are listed as R4-1 to R4-8.
 
 The last column names the testbench runs, the Murphi models, the sign-off
 checks (with their mode and level) or the project's own scripts that cover
@@ -222,6 +224,80 @@ each case.
        before it reports. The top's M8 and M9 straps are 1.92 um wide.
      - ``make ir-drop`` (calibration line and the three workloads),
        sign-off ir at both levels
+   * - R4-1
+     - The released top holds decap cells in every free site of the spine.
+       If they stay as locked start cells, no new flop, gate or hold buffer
+       of the ECO can be legalized.
+     - high
+     - Decap and filler cells are both spacer cells of the kit. The ECO
+       removes all of them before it places the new cells, and fills the
+       rows again at the end. They are not start cells of the frozen layout.
+     - Sign-off frozen (placement) and placement at ``rob_top_eco1``,
+       ``make layout-figures-eco1``
+   * - R4-2
+     - A new flop inserted between two chain neighbours is clocked from a
+       leaf 11 ps later than its predecessor, and the release's hold
+       buffers of that link are dropped, so shift-mode hold at its scan
+       input reads -8.9 ps at FF. Twenty new sinks on one leaf would also
+       delay that leaf's other sinks by 6 ps.
+     - high
+     - The first new flop behind a released flop takes over the net, with
+       its hold buffers, that led to the old successor. A leaf takes at most
+       four new flops. Hold is then repaired in every mode, with every start
+       cell held, so that repair only adds buffers.
+     - Sign-off slack (hold in shift and capture at FF) and clocks at
+       ``rob_top_eco1``, ``make flat-timing-eco1``, ``make
+       handoff-test-eco1`` (chain shift)
+   * - R4-3
+     - The new cells lie near the register port, 150 um from chain 0 and
+       180 um from chain 11, so twelve groups, one to each chain near them,
+       cannot all be near.
+     - medium
+     - The new flops are inserted into the release's placement order where
+       they lengthen it least, and the order is cut into 12 equal chains
+       again, so that chain ends move by a few flops and no group travels.
+     - ``make layout-figures-eco1`` (chains 231 to 232 flops),
+       ``make handoff-test-eco1``
+   * - R4-4
+     - The plan did not write new chain definitions, so the chain shift
+       check and the hand-off would read the release's lengths and order.
+     - medium
+     - The ECO writes the chain definitions of release 1.1, which the checks
+       and the hand-off of the ECO'd top read.
+     - ``make handoff-test-eco1``
+   * - R4-5
+     - Copying every gate of the new flops' reset cone would also copy the
+       test-mode reset bypass, and a second core reset net would leave the
+       pins.
+     - medium
+     - A cone ends at every named cell, so the kept cells of the reset
+       synchronizer wrapper are joined, not copied.
+     - Sign-off crossings (reset scheme) and equiv at ``rob_top_eco1``
+   * - R4-6
+     - The database holds plain names (``u_cfg_port_reply_rdata__0____DFFE_PP_``)
+       and the netlist escaped ones (``\u_cfg_port_reply_rdata[0]$_DFFE_PP_``),
+       so a literal match finds no common register.
+     - medium
+     - The ECO maps the netlist's names as the layout flow renamed them, and
+       stops on a cone input that it cannot find in the database.
+     - The ECO script (it stops on a missing name), sign-off equiv and rtl
+       at ``rob_top_eco1``
+   * - R4-7
+     - Cells of the incrementers connect only to new cells, so a centre of
+       placed pins is not defined for them.
+     - low
+     - New cells are placed at the mean of their neighbours over several
+       rounds, taking the positions found in earlier rounds.
+     - The ECO script (it stops on a cell without a position)
+   * - R4-8
+     - With ``req_valid`` held high through a core reset, a write that sets
+       ``enable`` in the first cycles after the reset counts a stall while
+       ``req_ready`` is still low from the reset, although the document said
+       that nothing is counted during a reset.
+     - low
+     - The document states that these cycles count as stalls, as the
+       definition of STALL_COUNT says.
+     - The Raven-ROB interface, section Performance counters; run reset_core
 
 The reviewers found the following sound: the same-ID loop (a gap of two cycles
 against five), back-to-back same-ID links within one bank and across banks,
@@ -229,3 +305,10 @@ the response merge at about 500 ps of the 1,111 ps cycle, the macro read at
 240 ps with derate, the port budgets and their order in the limits, the pin
 counts per edge and on the bank's pin edge, the chain counts (about 250 flops
 per bank chain), the keep-out inside the spine, and the top's cell estimate.
+For release 1.1 the reviewer also found sound, by a simulation of the
+document's rules against the patched register path: a clear in any cycle
+against a response every third cycle, clear and enable in one write, enable
+set at edge E and cleared at edge D, a count loaded near the top while
+counting, a read while counting, each reset alone in mid-count, the new ID
+and the error on the next address, and the reviewer found that the netlist
+holds exactly 99 new flops and two changed register groups.

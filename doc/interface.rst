@@ -511,7 +511,10 @@ behave as follows.
   E.
 
 The counts and ``enable`` reset to 0 with ``rst_n``, so nothing is counted
-during a core reset or after it until ``enable`` is written again. A reset of
+during a core reset or after it until ``enable`` is written again. Note that
+``req_ready`` stays low for a cycle or two after the reset ends. If a write
+that sets ``enable`` completes in those cycles while ``req_valid`` is high,
+they count as stalls, as the definition above says. A reset of
 the register port alone (``cfg_rst_n``) or of the TAP leaves the counts and
 ``enable`` as they are, and counting goes on. A write that is in flight when
 ``cfg_rst_n`` falls may or may not take effect, as for every register (see

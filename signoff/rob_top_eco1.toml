@@ -1,5 +1,5 @@
 # Release 1.1 of the top: the response and stall counters as an ECO on the released top
-include = ["signoff/rob_top.limits.toml", "signoff/rob_top_power.toml"]
+include = ["signoff/rob_top.limits.toml", "signoff/rob_top_power.toml", "signoff/rob_top_eco1_frozen.toml"]
 name = "rob_top_eco1"
 design = "designs/rob_top_eco1.json"
 
@@ -136,3 +136,26 @@ scheme = "reset"
 from = ["rst_n"]
 to = ["u_core_rst_sync_*"]
 reason = "core reset, synchronized in clk by a two-flop synchronizer"
+
+# Targets of the ECO: no start cell moves or is resized, and the patch stays
+# near its planned size of about 900 cells and 2,000 nets
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_added"
+max = 1500
+
+[[goal]]
+figure = "cells_removed"
+max = 600
+
+[[goal]]
+figure = "nets_rerouted"
+max = 3000
+
