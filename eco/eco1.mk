@@ -38,6 +38,12 @@ ECO1_CHAINS := $(TOP_WORK)/scan_chains_eco1.txt
 ECO1_ORFS = $(TOP_FINAL_ORFS) FLOW_VARIANT=eco1
 ECO1_PATCH := $(CURDIR)/build/$(ECO1)/eco_patch.tcl
 
+# Margins (ps) of the ECO's repair on extracted wires. Setup keeps 10 ps,
+# because the counters' paths and the register port's read paths end at
+# flops whose scan-mode hold buffers also delay them.
+ECO1_SETUP_MARGIN ?= 10
+ECO1_HOLD_MARGIN ?= 10
+
 .PHONY: eco1-patch eco1-patched eco1-layout gds-eco1
 
 # Name the cells to copy from the patched netlist into the database
@@ -53,7 +59,7 @@ eco1-patch: $(ECO1_SYNTH)/rob_top.v $(ECO1_COMPARE)/differing.txt views-bank
 ECO1_PATCH_INPUTS = $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_1_fill.sdc $(ECO1_PATCH) $(TOP_WORK)/scan_chains.txt \
     $(FLOW_SCRIPTS)/top_eco1.tcl $(CURDIR)/flow/rob_top/config.mk
 ECO1_REPAIR_INPUTS = $(ECO1_RESULTS)/6_0_eco1_patched.odb $(FLOW_SCRIPTS)/top_eco1_repair.tcl \
-    $(FLOW_SCRIPTS)/top_route_rc.tcl $(FLOW_SCRIPTS)/top_route_final.tcl $(CURDIR)/flow/rob_top/config.mk
+    $(FLOW_SCRIPTS)/top_route_rc.tcl $(FLOW_SCRIPTS)/top_route_final.tcl $(CURDIR)/flow/rob_top/config.mk $(CURDIR)/eco/eco1.mk
 
 # Run a stage when the hash of its inputs changed; arguments: stamp, inputs, commands
 define eco1_stage
@@ -78,9 +84,9 @@ eco1-patched: gds-top eco1-patch
 eco1-layout: eco1-patched
 	$(call eco1_stage,$(ECO1_RESULTS)/repair.inputs,$(ECO1_REPAIR_INPUTS),\
 	  rm -f $(ECO1_RESULTS)/6_1_fill.odb $(ECO1_RESULTS)/6_final.* && \
-	  echo "eco1: timing repair at setup $(TOP_ECO_SETUP_MARGIN) ps and hold $(TOP_ECO_HOLD_MARGIN) ps" && \
+	  echo "eco1: timing repair at setup $(ECO1_SETUP_MARGIN) ps and hold $(ECO1_HOLD_MARGIN) ps" && \
 	  { $(ECO1_ORFS) RUN_SCRIPT=$(FLOW_SCRIPTS)/top_eco1_repair.tcl RUN_LOG_NAME_STEM=6_0_eco1_repair \
-	      ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) run > /dev/null \
+	      ECO_SETUP_MARGIN=$(ECO1_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO1_HOLD_MARGIN) run > /dev/null \
 	    || { tail -20 $(ECO1_LOGS)/6_0_eco1_repair.log; exit 1; }; } && \
 	  grep -h "^Top ECO1" $(ECO1_LOGS)/6_0_eco1_repair.log && \
 	  $(ECO1_ORFS) do-6_report do-6_final.sdc > $(ECO1_LOGS)/6_final.out 2>&1 && \

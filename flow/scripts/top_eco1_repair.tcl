@@ -91,7 +91,7 @@ foreach inst [$block getInsts] {
   }
 }
 set repair_flags {-skip_cell_moves -skip_placing_again -skip_last_gasp}
-for {set round 1} {$round <= 3 && [eco_misses]} {incr round} {
+for {set round 1} {$round <= 4 && [eco_misses]} {incr round} {
   set pins_before [dict create]
   foreach net [$block getNets] {
     if {![$net isSpecial]} {
