@@ -115,3 +115,20 @@ eco1-frozen-check: eco1-layout
 	$(ECO1_FROZEN) --out build/$(ECO1)/rob_top_eco1_frozen.toml
 	diff -q signoff/rob_top_eco1_frozen.toml build/$(ECO1)/rob_top_eco1_frozen.toml
 	@echo "eco1-frozen-check: the committed frozen table matches the layout"
+
+# Picture of the ECO'd top, with the cells that the ECO added marked
+.PHONY: pictures-eco1
+ECO1_PICTURES := build/pictures_eco1
+def_cells = awk '/^COMPONENTS/ { inside = 1; next } /^END COMPONENTS/ { inside = 0 } \
+    inside && $$1 == "-" && $$3 !~ /^(FILLER|DECAP|TAPCELL)/ { print $$2 }' $(1) | sort
+
+pictures-eco1: eco1-layout
+	@mkdir -p $(ECO1_PICTURES)
+	$(call def_cells,$(TOP_RESULTS)/6_final.def) > $(ECO1_PICTURES)/release_cells.txt
+	$(call def_cells,$(ECO1_RESULTS)/6_final.def) > $(ECO1_PICTURES)/eco1_cells.txt
+	comm -13 $(ECO1_PICTURES)/release_cells.txt $(ECO1_PICTURES)/eco1_cells.txt > $(ECO1_PICTURES)/added_cells.txt
+	$(PYTHON) scripts/layout_picture.py --def $(ECO1_RESULTS)/6_final.def \
+	    $(foreach lef,$(PICTURE_LEFS) $(PICTURE_BANK_LEF),--lef $(lef)) --inner rob_bank=$(BANK_RESULTS)/6_final.def \
+	    --title "rob_top release 1.1, routed" --keepout-label "sensor keep-out" --spine \
+	    --mark $(ECO1_PICTURES)/added_cells.txt --mark-label "cells added by the ECO" \
+	    --width 1100 --out $(ECO1_PICTURES)/rob_top_eco1_layout.png

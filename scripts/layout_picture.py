@@ -36,6 +36,7 @@ KEEPOUT_COLOR = 0xc0392b
 SPINE_COLOR = 0x9a7d0a
 DIE_COLOR = 0x404040
 TEXT_COLOR = 0x1a1a1a
+MARK_COLOR = 0x1f4fd8
 
 
 # Advances of the stroke font in text heights, measured from its rendering
@@ -215,6 +216,7 @@ class Level:
     def read_instances(self):
         self.blocks = []
         self.cells = []
+        self.cell_boxes = {}
         block_height = 2.0 / self.layout.dbu
         outlines = {}
         for instance in self.top.each_inst():
@@ -231,6 +233,7 @@ class Level:
                 self.blocks.append((name, master, instance.cplx_trans, box))
             elif not PHYSICAL_ONLY.match(master.name):
                 self.cells.append(box)
+                self.cell_boxes[name] = box
         if not self.blocks and not self.cells:
             raise PictureError(f"{self.path} places no instances")
         say(f"{self.top.name}: die {self.die.width() * self.layout.dbu:.3f} x "
@@ -433,7 +436,7 @@ def draw(level, inner, args):
     small = 12
     margin = 20
     tick_length = 14
-    legend_rows = 3
+    legend_rows = 4 if args.mark else 3
 
     # Size the picture from the die and the text around it
     scale = (args.width - 2 * (margin + tick_length)) / (die.width() * dbu)
@@ -454,6 +457,19 @@ def draw(level, inner, args):
     say(f"drawing the density of {len(cells)} standard cells")
     density(canvas, cells, die)
     canvas.add(canvas.style("die", frame=DIE_COLOR, width=2), die)
+
+    # Mark the listed cells, such as those of an ECO
+    if args.mark:
+        names = [line.split()[0] for line in open(args.mark) if line.strip()]
+        missing = [name for name in names if name not in level.cell_boxes]
+        if missing:
+            raise PictureError(f"{len(missing)} cells of {args.mark} are not in {level.path}, such as {missing[0]}")
+        marked = canvas.style("text", fill=MARK_COLOR, frame=MARK_COLOR, width=0)
+        for name in names:
+            box = level.cell_boxes[name]
+            canvas.add(marked, box.enlarged(px(1), px(1)))
+        legend.append(("box", f"{args.mark_label} ({len(names)})", MARK_COLOR, MARK_COLOR))
+        say(f"marked {len(names)} cells of {args.mark}")
 
     # Mark the spine between the rows of blocks
     if args.spine:
@@ -617,6 +633,8 @@ def main():
     parser.add_argument("--title", required=True)
     parser.add_argument("--keepout-label", help="mark the routing blockages under this name")
     parser.add_argument("--spine", action="store_true", help="mark the band between two rows of blocks")
+    parser.add_argument("--mark", help="a file of cell names, one a line, to mark")
+    parser.add_argument("--mark-label", default="marked cells")
     parser.add_argument("--width", type=int, default=1000)
     parser.add_argument("--out", required=True)
     args = parser.parse_args()

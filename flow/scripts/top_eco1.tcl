@@ -467,8 +467,11 @@ dict for {name before} $new_links {
   incr relinked
 }
 
-# Move each scan output whose last element changed to the new last one,
-# through the buffers and inverter pairs that drive the port
+# Move each scan output whose last element changed to the new last one. The
+# port is driven from the old last element through buffers and inverters, of
+# which the first ones may also drive logic, so the new element takes over
+# the path only at the first cell, seen from the port, whose input net has
+# other loads too. The chain definitions trace the inversions that remain.
 dict for {k chain} $new_chains {
   set old_end [dict get $scan_out_end $k]
   set new_end [lindex $chain end]
@@ -478,6 +481,7 @@ dict for {k chain} $new_chains {
   set bterm [$block findBTerm "scan_out\[$k\]"]
   set net [$bterm getNet]
   set old_net [element_output $old_end]
+  set take ""
   while {$net ne $old_net} {
     set driver ""
     foreach iterm [$net getITerms] {
@@ -490,13 +494,17 @@ dict for {k chain} $new_chains {
     }
     set input [$driver findITerm A]
     set net [$input getNet]
+    set take $input
+    if {[llength [$net getITerms]] > 2 || [llength [$net getBTerms]] > 0} {
+      break
+    }
   }
-  if {[$bterm getNet] eq $old_net} {
+  if {$take eq ""} {
     $bterm disconnect
     $bterm connect [element_output $new_end]
   } else {
-    $input disconnect
-    $input connect [element_output $new_end]
+    $take disconnect
+    $take connect [element_output $new_end]
   }
   incr relinked
 }
