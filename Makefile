@@ -38,14 +38,15 @@ signoff-top:
 signoff-eco1: eco1-sources
 	$(SIGNOFF) run signoff/rob_top_eco1.toml $(SIGNOFF_FLAGS)
 
-# Every level from a clean checkout to GDS, then the sign-off runs and the
-# project's own scripts, each stage with a log of its own. The scripts that
+# Every level from a clean checkout to GDS, release 1.0 and the ECO of
+# release 1.1, then the sign-off runs and the project's own scripts on both
+# releases, each stage with a log of its own. The scripts that
 # need no sign-off report run beside the sign-off runs; the drop estimate and
 # the views' readback compare with those reports, so they come last.
 LAYOUT_STAGES ?= gds views-bank power-sources-check gds-eco1 eco1-frozen-check
 SIGNOFF_STAGES ?= signoff-bank signoff-top signoff-eco1 ir-drop ir-drop-eco1 handoff-views handoff-views-eco1
 OWN_STAGES ?= layout-figures flat-timing reset-xcheck scan-shift bist-netlist handoff-test bench-invariants \
-    layout-figures-eco1 flat-timing-eco1 reset-xcheck-eco1 handoff-test-eco1
+    layout-figures-eco1 flat-timing-eco1 reset-xcheck-eco1 scan-shift-eco1 bist-netlist-eco1 handoff-test-eco1
 STAGE_LOGS := build/signoff_stages
 
 signoff:

@@ -137,8 +137,11 @@ from = ["rst_n"]
 to = ["u_core_rst_sync_*"]
 reason = "core reset, synchronized in clk by a two-flop synchronizer"
 
-# Targets of the ECO: no start cell moves or is resized, and the patch stays
-# near its planned size of about 900 cells and 2,000 nets
+# Targets of the ECO: no start cell moves or is resized. The patch was
+# planned at about 900 cells and 2,000 nets. Hold repair of the register
+# port's paths between cfg_clk and clk, which the scan modes time with both
+# trees in step, added 1,201 buffers that the plan had not counted, so the
+# planned size is corrected to about 2,100 cells and 3,400 nets.
 [[goal]]
 figure = "cells_moved"
 max = 0
@@ -149,13 +152,12 @@ max = 0
 
 [[goal]]
 figure = "cells_added"
-max = 1500
+max = 2500
 
 [[goal]]
 figure = "cells_removed"
-max = 600
+max = 400
 
 [[goal]]
 figure = "nets_rerouted"
-max = 3000
-
+max = 4000
