@@ -12,7 +12,9 @@ closure after RTL freeze, to the outline, the reset bypass and the grid with
 its drop estimate, were reviewed in the same way and are listed as R3-1 to
 R3-3. The performance counters of release 1.1 and the plan of their ECO on the
 released layout were reviewed by a reviewer who had not seen the change, and
-its findings are listed as R4-1 to R4-8.
+its findings are listed as R4-1 to R4-8. The testbench of release 1.1, written
+from the interface by an engineer who had not seen the RTL, found R4-9 in the
+register port of release 1.0.
 
 The last column names the testbench runs, the Murphi models, the sign-off
 checks (with their mode and level) or the project's own scripts that cover
@@ -298,6 +300,19 @@ each case.
      - The document states that these cycles count as stalls, as the
        definition of STALL_COUNT says.
      - The Raven-ROB interface, section Performance counters; run reset_core
+   * - R4-9
+     - ``cfg_rst_n`` is held low for two or three ``cfg_clk`` cycles, two or
+       three cycles into an access. The register port returns to idle
+       before the core's acknowledge of the dropped access has crossed
+       back, so the next access is acknowledged with the dropped access's
+       read data, or its write is lost. The interface allowed two cycles.
+     - medium
+     - The register port of release 1.0 is frozen, so the interface now
+       requires ``cfg_rst_n`` low for at least four ``cfg_clk`` cycles,
+       which the testbench found safe in every case it tried. It is not
+       proved, and the register port keeps the hazard for shorter resets.
+     - Run reset_cfg (six resets of four cycles and more in mid-access and
+       mid-count, an access in the first cycle after each)
 
 The reviewers found the following sound: the same-ID loop (a gap of two cycles
 against five), back-to-back same-ID links within one bank and across banks,

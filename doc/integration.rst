@@ -119,7 +119,8 @@ while the core is in reset.
 
 #. Hold ``rst_n`` low for at least 20 ns (four ``cfg_clk`` cycles), so that a
    register access in flight settles.
-#. Hold ``cfg_rst_n`` low for at least two ``cfg_clk`` cycles.
+#. Hold ``cfg_rst_n`` low for at least four ``cfg_clk`` cycles (see the
+   Raven-ROB interface, section Resets).
 #. Release ``tap_trst_n`` while ``tap_tck`` is low, at least 5 ns before the
    next rising edge.
 #. Reset the tag pipeline and the interconnect's response side together

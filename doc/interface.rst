@@ -480,11 +480,16 @@ once for every ``clk`` cycle in which it happens.
   ``req_ready`` is low.
 * CYCLE_COUNT counts ``clk`` cycles.
 
+RESPONSE_COUNT counts write completions too, so it gives the line rate of a
+workload of reads, such as the sustained workload, or of reads and writes
+together. In scan use (``test_mode`` 1) the counters are scan flops like every
+other register, and their contents afterwards are meaningless.
+
 A count stops at 0xFFFF_FFFF and holds there until a clear, a write of the
 count or a core reset. A write of a count register sets the count to the
 written value, and counting goes on from there if ``enable`` is 1. A read
-returns the count as it stood at one ``clk`` edge during the access and does
-not disturb counting. So the usual sequence is a write of PERF_CTRL with
+returns the count as it stood just before one ``clk`` edge during the access,
+without that edge's count, and does not disturb counting. So the usual sequence is a write of PERF_CTRL with
 ``clear`` and ``enable`` both 1, the traffic, a write of PERF_CTRL with
 ``enable`` 0, and three reads.
 
@@ -744,13 +749,20 @@ While a domain is in reset, its ports accept nothing.
      - all 0
      - unaffected
      - unaffected
+   * - PERF_CTRL and the counts
+     - all 0
+     - unaffected, counting goes on
+     - unaffected, counting goes on
 
 ``rst_n`` passes two synchronizer flops and a register at the top and one more
 register in each bank, and the ports follow it a few ``clk`` cycles late, on
 entry and on exit. Hold ``rst_n`` low for at least 20 ns (four ``cfg_clk``
 cycles) so that a register access in flight settles (see section Register
-access during a reset). Hold ``cfg_rst_n`` low for at least two ``cfg_clk``
-cycles. ``tap_trst_n`` acts at once. Release it while ``tap_tck`` is low, at
+access during a reset). Hold ``cfg_rst_n`` low for at least four ``cfg_clk``
+cycles. A shorter reset that falls in the first cycles of an access can end
+before the core's acknowledge of that access has crossed back, and the next
+access is then acknowledged with the dropped access's read data, or its write
+is lost. ``tap_trst_n`` acts at once. Release it while ``tap_tck`` is low, at
 least 5 ns before the next rising edge. Five ``tap_tck`` cycles with
 ``tap_tms`` high also reset the TAP.
 
