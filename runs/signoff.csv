@@ -28,3 +28,18 @@ rob_top,setup_slack_ns,0.104484
 rob_top,synth_cells,11113
 rob_top,timed_endpoints,38584
 rob_top,wire_length_um,751608
+rob_top_eco1,bench_line_rate_pct,99.5
+rob_top_eco1,bench_same_id_gap_cycles,3
+rob_top_eco1,cell_area_um2,3047.21
+rob_top_eco1,core_area_um2,100629
+rob_top_eco1,die_area_um2,108815
+rob_top_eco1,excepted_endpoints,1020
+rob_top_eco1,exceptions,17
+rob_top_eco1,hold_slack_ns,0.010607
+rob_top_eco1,max_delays_ns,6.111
+rob_top_eco1,period_ns,1.111
+rob_top_eco1,power_mw,140.574
+rob_top_eco1,setup_slack_ns,0.031094
+rob_top_eco1,synth_cells,11845
+rob_top_eco1,timed_endpoints,39475
+rob_top_eco1,wire_length_um,768109
