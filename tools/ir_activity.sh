@@ -4,7 +4,7 @@
 set -uo pipefail
 
 usage() {
-  echo "usage: tools/ir_activity.sh --out DIR --bank-netlist FILE --top-netlist FILE [--threads N] [--seed N]" >&2
+  echo "usage: tools/ir_activity.sh --out DIR --bank-netlist FILE --top-netlist FILE [--threads N] [--seed N] [--design FILE]" >&2
   exit 2
 }
 
@@ -15,6 +15,7 @@ TOP_NETLIST=""
 THREADS=3
 SEED=1
 SIM_TIMEOUT=${SIM_TIMEOUT:-1800}
+DESIGN=${IR_ACTIVITY_DESIGN:-design.json}
 
 while [ $# -gt 0 ]; do
   case "$1" in
@@ -23,6 +24,7 @@ while [ $# -gt 0 ]; do
     --top-netlist) TOP_NETLIST=${2:-}; shift 2 || usage ;;
     --threads) THREADS=${2:-}; shift 2 || usage ;;
     --seed) SEED=${2:-}; shift 2 || usage ;;
+    --design) DESIGN=${2:-}; shift 2 || usage ;;
     *) usage ;;
   esac
 done
@@ -43,14 +45,14 @@ for file in "$BANK_NETLIST" "$TOP_NETLIST"; do
   [ -s "$file" ] || fail "netlist $file not found"
 done
 mapfile -t SOURCES < <(python3 -c '
-import json
-design = json.load(open("design.json"))
+import json, sys
+design = json.load(open(sys.argv[1]))
 seen = []
 for path in [m for macro in design["macros"] for m in macro.get("model", [])] + design["bench"]["files"]:
     if path not in seen:
         seen.append(path)
-print("\n".join(seen))') || fail "cannot read design.json"
-[ "${#SOURCES[@]}" -gt 0 ] || fail "design.json lists no bench"
+print("\n".join(seen))' "$DESIGN") || fail "cannot read $DESIGN"
+[ "${#SOURCES[@]}" -gt 0 ] || fail "$DESIGN lists no bench"
 
 mkdir -p "$OUT"
 OUT=$(cd "$OUT" && pwd)

@@ -67,7 +67,7 @@ esac
 BANK_RESULTS=build/rob_bank/flow/results/asap7/rob_bank/base
 TOP_RESULTS=${NETLIST_SIM_TOP_RESULTS:-build/rob_top/flow/results/asap7/rob_top/base}
 BANK_STITCHED=build/rob_bank/flow/scan_chains.txt
-TOP_STITCHED=build/rob_top/flow/scan_chains.txt
+TOP_STITCHED=${NETLIST_SIM_TOP_STITCHED:-build/rob_top/flow/scan_chains.txt}
 TOP_SYNTH=build/rob_top/synth/rob_top.v
 
 fail() {

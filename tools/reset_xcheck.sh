@@ -4,7 +4,7 @@
 set -uo pipefail
 
 usage() {
-  echo "usage: tools/reset_xcheck.sh [--patch FILE] [--seed N] [--random-seeds \"1 2 3\"] [--vcd]" >&2
+  echo "usage: tools/reset_xcheck.sh [--design FILE] [--out DIR] [--patch FILE] [--seed N] [--random-seeds \"1 2 3\"] [--vcd]" >&2
   exit 2
 }
 
@@ -13,9 +13,13 @@ SEED=1
 RANDOM_SEEDS="1 2 3"
 PATCH=""
 VCD=0
+DESIGN=design.json
+OUT=build/reset_xcheck
 
 while [ $# -gt 0 ]; do
   case "$1" in
+    --design) DESIGN=${2:-}; shift 2 || usage ;;
+    --out) OUT=${2:-}; shift 2 || usage ;;
     --patch) PATCH=${2:-}; shift 2 || usage ;;
     --seed) SEED=${2:-}; shift 2 || usage ;;
     --random-seeds) RANDOM_SEEDS=${2:-}; shift 2 || usage ;;
@@ -35,7 +39,8 @@ fail() {
 
 # Find the simulator and the kit's clock-gate model
 command -v "$POPPY" >/dev/null 2>&1 || fail "simulator '$POPPY' not found"
-command -v python3 >/dev/null 2>&1 || fail "python3 not found (it reads design.json)"
+command -v python3 >/dev/null 2>&1 || fail "python3 not found (it reads $DESIGN)"
+[ -f "$DESIGN" ] || fail "design file $DESIGN not found"
 [ -n "${FLOW_HOME:-}" ] || fail "FLOW_HOME is not set, so the kit's cell models cannot be found"
 CELL_DIR=$FLOW_HOME/platforms/asap7/verilog/stdcell
 CELL_MODELS=
@@ -48,10 +53,15 @@ for cell in ICGx1_ASAP7_75t_R INVx1_ASAP7_75t_R AO22x1_ASAP7_75t_R; do
   esac
 done
 
-# Pick the output folder, and copy and patch the sources when asked
-OUT=$ROOT/build/reset_xcheck
+# Pick the output folder, and copy and patch the sources when asked. A
+# patch applies to a copy of rtl/, so it goes with design.json alone.
+case "$OUT" in
+  /*) ;;
+  *) OUT=$ROOT/$OUT ;;
+esac
 SOURCE=$ROOT
 if [ -n "$PATCH" ]; then
+  [ "$DESIGN" = design.json ] || fail "--patch takes the sources of design.json, not of $DESIGN"
   [ -f "$PATCH" ] || fail "patch $PATCH not found"
   PATCH=$(realpath "$PATCH")
   RUN=$OUT/patched_$(basename "$PATCH" .patch)
@@ -68,7 +78,7 @@ else
 fi
 
 # Write the file list: macro models, design units, kit cells, testbench
-python3 - "$ROOT/design.json" "$SOURCE" > "$RUN/files.f" <<'EOF' || fail "cannot read the file list from design.json"
+python3 - "$DESIGN" "$SOURCE" > "$RUN/files.f" <<'EOF' || fail "cannot read the file list from $DESIGN"
 import json, sys
 design = json.load(open(sys.argv[1]))
 source = sys.argv[2]
