@@ -83,12 +83,12 @@ class Register:
         print(f"bist-patterns: {count} register operations written to {path}")
 
 
-def register_patterns(path):
+def register_patterns(path, id_value):
     register = Register()
 
     register.step("core reset, ID and a clear BIST_STATUS")
     register.add("reset", limit=RESET_CFG_CYCLES)
-    register.add("read", REG_ID, mask=0xFFFFFFFF, expected=ID_VALUE)
+    register.add("read", REG_ID, mask=0xFFFFFFFF, expected=id_value)
     register.add("read", REG_BIST_STATUS, mask=0xFFFFFFFF, expected=0)
 
     register.step("all eight banks together")
@@ -148,8 +148,10 @@ def main():
     parser = argparse.ArgumentParser(description="write the BIST patterns for the register port and the TAP")
     parser.add_argument("--register", required=True, help="register table to write")
     parser.add_argument("--tap", required=True, help="TAP vector table to write")
+    parser.add_argument("--id", type=lambda text: int(text, 0), default=ID_VALUE,
+                        help=f"value that the ID register must read (default 0x{ID_VALUE:08X})")
     args = parser.parse_args()
-    register_patterns(args.register)
+    register_patterns(args.register, args.id)
     tap_patterns(args.tap)
 
 

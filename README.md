@@ -115,14 +115,16 @@ Open:
 | `make pictures` | the layout pictures of both levels |
 | `make power-sources` | the feed points of the sign-off IR check, from the final layouts |
 | `make model` | the protocol models (outside CI) |
+| `make own-checks-eco1` | the own checks and the hand-off of release 1.1 on the ECO'd top, in the order of `make signoff`: `layout-figures-eco1`, `flat-timing-eco1`, `reset-xcheck-eco1`, `scan-shift-eco1`, `bist-netlist-eco1`, `handoff-test-eco1` (in `build/handoff/eco1/`), `ir-drop-eco1` and `handoff-views-eco1` (in `build/handoff/views_eco1/`, with the top's abstract held to the release's by `handoff-lef-eco1`) |
 
 Each own check has a target that shows it failing on its bad input from
 `tests/cases/` (`own-checks-cases`, `scan-shift-bad`, `bist-netlist-bad`,
 `tap-netlist-bad`, `handoff-test-bad`, `handoff-views-bad`,
-`bench-invariants-bad`, `pictures-bad`, and `RESET_XCHECK_PATCH` for the reset
-check). Nine of these bad inputs are also planted as `[[fault]]` entries of
-the top's sign-off configuration, so that its whole run shows each check
-failing. Build outputs go to `build/`, which is never committed.
+`bench-invariants-bad`, `pictures-bad`, `handoff-lef-eco1-bad`, and
+`RESET_XCHECK_PATCH` for the reset check). Nine of these bad inputs are also
+planted as `[[fault]]` entries of the top's sign-off configuration, so that its
+whole run shows each check failing. Build outputs go to `build/`, which is
+never committed.
 
 ## Tools
 
