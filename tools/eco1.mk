@@ -1,4 +1,9 @@
 # Release 1.1: synthesis and netlist comparison of the patched top
+
+# Repair options of the router's own for the layout ECO: no placed cell moves
+# to make room for hold cells, and the clock tree stays as it is, which the
+# frozen layout requires
+export PNR_ECO1_REPAIR_ARGS ?= -skip_cell_moves -skip_placing_again -skip_last_gasp
 # Release 1.1: the patched top, synthesized with the release's script and
 # settings. Its netlist is the reference of the ECO and of its equivalence.
 ECO1_SYNTH := build/rob_top_eco1/synth
