@@ -90,7 +90,7 @@ foreach inst [$block getInsts] {
     lappend touch_kept $inst
   }
 }
-set repair_flags {-skip_cell_moves -skip_placing_again -skip_last_gasp}
+set repair_flags $::env(PNR_ECO1_REPAIR_ARGS)
 for {set round 1} {$round <= 4 && [eco_misses]} {incr round} {
   set pins_before [dict create]
   foreach net [$block getNets] {
