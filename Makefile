@@ -57,9 +57,10 @@ signoff:
 	cat $(STAGE_LOGS)/signoff_lane.log $(STAGE_LOGS)/own_lane.log; \
 	test $$signed -eq 0 -a $$own -eq 0
 
-# Hand-off to chip integration and the tester, on the layouts that make gds built
+# Hand-off to chip integration and the tester, on the layouts that make gds
+# built, for release 1.0 and for the ECO'd top of release 1.1
 .PHONY: handoff
-handoff: handoff-test handoff-views
+handoff: handoff-test handoff-views handoff-test-eco1 handoff-views-eco1
 
 # Landing checks
 CI_STAGES ?= function-bank function-top function-eco1 synth-bank check-placed-bank equivalence-placed-bank early-bank synth-top early-top check-floorplan-bank

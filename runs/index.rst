@@ -331,3 +331,63 @@ give.
      - 0
      - SIGNOFF PASS, 31 checks with 9 faults, IR 1.39%, 108,815 um2
      - signoff_runs.rst
+   * - release 1.1 ECO, patch at the mean of its neighbours
+     - top
+     - detailed route, stopped
+     - \-
+     - \-
+     - \-
+     - 91
+     - 4,247
+     - 885 patch cells and 810 hold buffers beside the keep-out, 28 start cells moved by repair
+     - eco1.rst
+   * - release 1.1 ECO, two empty sites around each new cell
+     - top
+     - detailed route
+     - -204.9
+     - -4,998.8
+     - -3.4
+     - 81 (patch)
+     - 0
+     - hold buffers on the register port's read paths, 28 start cells moved
+     - eco1.rst
+   * - release 1.1 ECO, repair in rounds with start cells held
+     - top
+     - detailed route, stopped
+     - -52.6 (round 1)
+     - \-
+     - +14.7
+     - 217
+     - \-
+     - second round's global route crowded, stopped
+     - eco1.rst
+   * - release 1.1 ECO, patch spread by incremental placement, setup margin 0
+     - top
+     - detailed route
+     - +1.3 (flow)
+     - 0
+     - +15.6 (flow)
+     - 1 (patch), 15 (repair)
+     - 0
+     - 2,026 cells added, 344 removed, none moved; scan output through a shared inverter
+     - eco1.rst
+   * - release 1.1 ECO, first sign-off
+     - top
+     - sign-off, --only
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - equiv failed on ``u_bank*/rtn_data[194]`` and the workload on the final netlist
+     - eco1.rst
+   * - release 1.1 ECO, final scripts, setup margin 10
+     - top
+     - sign-off, --record
+     - +31.1
+     - 0
+     - +10.6
+     - 1 (patch), 14 (repair)
+     - 0
+     - 2,104 cells added, 344 removed, none resized or moved, 3,405 nets routed again; 140.57 mW
+     - eco1.rst
