@@ -57,8 +57,9 @@ eco1-patch: $(ECO1_SYNTH)/rob_top.v $(ECO1_COMPARE)/differing.txt views-bank
 # repair every mode on the patched layout and write the final database. Each
 # stage runs again when the content of one of its inputs changes.
 ECO1_PATCH_INPUTS = $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_1_fill.sdc $(ECO1_PATCH) $(TOP_WORK)/scan_chains.txt \
+    $(FLOW_SCRIPTS)/top_eco1_procs.tcl \
     $(FLOW_SCRIPTS)/top_eco1.tcl $(CURDIR)/flow/rob_top/config.mk
-ECO1_REPAIR_INPUTS = $(ECO1_RESULTS)/6_0_eco1_patched.odb $(FLOW_SCRIPTS)/top_eco1_repair.tcl \
+ECO1_REPAIR_INPUTS = $(ECO1_RESULTS)/6_0_eco1_patched.odb $(FLOW_SCRIPTS)/top_eco1_repair.tcl $(FLOW_SCRIPTS)/top_eco1_procs.tcl \
     $(FLOW_SCRIPTS)/top_route_rc.tcl $(FLOW_SCRIPTS)/top_route_final.tcl $(CURDIR)/flow/rob_top/config.mk $(CURDIR)/eco/eco1.mk \
     $(CURDIR)/tools/eco1.mk
 

@@ -3,6 +3,7 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_0_start.odb 6_0_start.sdc
 source [file join [file dirname [info script]] top_cts_modes.tcl]
+source [file join [file dirname [info script]] top_eco1_procs.tcl]
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -13,12 +14,6 @@ puts "Top ECO1: [llength $eco_registers] registers, [llength $eco_gates] gates a
 set start_cells [dict create]
 foreach inst [$block getInsts] {
   dict set start_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-}
-proc net_pins {net} {
-  lsort [lmap iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    list [$inst getName] [[$iterm getMTerm] getName] [$inst getLocation]
-  }]
 }
 set pins_before [dict create]
 foreach net [$block getNets] {
@@ -537,50 +532,13 @@ puts "Top ECO1: $chain_count chains of [tcl::mathfunc::min {*}$lengths] to [tcl:
 # Tie the new cells to the supplies
 global_connect
 
-# Route again every net whose pins changed since the last route
-proc route_changed {pins_before drc_report} {
-  set block [ord::get_db_block]
-  set touched 0
-  foreach net [$block getNets] {
-    if {[$net isSpecial]} {
-      continue
-    }
-    set name [$net getName]
-    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
-      set wire [$net getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-      }
-      incr touched
-    }
-  }
-  puts "Top ECO1: $touched nets to route"
-  global_route -end_incremental
-  repair_antennas -iterations 3
-  detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
-  if {[file exists $drc_report] && [file size $drc_report] > 0} {
-    utl::error FLW 976 "Top ECO1: the router left violations, see $drc_report"
-  }
-  return $touched
-}
+# Route again every net whose pins changed
 set rerouted [route_changed $pins_before $::env(REPORTS_DIR)/6_0_eco1_drc.rpt]
 set rerouted_file [open $::env(RESULTS_DIR)/6_0_eco1_rerouted.txt w]
 puts $rerouted_file $rerouted
 close $rerouted_file
 
 # Extract the routed wires and report every scene
-proc eco_extract {name} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $::env(RESULTS_DIR)/$name.spef
-  read_spef $::env(RESULTS_DIR)/$name.spef
-  foreach scene [get_scenes] {
-    set scene_name [get_name $scene]
-    puts [format "Top ECO1: %s %-14s setup WNS %7.1f ps, hold WNS %7.1f ps" $name $scene_name \
-      [worst_slack -max -scene $scene_name] [worst_slack -min -scene $scene_name]]
-  }
-  with_output_to_variable text {report_check_types -max_slew -max_capacitance -max_fanout -violators}
-  puts "Top ECO1: $name [regexp -all {\(VIOLATED\)} $text] slew, load or fanout misses"
-}
 eco_extract 6_0_eco1_patched
 
 # Report the worst paths of the patched layout
