@@ -9,7 +9,7 @@ register-file macros, and an IEEE 1149.1 test port. It is built in ASAP7 at
 900 MHz as eight copies of one bank partition (`rob_bank`) under a top
 (`rob_top`).
 
-![The routed top: eight banks, their register files, the spine and the sensor keep-out](doc/images/rob_top_layout.png)
+![The routed top of release 1.1: eight banks, their register files, the spine, the sensor keep-out and the cells that the ECO added](doc/images/rob_top_eco1_layout.png)
 
 The specification is [doc/specification.rst](doc/specification.rst), the
 ports and registers are in [doc/interface.rst](doc/interface.rst), the review
@@ -17,6 +17,17 @@ table is [doc/design_review.rst](doc/design_review.rst), and the guide for
 chip integration is [doc/integration.rst](doc/integration.rst).
 
 ## Status
+
+**Release 1.1** adds performance counters (PERF_CTRL, RESPONSE_COUNT,
+STALL_COUNT and CYCLE_COUNT) and register map revision 2 (ID 0x524F_4202),
+so that a system test can measure the line rate and the request port's stalls
+on the part. It is an ECO on the routed database of release 1.0: the RTL and
+testbench changes are patches in `eco/`, the layout ECO is
+`flow/scripts/top_eco1.tcl` and `top_eco1_repair.tcl`, and its sign-off
+configuration is `signoff/rob_top_eco1.toml`, with the top's locked limits, a
+frozen-layout table and its own goals. The banks and the release 1.0
+databases stay as they were, and the same `make signoff` builds both
+releases. RELEASE11_STATUS
 
 **Release 1.0.** One `make signoff SIGNOFF_FLAGS=--release` in a clean
 checkout of commit 84b1e96 built both levels from the RTL to GDS and gave
@@ -68,6 +79,26 @@ their typical view, derated by 10%.
 | cells | 21,000 a bank and 16,000 at the top planned | 17,342 a bank and 11,113 at the top at synthesis (`SLOTS` = 32), 149,723 over all levels after layout | runs/synthesis.rst, sign-off size |
 | coverage and mutants | 90% of lines and branches; the mutant bars | 100% of lines and branches at both levels (bank 412 and 149, top 877 and 389); mutants bank 30 of 30 and 20 of 20, top 29 of 30 and 18 of 20 | sign-off coverage and mutants, runs/mutants.rst |
 
+### Release 1.1
+
+The ECO'd top against the same targets, from FINAL_RUN_REF. The banks are
+those of release 1.0, so their rows above stand.
+
+| target | specification | measured on release 1.1 | run |
+|---|---|---|---|
+| setup at SS with OCV, every mode | no negative slack | top +31.1 ps (func and bist; +104.5 ps in release 1.0) | sign-off slack |
+| hold at SS and FF, every mode | no negative slack | top +10.6 ps | sign-off slack |
+| flat timing, top and eight banks | no negative slack | setup +11.3 ps, hold +13.8 ps | `make flat-timing-eco1` |
+| SLVT share | at most 35% of cells | 0.60% over the block | `make layout-figures-eco1` |
+| hold buffers | under 10% of cell area | 3.97% over the block (8.8% of the top's own cell area) | `make layout-figures-eco1` |
+| chains | 12 a level, at most 350 flops, within 5% | top 231 to 232 (0.4%), bank unchanged | `make layout-figures-eco1`, `make handoff-test-eco1` |
+| shift, BIST, reset check | every chain; done with go high; no unknown control output | pass | `make handoff-test-eco1`, `make reset-xcheck-eco1` |
+| line rate and same-ID gap | at least 95%, at most 5 cycles | 99.5%, 3 cycles | sign-off goals |
+| frozen layout | pins, pin order, outline, placement and clock tree of release 1.0 | kept; 344 cells removed and 99 clock sinks added, as listed | sign-off frozen |
+| ECO goals | no cell moved or resized; about 2,100 cells and 3,400 nets planned | 0 moved, 0 resized, 2,104 added, 344 removed, 3,405 nets routed again | sign-off goals |
+| the top's abstract | equal to release 1.0 | equal apart from order and number format | `make handoff-lef-eco1` |
+| power, sustained workload | estimate | 140.57 mW (140.35 mW in release 1.0) | sign-off power |
+
 ## Closed and open
 
 Closed: the specification, interface, review table and integration guide;
@@ -78,7 +109,26 @@ with `--release`; every own script, each also shown failing on its bad input
 (nine of them as sign-off faults of the top); the test hand-off files and the
 hand-off views with their read-back (`make handoff`).
 
+Release 1.1 closed: the counters and revision 2 as RTL and testbench patches,
+the review of the registers and the ECO plan (design review rows R4-1 to R4-9),
+the layout ECO as a scripted stage on the released database, its sign-off
+configuration, the own checks and the hand-off of the ECO'd top.
+
 Open:
+
+- In release 1.1 the ECO's repair rounds start detailed routing with the
+  global route 14 tracks over its adjusted capacity on 13 gcell edges around
+  the register port, where the router reports free tracks, and the detailed
+  router ends without violations; the patch itself routes at 1 track over, as
+  release 1.0.
+- A register-port reset (`cfg_rst_n`) of two or three `cfg_clk` cycles that
+  falls early in an access can make the next access return the dropped
+  access's data or lose its write, in both releases (design review R4-9). The
+  interface now requires four cycles, which the testbench found safe; it is
+  not proved.
+- The testbench checks CYCLE_COUNT within a window of about 20 to 40 cycles,
+  so an error of one cycle in it would pass, and it cannot see from the ports
+  which edge a register write takes effect at.
 
 - The top's global route ends one track over its adjusted capacity, on the
   horizontal gcell edge at (153.90, 117.42 um) beside the keep-out's
@@ -115,6 +165,11 @@ Open:
 | `make pictures` | the layout pictures of both levels |
 | `make power-sources` | the feed points of the sign-off IR check, from the final layouts |
 | `make model` | the protocol models (outside CI) |
+| `make eco1-sources`, `make synth-eco1` | the patched copy of the RTL and testbench in `build/rob_top_eco1/src/`, and its synthesis |
+| `make eco1-layout`, `make gds-eco1` | the layout ECO of release 1.1 on the released top (flow variant `eco1`) and its GDS |
+| `make signoff-eco1`, `make function-eco1` | the whole sign-off run of the ECO'd top, and its function checks in CI |
+| `make eco1-frozen`, `make eco1-frozen-check` | write the frozen-layout table of the ECO's sign-off from the layout, and hold the committed one to it |
+| `make pictures-eco1` | the picture of the ECO'd top with the added cells marked |
 | `make own-checks-eco1` | the own checks and the hand-off of release 1.1 on the ECO'd top, in the order of `make signoff`: `layout-figures-eco1`, `flat-timing-eco1`, `reset-xcheck-eco1`, `scan-shift-eco1`, `bist-netlist-eco1`, `handoff-test-eco1` (in `build/handoff/eco1/`), `ir-drop-eco1` and `handoff-views-eco1` (in `build/handoff/views_eco1/`, with the top's abstract held to the release's by `handoff-lef-eco1`) |
 
 Each own check has a target that shows it failing on its bad input from
