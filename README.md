@@ -27,7 +27,12 @@ testbench changes are patches in `eco/`, the layout ECO is
 configuration is `signoff/rob_top_eco1.toml`, with the top's locked limits, a
 frozen-layout table and its own goals. The banks and the release 1.0
 databases stay as they were, and the same `make signoff` builds both
-releases. RELEASE11_STATUS
+releases. Its figures below come from the sign-off run with `--record` of the
+ECO'd top built in this checkout at commit 096d1b5 (runs/eco1.rst), which
+passed 15 checks and left out the decks, coverage, mutants, gate simulation,
+crossings and the drop; the whole `make signoff SIGNOFF_FLAGS=--release` of
+both releases from a clean checkout of that commit has not finished yet, so
+release 1.1 is not signed off.
 
 **Release 1.0.** One `make signoff SIGNOFF_FLAGS=--release` in a clean
 checkout of commit 84b1e96 built both levels from the RTL to GDS and gave
@@ -81,7 +86,7 @@ their typical view, derated by 10%.
 
 ### Release 1.1
 
-The ECO'd top against the same targets, from FINAL_RUN_REF. The banks are
+The ECO'd top against the same targets, from the runs of commit 096d1b5 named above. The banks are
 those of release 1.0, so their rows above stand.
 
 | target | specification | measured on release 1.1 | run |
