@@ -28,10 +28,12 @@ configuration is `signoff/rob_top_eco1.toml`, with the top's locked limits, a
 frozen-layout table and its own goals. The banks and the release 1.0
 databases stay as they were, and the same `make signoff` builds both
 releases. Its figures below come from the sign-off run with `--record` of the
-ECO'd top built in this checkout at commit 096d1b5 (runs/eco1.rst), which
-passed 15 checks and left out the decks, coverage, mutants, gate simulation,
-crossings and the drop; the whole `make signoff SIGNOFF_FLAGS=--release` of
-both releases from a clean checkout of that commit has not finished yet, so
+ECO'd top built in the working checkout from the ECO scripts of commit ae73426
+(runs/eco1.rst), which passed 15 checks and left out the decks, coverage,
+mutants, gate simulation, crossings and the drop, and from the own checks run
+on that layout. A whole `make signoff SIGNOFF_FLAGS=--release` of both
+releases from a clean checkout of commit 096d1b5 rebuilt the same ECO (2,104
+cells added, 344 removed, the same frozen table) and has not finished yet, so
 release 1.1 is not signed off.
 
 **Release 1.0.** One `make signoff SIGNOFF_FLAGS=--release` in a clean
@@ -86,7 +88,7 @@ their typical view, derated by 10%.
 
 ### Release 1.1
 
-The ECO'd top against the same targets, from the runs of commit 096d1b5 named above. The banks are
+The ECO'd top against the same targets, from the runs named above. The banks are
 those of release 1.0, so their rows above stand.
 
 | target | specification | measured on release 1.1 | run |
