@@ -371,10 +371,11 @@ class Readback:
             layout = [hashes[name] for name in hashes if name.endswith("/6_final.def")]
             constraints = [hashes[name] for name in hashes if name.endswith("/%s.sdc" % level)]
             # The report hashes its inputs at the end of the run, so a layout
-            # written during the run would pass for the one that it timed
+            # written during the run would pass for the one that it timed. An
+            # ECO's report also lists the layout that the ECO started from.
             marker = os.path.join(os.path.dirname(candidate), ".signoff")
             started = os.path.getmtime(marker) if os.path.exists(marker) else os.path.getmtime(candidate)
-            if layout != [layout_hash]:
+            if layout_hash not in layout:
                 lines.append("report %s is of another layout" % candidate)
             elif os.path.getmtime(os.path.join(self.level_dir(level), "inputs", "6_final.def")) >= started:
                 lines.append("report %s started before the layout was written" % candidate)
