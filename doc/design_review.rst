@@ -299,7 +299,9 @@ each case.
      - low
      - The document states that these cycles count as stalls, as the
        definition of STALL_COUNT says.
-     - The Raven-ROB interface, section Performance counters; run reset_core
+     - Not covered by a run: run reset_core drops ``req_valid`` during the
+       reset and checks the counts after it, so the case rests on the
+       definition alone
    * - R4-9
      - ``cfg_rst_n`` is held low for two or three ``cfg_clk`` cycles, two or
        three cycles into an access. The register port returns to idle

@@ -135,7 +135,9 @@ Open:
   not proved.
 - The testbench checks CYCLE_COUNT within a window of about 20 to 40 cycles,
   so an error of one cycle in it would pass, and it cannot see from the ports
-  which edge a register write takes effect at.
+  which edge a register write takes effect at. No run holds `req_valid`
+  through a core reset (design review R4-8) or writes a count while a reset
+  falls.
 
 - The top's global route ends one track over its adjusted capacity, on the
   horizontal gcell edge at (153.90, 117.42 um) beside the keep-out's
