@@ -169,6 +169,10 @@ scripts, whose figures runs/signoff.csv holds) are, in ps:
      - +38.1
      - +38.5
 
+The frozen check holds the ECO'd top to the released one item by item:
+ports, pins, pin order, outline, placement and clock tree, and the except
+list itself (every name on it matches a change). All seven pass.
+
 Setup at SS in func and bist falls from +104.5 to +31.1 ps on the register
 port's paths from ``cfg_clk`` to ``clk``, which carry a 1.111 ns bound and
 the hold buffers of the scan modes, and on the new counters. The frozen check
@@ -178,3 +182,12 @@ new clock sinks as exceptions, and the goals read 0 cells moved, 0 resized,
 equivalence with the patched netlist, the sustained workload on the final
 netlist (140.57 mW with the banks' own runs, against 140.35 mW) and the bench
 of the patched RTL (99.5% line rate, same-ID gap 3 cycles).
+
+Landing checks
+--------------
+
+``make ci`` in a clean checkout of commit 096d1b5, with an empty home
+folder, passed all 10 stages in 32 minutes, while the whole sign-off of both
+releases ran beside it at full load. Its new stage, ``function-eco1`` (lock,
+design and bench of rob_top_eco1 on the patched sources), took 121 s.
+
