@@ -32,15 +32,15 @@ the content of one of its inputs changes.
 The ECO run
 -----------
 
-The run of the final scripts gave these lines (``6_0_eco1.log`` and
-``6_0_eco1_repair.log``)::
+The clean ``make signoff`` of commit 096d1b5 gave these lines
+(``6_0_eco1.log`` and ``6_0_eco1_repair.log``)::
 
     Top ECO1: 99 registers, 786 gates and 33 endpoints in the patch
     Top ECO1: swept 343 cells that drove nothing
     Top ECO1: 164 scan links changed
     Top ECO1: 344 cells removed in all
     Top ECO1: 12 chains of 231 to 232 flops
-    Top ECO1: 1270 nets to route
+    Top ECO1: 1271 nets to route
     [INFO GRT-9010] 1 gcell edges exceed the adjusted capacity by 1 tracks; all have free tracks.
     Top ECO1: 6_0_eco1_round1 slow  setup WNS -37.8 ps, hold WNS 41.4 ps
     Top ECO1: 6_0_eco1_round2 slow  setup WNS -13.7 ps, hold WNS 41.4 ps
@@ -50,8 +50,9 @@ The run of the final scripts gave these lines (``6_0_eco1.log`` and
 The 344 removed cells are the old read-data cone of the register port (74
 gates and 56 buffers of the release's repair) and 214 hold buffers, on that
 cone and on one scan link that the new chains cut. The added cells are the
-885 cells of the patch, 1,201 hold buffers and 18 buffers of repair. Before repair the patched layout read -218 ps of setup in
-func and -168 ps of hold in shift, from unbuffered decode nets of the
+885 cells of the patch, 1,201 hold buffers and 18 buffers of repair. Before
+repair the patched layout read -218 ps of setup in func and -168 ps of hold in
+shift, from unbuffered decode nets of the
 synthesized cones and from the register port's paths between ``cfg_clk`` and
 ``clk``, which the scan modes time with both trees in step (140 ps apart at
 FF). The first repair round added 1,150 hold buffers for those paths.
@@ -83,6 +84,11 @@ where it lengthens the order least, cut into 12 equal chains again. The first
 new flop behind a released flop takes over the net, with its hold buffers,
 that led to the old successor. The new flops' clocks come from eight leaves
 of the ``clk`` tree, at most four new flops a leaf.
+
+The scripts were then changed only in form (shared procedures in
+``top_eco1_procs.tcl``, the router's own repair options taken from
+``tools/eco1.mk``), and a rebuild with them, at 4 threads in place of 8, gave a
+final DEF equal byte for byte to that of the clean run.
 
 Sign-off figures of each mode are given in section Sign-off below.
 
