@@ -391,3 +391,13 @@ give.
      - 0
      - 2,104 cells added, 344 removed, none resized or moved, 3,405 nets routed again; 140.57 mW
      - eco1.rst
+   * - releases 1.0 and 1.1 in one make signoff, ECO'd top
+     - top
+     - sign-off
+     - +31.1
+     - 0
+     - +10.6
+     - 1 (patch), 14 (repair)
+     - 0
+     - SIGNOFF PASS, 31 checks, frozen 7 of 7, goals 8 of 8, IR 1.395%, 108,815 um2
+     - signoff_runs.rst, eco1.rst

@@ -427,6 +427,17 @@ limits, and against the bank report that states tenfold drop the calibration fai
 (bank VDD -91.2% and VSS -91.1% against the report's 18.2 and 18.9 mV), so
 the estimate was not trusted.
 
+Release 1.1
+-----------
+
+``make ir-drop-eco1`` ran the same estimate on the ECO'd top in the run of
+both releases (runs/signoff_runs.rst, section Releases 1.0 and 1.1 in one
+run), with the bench of the patched RTL for the activity and the sign-off
+report of ``rob_top_eco1`` for the calibration. It read 1.757% over both
+levels at 1.25 times the sustained workload (VDD), against 1.755% for
+release 1.0, with the same calibration (+6.9% and +2.0% at the top, +0.6% and
++0.2% in the bank). The ECO leaves the grid and the feed points as they were.
+
 Not checked
 -----------
 

@@ -387,3 +387,85 @@ calibration of +6.9%, +2.0%, +0.6% and +0.2%) came out the same, and the
 record check passed against runs/signoff.csv without a new record. The
 top's global route again ended one track over beside the keep-out's
 south-west corner, with no violation after detailed routing.
+
+Releases 1.0 and 1.1 in one run
+-------------------------------
+
+``make signoff SIGNOFF_FLAGS=--release`` ran once in a clean checkout of
+commit 096d1b5 with an empty build folder, from 12:58 to 15:55 UTC (2 hours 57 minutes), with 8 threads for
+the layout. It built release 1.0 to GDS, the bank's views and the feed
+points as before, then synthesized the patched top, compared it with the
+released netlist, ran the layout ECO on the released top and checked the
+committed frozen table against it, and then ran the two lanes side by side::
+
+   === stage: gds passed in 686 s
+   === stage: views-bank passed in 15 s
+   === stage: power-sources-check passed in 12 s
+   === stage: gds-eco1 passed in 423 s
+   === stage: eco1-frozen-check passed in 24 s
+   === stage: signoff-bank passed in 781 s
+   === stage: signoff-top passed in 2669 s
+   === stage: signoff-eco1 passed in 2261 s
+   === stage: ir-drop passed in 1202 s
+   === stage: ir-drop-eco1 passed in 1188 s
+   === stage: handoff-views passed in 764 s
+   === stage: handoff-views-eco1 FAILED in 430 s
+   6 passed, 1 failed
+   === stage: layout-figures passed in 23 s
+   === stage: flat-timing passed in 1162 s
+   === stage: reset-xcheck passed in 8 s
+   === stage: scan-shift passed in 14 s
+   === stage: bist-netlist passed in 11 s
+   === stage: handoff-test passed in 32 s
+   === stage: bench-invariants passed in 472 s
+   === stage: layout-figures-eco1 passed in 33 s
+   === stage: flat-timing-eco1 passed in 1297 s
+   === stage: reset-xcheck-eco1 passed in 9 s
+   === stage: scan-shift-eco1 passed in 18 s
+   === stage: bist-netlist-eco1 passed in 10 s
+   === stage: handoff-test-eco1 passed in 37 s
+   13 passed, 0 failed
+
+   SIGNOFF PASS rob_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS rob_top: 31 passed; not applicable: frozen, antenna, rebuilt
+   SIGNOFF PASS rob_top_eco1: 31 passed; not applicable: antenna, rebuilt, faults
+   PASS  frozen       7 of 7 items passed, 265 s
+   PASS  drc          3 of 3 items passed, 2253 s
+   PASS  goals        8 of 8 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+
+   drop/VDD: 1.3951 % (at most 2), 9.77 mV at rebuffer15257 (269.514, 91.26)
+   drop/VSS: 1.3296 % (at most 2), 9.31 mV at u_bank5 (156.447, 48.357)
+
+   flat_timing: PASS, worst setup 11.3 ps, worst hold 13.8 ps in func/bist/shift/capture at SS/FF, top routed
+   layout_figures: PASS, SLVT 0.60%, hold buffers 3.97% of cell area, chains 293 (0.3%) in the bank and 232 (0.4%) at the top
+   ir_drop: PASS, worst 1.757% of 0.70 V over both levels (workload VDD) with bumps at 50 um, an estimate on the stated register file power
+
+Release 1.0 came out as in its own release run: setup +97.4 and +104.5 ps,
+hold +13.3 and +8.9 ps, 15.33 and 140.35 mW, the same drops, flat timing
++96.8 and +13.8 ps, SLVT 0.57%, hold buffers 3.67%, and its record check
+passed unchanged. The ECO of the clean run equals the one recorded in
+runs/eco1.rst: 2,104 cells added, 344 removed, none resized or moved, the
+same frozen table. On the ECO'd top the sign-off command read setup +31.1 ps
+and hold +10.6 ps, 140.57 mW, clock skew 33.7 ps (27.8 ps in release 1.0),
+clock pin slew at TT 40.3 ps (26.9 ps, limit 60) and port skew 20.8 ps (16.5
+ps), with coverage, mutants, gate simulation, equivalence, rtl, crossings,
+LVS and DRC passed.
+
+The one failure is the read-back of the release 1.1 views: 21 of 22 items
+passed and the LEF comparison found the new abstract equal to release 1.0's,
+but the slack comparison printed ``handoff readback: FAIL rob_top
+signoff_slack: no sign-off report of this layout and these constraints``. The
+sign-off report of ``rob_top_eco1`` lists two final DEFs, the ECO'd one and
+the released one that its frozen table starts from, and the check took only a
+report with exactly one. Commit 07cff3f accepts a report that lists the
+layout among those it read (a release 1.0 report lists one, so that check is
+unchanged). ``make handoff-views-eco1`` of that commit, on the same build
+and the same sign-off report, into a folder of its own, then passed::
+
+   lef-compare: PASS, outline, 969 pins and obstructions equal, apart from the order of pins and shapes and the format of numbers
+   handoff readback: PASS rob_top signoff_slack: worst setup 31.1 ps and hold 10.6 ps from the views, 24 figures within 1.0 ps of sign-off
+   22 passed, 0 failed
+
+CI (``make ci``) ran in another clean checkout of commit 096d1b5 beside this
+run and passed 10 of 10 stages.

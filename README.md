@@ -27,14 +27,16 @@ testbench changes are patches in `eco/`, the layout ECO is
 configuration is `signoff/rob_top_eco1.toml`, with the top's locked limits, a
 frozen-layout table and its own goals. The banks and the release 1.0
 databases stay as they were, and the same `make signoff` builds both
-releases. Its figures below come from the sign-off run with `--record` of the
-ECO'd top built in the working checkout from the ECO scripts of commit ae73426
-(runs/eco1.rst), which passed 15 checks and left out the decks, coverage,
-mutants, gate simulation, crossings and the drop, and from the own checks run
-on that layout. A whole `make signoff SIGNOFF_FLAGS=--release` of both
-releases from a clean checkout of commit 096d1b5 rebuilt the same ECO (2,104
-cells added, 344 removed, the same frozen table) and has not finished yet, so
-release 1.1 is not signed off.
+releases. One `make signoff SIGNOFF_FLAGS=--release` in a clean checkout of
+commit 096d1b5 rebuilt release 1.0 and the ECO and gave **SIGNOFF PASS at
+`rob_bank` (29 checks), `rob_top` (31 checks) and `rob_top_eco1` (31
+checks)**, and every own script of both releases passed in the same run but
+the read-back of the release 1.1 views, whose check did not yet accept a
+report that lists two layouts; with that fixed (commit 07cff3f) it passed on
+the same build (runs/signoff_runs.rst, section Releases 1.0 and 1.1 in one
+run). The commits after 096d1b5 change that check, documents, and the ECO
+scripts in form only: rebuilt with them, the ECO'd DEF is equal byte for
+byte.
 
 **Release 1.0.** One `make signoff SIGNOFF_FLAGS=--release` in a clean
 checkout of commit 84b1e96 built both levels from the RTL to GDS and gave
@@ -88,7 +90,7 @@ their typical view, derated by 10%.
 
 ### Release 1.1
 
-The ECO'd top against the same targets, from the runs named above. The banks are
+The ECO'd top against the same targets, from that run. The banks are
 those of release 1.0, so their rows above stand.
 
 | target | specification | measured on release 1.1 | run |
@@ -104,6 +106,9 @@ those of release 1.0, so their rows above stand.
 | frozen layout | pins, pin order, outline, placement and clock tree of release 1.0 | kept; 344 cells removed and 99 clock sinks added, as listed | sign-off frozen |
 | ECO goals | no cell moved or resized; about 2,100 cells and 3,400 nets planned | 0 moved, 0 resized, 2,104 added, 344 removed, 3,405 nets routed again | sign-off goals |
 | the top's abstract | equal to release 1.0 | equal apart from order and number format | `make handoff-lef-eco1` |
+| static IR at the workload's power, sign-off | top 2.0% per rail | top 1.395% VDD and 1.330% VSS | sign-off ir |
+| static IR at 1.25 times the worst of three workloads, estimate | 3% per rail over both levels | 1.757% over both levels (sustained workload, VDD), calibration +6.9% and +2.0% (top), +0.6% and +0.2% (bank) | `make ir-drop-eco1` |
+| clocks | a built tree, pin slew at TT at most 60 ps | skew 33.7 ps (27.8 ps in release 1.0), pin slew 40.3 ps (26.9 ps) | sign-off clocks |
 | power, sustained workload | estimate | 140.57 mW (140.35 mW in release 1.0) | sign-off power |
 
 ## Closed and open
