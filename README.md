@@ -47,7 +47,8 @@ same run on the same layouts: layout figures, flat timing, the four-state
 reset check, chain shift, BIST and TAP replays on the final netlists, the
 hand-off files and views with their read-back, the invariant assertions and
 the drop estimate, which reproduces the sign-off command's own drop within
-10% at both levels. signoff/pending is empty. Power and IR figures are
+10% at both levels. The run of both releases from commit 096d1b5 signed
+release 1.0 off again with the same figures. signoff/pending is empty. Power and IR figures are
 estimates that rest on the stated register-file power.
 
 **RTL freeze** is declared at commit e94e09a ("Add the top-level RTL and list
