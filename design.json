@@ -25,6 +25,7 @@
   "rtl/rob_sib_net.sv",
   "rtl/rob_tap.sv",
   "rtl/rob_bist_seq.sv",
+  "rtl/rob_perf.sv",
   "rtl/rob_top.sv"
  ],
  "inc": [],
@@ -82,7 +83,8 @@
    "+test=regs",
    "+test=tap",
    "+test=bist",
-   "+test=bist_fault"
+   "+test=bist_fault",
+   "+test=perf"
   ]
  },
  "spec": "doc/specification.rst",

@@ -23,10 +23,18 @@ module rob_csr (
   input  logic        bist_busy,
   output logic        bist_start,
   output logic [7:0]  bist_mask,
-  output logic        bist_serial
+  output logic        bist_serial,
+
+  // performance counters
+  input  logic [31:0] response_count,
+  input  logic [31:0] stall_count,
+  input  logic [31:0] cycle_count,
+  output logic        perf_enable,
+  output logic        perf_clear,
+  output logic [2:0]  perf_load
 );
 
-  localparam logic [31:0] ID_VALUE = 32'h524F_4201;
+  localparam logic [31:0] ID_VALUE = 32'h524F_4202;
 
   logic [31:0] scratch;
   logic [7:0]  stale;
@@ -35,6 +43,10 @@ module rob_csr (
   logic        select_status;
   logic        select_bist_ctrl;
   logic        select_bist_status;
+  logic        select_perf_ctrl;
+  logic        select_response_count;
+  logic        select_stall_count;
+  logic        select_cycle_count;
   logic        write_enable;
 
   // decode the word address
@@ -43,8 +55,13 @@ module rob_csr (
   assign select_status      = access_addr == 16'h0008;
   assign select_bist_ctrl   = access_addr == 16'h000C;
   assign select_bist_status = access_addr == 16'h0010;
+  assign select_perf_ctrl      = access_addr == 16'h0014;
+  assign select_response_count = access_addr == 16'h0018;
+  assign select_stall_count    = access_addr == 16'h001C;
+  assign select_cycle_count    = access_addr == 16'h0020;
 
-  assign access_error = ~(select_id | select_scratch | select_status | select_bist_ctrl | select_bist_status);
+  assign access_error = ~(select_id | select_scratch | select_status | select_bist_ctrl | select_bist_status
+                          | select_perf_ctrl | select_response_count | select_stall_count | select_cycle_count);
   assign write_enable = access_valid & access_write;
 
   // select the read data
@@ -64,6 +81,18 @@ module rob_csr (
     end
     if (select_bist_status) begin
       access_rdata = {bist_wait, bist_done, bist_go, bist_run};
+    end
+    if (select_perf_ctrl) begin
+      access_rdata = {31'd0, perf_enable};
+    end
+    if (select_response_count) begin
+      access_rdata = response_count;
+    end
+    if (select_stall_count) begin
+      access_rdata = stall_count;
+    end
+    if (select_cycle_count) begin
+      access_rdata = cycle_count;
     end
   end
 
@@ -99,6 +128,20 @@ module rob_csr (
         bist_mask   <= access_wdata[7:0];
         bist_serial <= access_wdata[8];
       end
+    end
+  end
+
+  // write the counter control, clear and loads
+  assign perf_clear = write_enable & select_perf_ctrl & access_wdata[1];
+  assign perf_load  = {write_enable & select_cycle_count,
+                       write_enable & select_stall_count,
+                       write_enable & select_response_count};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      perf_enable <= 1'b0;
+    end else if (write_enable & select_perf_ctrl) begin
+      perf_enable <= access_wdata[0];
     end
   end
 

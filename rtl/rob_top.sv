@@ -151,6 +151,14 @@ module rob_top (
   logic [7:0]        tap_bist_mask;
   logic              tap_bist_serial;
 
+  // performance counters
+  logic              perf_enable;
+  logic              perf_clear;
+  logic [2:0]        perf_load;
+  logic [31:0]       response_count;
+  logic [31:0]       stall_count;
+  logic [31:0]       cycle_count;
+
   // Synchronize the core reset. In test mode the tester drives it directly.
   rob_reset_sync u_core_rst_sync (
     .clk       (clk),
@@ -316,23 +324,46 @@ module rob_top (
   );
 
   rob_csr u_csr (
-    .clk          (clk),
-    .rst_n        (core_rst_n),
-    .access_valid (access_valid),
-    .access_write (access_write),
-    .access_addr  (access_addr),
-    .access_wdata (access_wdata),
-    .access_rdata (access_rdata),
-    .access_error (access_error),
-    .rtn_stale    (bank_rtn_stale),
-    .bist_run     (bank_bist_run),
-    .bist_go      (bank_bist_go),
-    .bist_done    (bank_bist_done),
-    .bist_wait    (bank_bist_wait),
-    .bist_busy    (bist_busy),
-    .bist_start   (csr_bist_start),
-    .bist_mask    (csr_bist_mask),
-    .bist_serial  (csr_bist_serial)
+    .clk            (clk),
+    .rst_n          (core_rst_n),
+    .access_valid   (access_valid),
+    .access_write   (access_write),
+    .access_addr    (access_addr),
+    .access_wdata   (access_wdata),
+    .access_rdata   (access_rdata),
+    .access_error   (access_error),
+    .rtn_stale      (bank_rtn_stale),
+    .bist_run       (bank_bist_run),
+    .bist_go        (bank_bist_go),
+    .bist_done      (bank_bist_done),
+    .bist_wait      (bank_bist_wait),
+    .bist_busy      (bist_busy),
+    .bist_start     (csr_bist_start),
+    .bist_mask      (csr_bist_mask),
+    .bist_serial    (csr_bist_serial),
+    .response_count (response_count),
+    .stall_count    (stall_count),
+    .cycle_count    (cycle_count),
+    .perf_enable    (perf_enable),
+    .perf_clear     (perf_clear),
+    .perf_load      (perf_load)
+  );
+
+  // performance counters
+  rob_perf u_perf (
+    .clk            (clk),
+    .rst_n          (core_rst_n),
+    .req_valid      (req_valid),
+    .req_ready      (req_ready),
+    .rsp_valid      (rsp_valid),
+    .rsp_last       (rsp_last),
+    .enable         (perf_enable),
+    .clear          (perf_clear),
+    .load           (perf_load),
+    .load_value     (access_wdata),
+    .response_count (response_count),
+    .stall_count    (stall_count),
+    .cycle_count    (cycle_count)
   );
 
   // BIST sequencer

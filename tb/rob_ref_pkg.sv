@@ -18,8 +18,12 @@ package rob_ref_pkg;
   localparam logic [15:0] REG_STATUS = 16'h0008;
   localparam logic [15:0] REG_BIST_CTRL = 16'h000C;
   localparam logic [15:0] REG_BIST_STATUS = 16'h0010;
+  localparam logic [15:0] REG_PERF_CTRL = 16'h0014;
+  localparam logic [15:0] REG_RESPONSE_COUNT = 16'h0018;
+  localparam logic [15:0] REG_STALL_COUNT = 16'h001C;
+  localparam logic [15:0] REG_CYCLE_COUNT = 16'h0020;
 
-  localparam logic [31:0] ID_VALUE = 32'h524F_4201;
+  localparam logic [31:0] ID_VALUE = 32'h524F_4202;
   localparam logic [31:0] IDCODE_VALUE = 32'h1B0B_C0DF;
 
   localparam logic [3:0] IR_IDCODE = 4'b0001;
@@ -349,7 +353,7 @@ package rob_ref_pkg;
     endfunction
 
     function bit mapped(logic [15:0] address);
-      return address[1:0] == 2'b00 && address <= REG_BIST_STATUS;
+      return address[1:0] == 2'b00 && address <= REG_CYCLE_COUNT;
     endfunction
 
     function void write(logic [15:0] address, logic [31:0] data);
@@ -366,7 +370,7 @@ package rob_ref_pkg;
       endcase
     endfunction
 
-    // Expected value of the bits that do not follow BIST
+    // Expected value of the bits that follow neither BIST nor the counters
     function logic [31:0] expected(logic [15:0] address);
       if (!mapped(address))
         return '0;
@@ -384,6 +388,10 @@ package rob_ref_pkg;
         return '0;
       if (address == REG_BIST_CTRL)
         return 32'h7FFF_FFFF;
+      if (address == REG_PERF_CTRL)
+        return 32'hFFFF_FFFE;
+      if (address >= REG_RESPONSE_COUNT && address <= REG_CYCLE_COUNT)
+        return '0;
       return '1;
     endfunction
   endclass
