@@ -35,18 +35,13 @@ signoff-bank:
 signoff-top:
 	$(SIGNOFF) run signoff/rob_top.toml $(SIGNOFF_FLAGS)
 
-signoff-eco1: eco1-sources
-	$(SIGNOFF) run signoff/rob_top_eco1.toml $(SIGNOFF_FLAGS)
-
-# Every level from a clean checkout to GDS, release 1.0 and the ECO of
-# release 1.1, then the sign-off runs and the project's own scripts on both
-# releases, each stage with a log of its own. The scripts that
+# Every level from a clean checkout to GDS, then the sign-off runs and the
+# project's own scripts, each stage with a log of its own. The scripts that
 # need no sign-off report run beside the sign-off runs; the drop estimate and
 # the views' readback compare with those reports, so they come last.
-LAYOUT_STAGES ?= gds views-bank power-sources-check gds-eco1 eco1-frozen-check
-SIGNOFF_STAGES ?= signoff-bank signoff-top signoff-eco1 ir-drop ir-drop-eco1 handoff-views handoff-views-eco1
-OWN_STAGES ?= layout-figures flat-timing reset-xcheck scan-shift bist-netlist handoff-test bench-invariants \
-    layout-figures-eco1 flat-timing-eco1 reset-xcheck-eco1 scan-shift-eco1 bist-netlist-eco1 handoff-test-eco1
+LAYOUT_STAGES ?= gds views-bank power-sources-check
+SIGNOFF_STAGES ?= signoff-bank signoff-top ir-drop handoff-views
+OWN_STAGES ?= layout-figures flat-timing reset-xcheck scan-shift bist-netlist handoff-test bench-invariants
 STAGE_LOGS := build/signoff_stages
 
 signoff:
@@ -58,12 +53,12 @@ signoff:
 	test $$signed -eq 0 -a $$own -eq 0
 
 # Hand-off to chip integration and the tester, on the layouts that make gds
-# built, for release 1.0 and for the ECO'd top of release 1.1
+# built
 .PHONY: handoff
-handoff: handoff-test handoff-views handoff-test-eco1 handoff-views-eco1
+handoff: handoff-test handoff-views
 
 # Landing checks
-CI_STAGES ?= function-bank function-top function-eco1 synth-bank check-placed-bank equivalence-placed-bank early-bank synth-top early-top check-floorplan-bank
+CI_STAGES ?= function-bank function-top synth-bank check-placed-bank equivalence-placed-bank early-bank synth-top early-top check-floorplan-bank
 
 ci:
 	scripts/stages.sh $(CI_STAGES)
@@ -79,6 +74,3 @@ ci:
 -include flow/handoff_views.mk
 -include flow/images.mk
 -include tools/bench_invariants.mk
--include tools/eco1.mk
--include eco/eco1.mk
--include eco/eco1_checks.mk

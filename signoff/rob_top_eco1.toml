@@ -1,163 +1,0 @@
-# Release 1.1 of the top: the response and stall counters as an ECO on the released top
-include = ["signoff/rob_top.limits.toml", "signoff/rob_top_power.toml", "signoff/rob_top_eco1_frozen.toml"]
-name = "rob_top_eco1"
-design = "designs/rob_top_eco1.json"
-
-[files]
-synth = "build/rob_top_eco1/synth/rob_top.v"
-def = "build/rob_top/flow/results/asap7/rob_top/eco1/6_final.def"
-gds = "build/rob_top/flow/results/asap7/rob_top/eco1/6_final.gds"
-
-# Ports that the locked budgets leave open
-# tap_trst_n is released in step with tap_tck, like tap_tms
-[[timing.port]]
-name = "tap_trst_n"
-input_pct = [0, 40]
-
-# Scan ports in func and bist
-[[timing.port]]
-name = "scan_in"
-modes = ["func", "bist"]
-input_pct = [0, 40]
-
-[[timing.port]]
-name = "scan_out"
-modes = ["func", "bist"]
-output_ns = [0.0, 0.1]
-
-# Modes
-[[mode]]
-name = "func"
-sdc = ["flow/sdc/rob_top.sdc"]
-vars = { MODE = "func" }
-
-[[mode]]
-name = "bist"
-sdc = ["flow/sdc/rob_top.sdc"]
-vars = { MODE = "bist" }
-
-[[mode]]
-name = "shift"
-sdc = ["flow/sdc/rob_top.sdc"]
-vars = { MODE = "shift" }
-
-[[mode]]
-name = "capture"
-sdc = ["flow/sdc/rob_top.sdc"]
-vars = { MODE = "capture" }
-
-# Macros
-[[macro]]
-name = "fakeregfile_64x64"
-model = ["macros/rob_macro_fault_pkg.sv", "macros/fakeregfile_64x64.sv"]
-
-[[macro]]
-name = "fakeregfile_32x46"
-model = ["macros/rob_macro_fault_pkg.sv", "macros/fakeregfile_32x46.sv"]
-
-[[macro]]
-name = "rob_bank"
-lef = "build/rob_bank/views/rob_bank.lef"
-gds = "build/rob_bank/flow/results/asap7/rob_bank/base/6_final.gds"
-lib = { slow = "build/rob_bank/views/rob_bank_slow.lib", typical = "build/rob_bank/views/rob_bank_typical.lib", fast = "build/rob_bank/views/rob_bank_fast.lib" }
-
-# Scan added in layout
-[[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops, chains and lockup latches are inserted after the floorplan and stitched after global placement"
-
-# Structure
-[[allow]]
-what = "latch"
-names = ["scan_lockup_*"]
-reason = "lockup latch where top chain 11 passes from clk flops to cfg_clk flops"
-
-[[allow]]
-what = "unread_input"
-names = ["req_addr[0]", "req_addr[1]", "req_addr[2]", "req_addr[3]", "req_addr[4]", "req_addr[5]"]
-reason = "requests address 64-byte lines, so the six offset bits are not used; dn_addr carries req_addr[39:6]"
-
-# Clock-domain crossings
-[[crossing]]
-scheme = "other"
-modes = ["capture"]
-from = ["rst_n", "cfg_rst_n"]
-reason = "in the scan modes test_mode bypasses both reset synchronizers, and the tester drives the resets as synchronous inputs in step with clk and cfg_clk"
-
-[[crossing]]
-scheme = "other"
-from = ["u_cfg_port_*"]
-to = ["scan_out"]
-reason = "the last flop of top chain 11 is a register-port flop of cfg_clk that drives scan_out[11]; the path carries data only in shift, where clk and cfg_clk are pulsed in step"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_bank*.bist_done", "u_bank*.bist_go", "u_bank*.bist_run"]
-reason = "each bank's BIST status, read by the TAP through two-flop synchronizers on tap_tck"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_cfg_port_req_level_*", "u_cfg_port_ack_level_*"]
-reason = "four-phase request and acknowledge levels of the register port, between cfg_clk and clk"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_tap_u_sib_net_seq_update__9____*"]
-to = ["u_bist_seq_u_start_sync_meta__DFF_P_"]
-reason = "the BIST start bit of the TAP's sequencer segment, synchronized into clk by the sequencer"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_tap_u_sib_net_seq_update__*"]
-to = ["u_bist_seq_tap_mask__*", "u_bist_seq_tap_serial__*"]
-reason = "mask and serial bits of the sequencer segment, steady while the start bit is set; the sequencer loads them only on the synchronized start edge"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_cfg_port_access_*"]
-reason = "register address, data and write flag, held in cfg_clk flops while the request level is up; the core reads them only after the synchronized request level"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_cfg_port_reply_*"]
-to = ["u_cfg_port_cfg_rdata__*", "u_cfg_port_cfg_error__*"]
-reason = "read data and error, held in clk flops while the acknowledge level is up; the front end takes them only after the synchronized acknowledge"
-
-[[crossing]]
-scheme = "reset"
-from = ["cfg_rst_n"]
-to = ["u_cfg_rst_sync_*"]
-reason = "register-port reset, synchronized in cfg_clk by a two-flop synchronizer"
-
-[[crossing]]
-scheme = "reset"
-from = ["rst_n"]
-to = ["u_core_rst_sync_*"]
-reason = "core reset, synchronized in clk by a two-flop synchronizer"
-
-# Targets of the ECO: no start cell moves or is resized. The patch was
-# planned at about 900 cells and 2,000 nets. Hold repair of the register
-# port's paths between cfg_clk and clk, which the scan modes time with both
-# trees in step, added 1,201 buffers that the plan had not counted, so the
-# planned size is corrected to about 2,100 cells and 3,400 nets.
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-[[goal]]
-figure = "cells_added"
-max = 2500
-
-[[goal]]
-figure = "cells_removed"
-max = 400
-
-[[goal]]
-figure = "nets_rerouted"
-max = 4000
