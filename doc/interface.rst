@@ -345,9 +345,11 @@ Register map
 ============
 
 The registers are 32 bits wide, live in the ``clk`` domain and reset to zero
-with ``rst_n``, except ID. This is revision 2 of the register map, built by
-release 1.1. Revision 1 (release 1.0) ends at BIST_STATUS, so an access to
-0x0014 to 0x0020 ends with ``cfg_error`` there, and its ID reads 0x524F_4201.
+with ``rst_n``, except ID. This is revision 2 of the register map, first
+built by release 1.1 and unchanged in release 2.0. Revision 1 (release 1.0)
+ends at BIST_STATUS, so an access to 0x0014 to 0x0020 ends with ``cfg_error``
+there. The low byte of ID tells the releases apart: 0x01 is release 1.0, 0x02
+release 1.1 and 0x03 release 2.0.
 
 .. list-table::
    :header-rows: 1
@@ -360,7 +362,7 @@ release 1.1. Revision 1 (release 1.0) ends at BIST_STATUS, so an access to
    * - 0x0000
      - ID
      - RO
-     - 0x524F_4202. The upper three bytes are "ROB" in ASCII, and the low
+     - 0x524F_4203. The upper three bytes are "ROB" in ASCII, and the low
        byte is the revision.
    * - 0x0004
      - SCRATCH
@@ -494,10 +496,17 @@ without that edge's count, and does not disturb counting. So the usual sequence 
 ``enable`` 0, and three reads.
 
 Every write takes effect at one rising edge of ``clk`` during the access,
-here called edge E. The register port cannot place E more closely than
-between the rise of ``cfg_req`` and ``cfg_ack``, so change ``enable`` while
-the ports are idle if you need exact counts. Relative to E, the counters
-behave as follows.
+here called edge E. Take an access that you start with the port idle, that
+is, with ``cfg_req`` low for at least four ``cfg_clk`` cycles before it and
+with the core out of reset. Call C1 the first rising edge of ``cfg_clk`` at
+which ``cfg_req`` is high, and C2 the next one, at which the port raises its
+request to the core. E is then the third rising edge of ``clk`` after C2: two
+edges pass the request through the synchronizer and the third performs the
+access. This holds exactly when no ``clk`` edge falls within a flop's setup
+and hold window around C2, as in a simulation whose two clocks never rise
+together. Otherwise the synchronizer can take one more ``clk`` cycle, and E
+is the third or the fourth edge. Relative to E, the counters behave as
+follows.
 
 * Each response and stall is counted one edge after the cycle in which it is
   seen at the ports, that is, an event in the cycle that ends at edge N
@@ -758,11 +767,22 @@ While a domain is in reset, its ports accept nothing.
 register in each bank, and the ports follow it a few ``clk`` cycles late, on
 entry and on exit. Hold ``rst_n`` low for at least 20 ns (four ``cfg_clk``
 cycles) so that a register access in flight settles (see section Register
-access during a reset). Hold ``cfg_rst_n`` low for at least four ``cfg_clk``
-cycles. A shorter reset that falls in the first cycles of an access can end
-before the core's acknowledge of that access has crossed back, and the next
-access is then acknowledged with the dropped access's read data, or its write
-is lost. ``tap_trst_n`` acts at once. Release it while ``tap_tck`` is low, at
+access during a reset).
+
+``cfg_rst_n`` must be low at one rising edge of ``cfg_clk``, with a flop's
+setup and hold time around it, because its synchronizer samples the pin at
+rising edges. One ``cfg_clk`` cycle driven from ``cfg_clk`` is therefore the
+shortest reset. A pulse that is not timed to ``cfg_clk`` must be longer than
+one cycle, or it can fall between two edges and be missed. The register port
+stays in reset for at least one ``cfg_clk`` cycle and then waits three more
+cycles before it passes an access to the core. The core can still
+acknowledge the access that the reset dropped until it has seen the request
+fall, which takes up to four ``clk`` cycles, and that acknowledge takes up to
+three ``cfg_clk`` edges to cross back. The wait lets it arrive and fall, so
+that it cannot be taken as the acknowledge of the next access. This holds
+for any ``clk`` period up to 2.5 ns, and the core runs at 1.111 ns.
+
+``tap_trst_n`` acts at once. Release it while ``tap_tck`` is low, at
 least 5 ns before the next rising edge. Five ``tap_tck`` cycles with
 ``tap_tms`` high also reset the TAP.
 
@@ -856,8 +876,10 @@ Register access during a reset
   with ``start`` 1 that completes after the reset starts BIST.
 * Register port reset. An access in flight is dropped without ``cfg_ack``, and
   its write may or may not have taken effect. You must make it again. An
-  access that you start in the first cycle after ``cfg_rst_n`` rises is taken
-  once the old handshake has ended, and it completes normally.
+  access that you start in the first cycle after ``cfg_rst_n`` rises waits
+  for the end of the port's reset and the three cycles after it, and then
+  completes normally with its own read data, write and ``cfg_error``, for a
+  reset of any length.
 * TAP reset. Register accesses are unaffected.
 
 Status set and clear

@@ -26,10 +26,19 @@ module rob_cfg_port (
   typedef enum logic [1:0] {
     IDLE,
     REQUEST,
-    RELEASE
+    RELEASE,
+    DRAIN
   } state_t;
 
+  // Cycles of cfg_clk that the port waits after its reset before it raises a
+  // request. The core can still acknowledge an abandoned request until it
+  // has seen the request level fall (four clk cycles), and that acknowledge
+  // takes up to three cfg_clk edges to cross back. A new request raised
+  // earlier could take it for its own.
+  localparam int DRAIN_CYCLES = 3;
+
   state_t      state;
+  logic [1:0]  drain_count;
   logic        port_req;
   logic        port_write;
   logic [15:0] port_addr;
@@ -68,13 +77,21 @@ module rob_cfg_port (
   // raise and drop the request level
   always_ff @(posedge cfg_clk) begin
     if (!cfg_rst_n) begin
-      state         <= IDLE;
+      state         <= DRAIN;
+      drain_count   <= 2'(DRAIN_CYCLES);
       req_level     <= 1'b0;
       host_released <= 1'b0;
       cfg_ack       <= 1'b0;
     end else begin
       cfg_ack <= 1'b0;
       case (state)
+        DRAIN: begin
+          if (drain_count != 2'd0) begin
+            drain_count <= drain_count - 2'd1;
+          end else if (~ack_seen) begin
+            state <= IDLE;
+          end
+        end
         IDLE: begin
           if (port_req & ~ack_seen) begin
             req_level <= 1'b1;
@@ -89,7 +106,7 @@ module rob_cfg_port (
             state         <= RELEASE;
           end
         end
-        default: begin
+        RELEASE: begin
           // The port register shows the answered request for a cycle or two
           // after the acknowledge, so remember that the host dropped it.
           if ((host_released | ~port_req) & ~ack_seen) begin
