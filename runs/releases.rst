@@ -396,11 +396,10 @@ The bank of release 1.1 is that of release 1.0, and the run of both releases
 read the same bank figures as the run of 1.0. Bank chains stayed at 292 to
 293 flops (0.3%). Setup at SS in func and bist fell from +104.5 to +31.1 ps on
 the register port's paths from ``cfg_clk`` to ``clk``, which carry a 1.111 ns
-bound and the hold buffers of the scan modes, and on the new counters. The
-run of both releases also passed equivalence with the patched netlist, the
-sustained workload on the final netlist, gate simulation, LVS and DRC at
-``rob_top_eco1``, and the shift, BIST, reset and hand-off checks of the ECO'd
-top.
+bound and the hold buffers of the scan modes, and on the new counters. At
+``rob_top_eco1`` the run of both releases also passed equivalence, gate
+simulation, crossings, LVS and DRC, and on the ECO'd top the chain shift,
+BIST replay, reset check and hand-off files.
 
 Release 1.1 left these items open, beside every item of release 1.0, whose
 banks and base layout it keeps:
