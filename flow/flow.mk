@@ -224,10 +224,10 @@ views-bank: gds-bank
 
 TOP_REPORTS := $(TOP_WORK)/reports/asap7/rob_top/base
 TOP_LOGS := $(TOP_WORK)/logs/asap7/rob_top/base
-TOP_STAGE_HOOKS := 4_1_cts:top_cts_pre.tcl 4_1_cts:top_cts.tcl 4_1_cts:top_cts_modes.tcl \
+TOP_STAGE_HOOKS := 4_1_cts:top_cts_pre.tcl 4_1_cts:top_cts.tcl 4_1_cts:top_cts_modes.tcl 4_1_cts:top_cts_balance.tcl 4_1_cts:top_clock_latency.tcl \
     4_1_cts:top_route_report.tcl 5_1_grt:top_route_grt.tcl 5_1_grt:top_route_grt_report.tcl \
     5_2_route:top_route_fill.tcl
-TOP_REPORT_HOOKS := top_route_rc.tcl top_route_final.tcl top_cts_modes.tcl top_route_report.tcl
+TOP_REPORT_HOOKS := top_route_rc.tcl top_route_final.tcl top_cts_modes.tcl top_route_report.tcl top_clock_latency.tcl
 TOP_KEEP = -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
 TOP_FINAL_ORFS = $(TOP_ORFS) BANK_GDS=$(BANK_RESULTS)/6_final.gds
 

@@ -5,6 +5,9 @@ set ::top_stage cts
 source [file join [file dirname [info script]] top_cts_modes.tcl]
 estimate_parasitics -placement
 
+# Delay the register port's tree to the core's
+source [file join [file dirname [info script]] top_cts_balance.tcl]
+
 # Repair slew and load on the built tree
 set_dont_use $::env(DONT_USE_CELLS)
 repair_design_helper

@@ -12,3 +12,10 @@ set_global_routing_layer_adjustment M3-$::env(MAX_ROUTING_LAYER) 0.10
 
 # Repair in every mode
 source [file join [file dirname [info script]] top_cts_modes.tcl]
+
+# Pad hold only where it misses by more than the global routes' error. On
+# these estimates the core's tree read 73 ps later at SS than on extracted
+# wires and its registers' spread 39 ps against 20, so repair here added 1,100
+# hold buffers (from 757 to 1,876) to paths that met hold once routed. The ECO
+# on extracted wires repairs hold to the full margin.
+set ::env(HOLD_SLACK_MARGIN) -30
