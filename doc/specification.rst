@@ -661,9 +661,20 @@ the register port front end and the TAP, which sit in the spine below their
 pins.
 
 In shift and capture, ``clk`` and ``cfg_clk`` come from the tester in step and
-are timed together. The two trees are balanced to each other, and hold is
-repaired across the former crossings. ``scan_en`` gets its own buffer tree,
-which is timed in capture.
+are timed together, hold included, so the two trees must reach their
+registers at about the same time. The ``cfg_clk`` tree serves only the 144
+registers of the register port front end and, built alone, reaches them in
+about 160 ps at SS, while the core's tree takes about 465 ps to the top's
+registers. Every path from the register port into the core would then need
+some 300 ps of hold padding at SS and 180 ps at FF. A chain of ``BUFx4``
+stages is therefore placed between the ``cfg_clk`` pin and the root of its
+tree, grown one stage at a time after the tree is built until the mean
+latencies of the two clocks at the top's registers meet at SS. Buffer chains
+and trees scale alike between corners, so they also stay within about 15 ps
+at FF. In func and bist the crossings are bounded with their latency ignored,
+and the register port's budgets count from its own registers' mean arrival,
+so the added latency costs them nothing. ``scan_en`` gets its own buffer
+tree, which is timed in capture.
 
 Port budgets
 ============
