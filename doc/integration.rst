@@ -50,8 +50,15 @@ Each clock has its own tree inside the macro, and every port budget below
 counts from the mean clock arrival at the macro's port registers. The Liberty
 views give each tree's insertion delay (its minimum and maximum clock tree
 path) and time every port arc from the clock pin. Your tree should therefore
-balance ``clk`` at the macro pin against that insertion delay, as it would for
-a flop of the same latency.
+balance ``clk`` and ``cfg_clk`` at the macro pins against those insertion
+delays, as it would for a flop of the same latency. Note that from release 2.0
+on, ``cfg_clk`` has about the insertion delay of ``clk`` (about 470 ps at SS
+and 250 ps at FF, against about 160 ps and 90 ps in release 1.1), because a
+delay chain at its root keeps the two trees level for the scan modes. The
+register port's outputs therefore come about 300 ps later after the
+``cfg_clk`` pin at SS than in release 1.1, and its inputs must be held about
+160 ps longer at FF, unless your tree takes the new insertion delay into
+account.
 
 Resets
 ======

@@ -748,7 +748,7 @@ While a domain is in reset, its ports accept nothing.
      - unaffected
    * - ``cfg_ack``
      - 0, the access waits
-     - 0, the access is dropped
+     - 0 from the first edge that samples the pin low, the access is dropped
      - unaffected
    * - ``tap_tdo``
      - unaffected
@@ -773,14 +773,23 @@ access during a reset).
 setup and hold time around it, because its synchronizer samples the pin at
 rising edges. One ``cfg_clk`` cycle driven from ``cfg_clk`` is therefore the
 shortest reset. A pulse that is not timed to ``cfg_clk`` must be longer than
-one cycle, or it can fall between two edges and be missed. The register port
-stays in reset for at least one ``cfg_clk`` cycle and then waits three more
-cycles before it passes an access to the core. The core can still
-acknowledge the access that the reset dropped until it has seen the request
-fall, which takes up to four ``clk`` cycles, and that acknowledge takes up to
-three ``cfg_clk`` edges to cross back. The wait lets it arrive and fall, so
-that it cannot be taken as the acknowledge of the next access. This holds
-for any ``clk`` period up to 2.5 ns, and the core runs at 1.111 ns.
+one cycle, or it can fall between two edges and be missed. Hold ``cfg_req``
+low while ``cfg_rst_n`` is low, which abandons the access in flight. You can
+start the next access in the first cycle after ``cfg_rst_n`` rises.
+
+Call S the first rising edge of ``cfg_clk`` at which ``cfg_rst_n`` is low. The
+register port takes no acknowledge from S on, because it acknowledges only
+while its registered copy of ``cfg_req`` is high. Its reset acts from the
+second edge after S, when the second synchronizer stage has resolved, and
+ends three edges after the pin is sampled high again. A request that you
+raise as the reset ends therefore reaches the port while it is still in
+reset. The port then waits three more cycles before it passes an access to
+the core. The core can still acknowledge the access that the reset dropped
+until it has seen the request fall, which takes up to four ``clk`` cycles,
+and that acknowledge takes up to three ``cfg_clk`` edges to cross back. The
+wait lets it arrive and fall, so that it cannot be taken as the acknowledge
+of the next access. This holds for any ``clk`` period up to 2.5 ns, and the
+core runs at 1.111 ns.
 
 ``tap_trst_n`` acts at once. Release it while ``tap_tck`` is low, at
 least 5 ns before the next rising edge. Five ``tap_tck`` cycles with
@@ -879,7 +888,7 @@ Register access during a reset
   access that you start in the first cycle after ``cfg_rst_n`` rises waits
   for the end of the port's reset and the three cycles after it, and then
   completes normally with its own read data, write and ``cfg_error``, for a
-  reset of any length.
+  reset of any length. It is performed exactly once.
 * TAP reset. Register accesses are unaffected.
 
 Status set and clear

@@ -47,6 +47,8 @@ module rob_cfg_port (
   logic        req_level;
   logic        ack_seen;
 
+  logic        ack_pulse;
+
   logic        req_seen;
   logic        ack_level;
   logic [31:0] reply_rdata;
@@ -81,9 +83,9 @@ module rob_cfg_port (
       drain_count   <= 2'(DRAIN_CYCLES);
       req_level     <= 1'b0;
       host_released <= 1'b0;
-      cfg_ack       <= 1'b0;
+      ack_pulse     <= 1'b0;
     end else begin
-      cfg_ack <= 1'b0;
+      ack_pulse <= 1'b0;
       case (state)
         DRAIN: begin
           if (drain_count != 2'd0) begin
@@ -101,7 +103,7 @@ module rob_cfg_port (
         REQUEST: begin
           if (ack_seen) begin
             req_level     <= 1'b0;
-            cfg_ack       <= 1'b1;
+            ack_pulse     <= port_req;
             host_released <= 1'b0;
             state         <= RELEASE;
           end
@@ -127,6 +129,12 @@ module rob_cfg_port (
       access_wdata <= port_wdata;
     end
   end
+
+  // Acknowledge only while the host still holds its request. The host drops
+  // cfg_req while cfg_rst_n is low, and the port's reset comes two edges
+  // after the pin is sampled low, so an acknowledge of the dropped access
+  // taken at those edges is kept off the pin.
+  assign cfg_ack = ack_pulse & port_req;
 
   // take the reply once the acknowledge is seen
   always_ff @(posedge cfg_clk) begin

@@ -1,6 +1,8 @@
 // Reset synchronizer with test bypass
 
-module rob_reset_sync (
+module rob_reset_sync #(
+  parameter bit ASSERT_EARLY = 1'b0
+) (
   input  logic clk,
   input  logic rst_in_n,
   input  logic test_mode,
@@ -9,6 +11,7 @@ module rob_reset_sync (
 
   logic synced;
   logic held;
+  logic active_n;
   logic functional;
 
   // Synchronize the reset and register it once more
@@ -20,6 +23,19 @@ module rob_reset_sync (
 
   always_ff @(posedge clk) begin
     held <= synced;
+  end
+
+  // Assert the reset from the second stage where the domain must see it one
+  // edge earlier, and release it from the last. The gate is a library cell,
+  // as the select below is.
+  if (ASSERT_EARLY) begin : early
+    AND2x2_ASAP7_75t_R u_active (
+      .Y (active_n),
+      .A (synced),
+      .B (held)
+    );
+  end else begin : late
+    assign active_n = held;
   end
 
   // Select the pin in test mode. The select is built from library cells, so
@@ -34,7 +50,7 @@ module rob_reset_sync (
     .A1 (test_mode),
     .A2 (rst_in_n),
     .B1 (functional),
-    .B2 (held)
+    .B2 (active_n)
   );
 
 endmodule

@@ -167,8 +167,12 @@ module rob_top (
     .rst_n     (core_rst_n)
   );
 
-  // synchronize the register port reset likewise
-  rob_reset_sync u_cfg_rst_sync (
+  // Synchronize the register port reset likewise. The port must stop at the
+  // second edge after cfg_rst_n is sampled low, before it can act on a request
+  // that the host raises as the reset ends.
+  rob_reset_sync #(
+    .ASSERT_EARLY (1'b1)
+  ) u_cfg_rst_sync (
     .clk       (cfg_clk),
     .rst_in_n  (cfg_rst_n),
     .test_mode (test_mode),

@@ -1,13 +1,13 @@
 # Register port tree balance
 
 # In shift and capture, clk and cfg_clk come from the tester in step and are
-# timed together, hold included. The cfg_clk tree serves about 200 registers
-# and reached them some 270 ps (SS) and 140 ps (FF) before the core's tree
-# reached its own, so hold repair put buffers on every path from the register
-# port into the core. A chain of buffers at the root of the cfg_clk tree
-# delays it to the core's mean latency at SS, and the ratio of the two corners
-# then leaves them about level at FF too. Function and BIST keep their
-# crossing bounds, which ignore clock latency.
+# timed together, hold included. The cfg_clk tree serves the register port's
+# 144 registers and reached them 305 ps (SS) and 177 ps (FF) before the
+# core's tree reached its own, so hold repair put buffers on every path from
+# the register port into the core. A chain of buffers at the root of the
+# cfg_clk tree delays it to the core's mean latency at SS, and the two stay
+# within about 15 ps at FF. Function and BIST keep their crossing bounds,
+# which ignore clock latency.
 
 source [file join [file dirname [info script]] top_clock_latency.tcl]
 
