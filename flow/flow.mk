@@ -36,10 +36,11 @@ STAGES := 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_4_floorplan_
 # Stages and the hooks that they source, so that an edited hook reruns its stage
 BANK_HOOKS := 2_1_floorplan:bank_size.tcl 2_1_floorplan:scan_swap.tcl 2_1_floorplan:bank_pins.tcl \
     2_2_floorplan_macro:bank_macros.tcl 2_4_floorplan_pdn:bank_pdn.tcl 3_2_place_iop:bank_pins.tcl \
-    3_3_place_gp:scan_stitch.tcl
+    3_3_place_gp:place_hook.tcl 3_3_place_gp:scan_stitch.tcl 3_3_place_gp:spare_cells.tcl
 TOP_HOOKS := 2_1_floorplan:top_size.tcl 2_1_floorplan:scan_swap.tcl 2_1_floorplan:top_pins.tcl \
     2_2_floorplan_macro:top_banks.tcl 2_3_floorplan_tapcell:top_keepout.tcl \
-    2_4_floorplan_pdn:top_pdn.tcl 3_2_place_iop:top_pins.tcl 3_3_place_gp:scan_stitch.tcl
+    2_4_floorplan_pdn:top_pdn.tcl 3_2_place_iop:top_pins.tcl 3_3_place_gp:place_hook.tcl \
+    3_3_place_gp:scan_stitch.tcl 3_3_place_gp:spare_cells.tcl
 
 # Remove every stage output older than its hook or the level's settings
 define drop_stale

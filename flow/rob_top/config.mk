@@ -44,13 +44,27 @@ export MAX_ROUTING_LAYER = M7
 
 # Scan
 export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
-export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/place_hook.tcl
 export SCAN_CLOCKS = clk cfg_clk
 export SCAN_ASYNC_INPUTS = rst_n cfg_rst_n
 export SCAN_CHAINS = 12
 export SCAN_PORT_OFFSET = 0
 export SCAN_LOCKUP_AT_END = 0
 export SCAN_CHAIN_FILE = $(WORK_HOME)/scan_chains.txt
+
+# Spare cells, placed with the scan stitch: a cluster of RVT cells at each node
+# of a grid over the spine. The grid is centred on the keep-out in x, so that
+# the keep-out falls between two columns of clusters.
+export SPARE_PREFIX = spare_
+export SPARE_REGION = spine
+export SPARE_PITCH_X = 42.0
+export SPARE_PITCH_Y = 39.4
+export SPARE_CENTER_X = $(KEEPOUT_X)
+export SPARE_CELLS = SDFHx1_ASAP7_75t_R:4 ICGx1_ASAP7_75t_R:1 INVx2_ASAP7_75t_R:4 BUFx2_ASAP7_75t_R:2 \
+    BUFx4_ASAP7_75t_R:1 NAND2x1_ASAP7_75t_R:3 NOR2x1_ASAP7_75t_R:3 AOI22x1_ASAP7_75t_R:2 \
+    OAI22x1_ASAP7_75t_R:2 XOR2x1_ASAP7_75t_R:1 AO22x1_ASAP7_75t_R:2
+export SPARE_TIE = TIELOx1_ASAP7_75t_R
+export SPARE_TIE_FANOUT = 8
 
 # Placement
 export PLACE_DENSITY = 0.60

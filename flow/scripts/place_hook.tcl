@@ -1,0 +1,4 @@
+# Scan stitch and spare cells after global placement
+
+source [file join [file dirname [info script]] scan_stitch.tcl]
+source [file join [file dirname [info script]] spare_cells.tcl]
