@@ -58,7 +58,8 @@ signoff:
 handoff: handoff-test handoff-views
 
 # Landing checks
-CI_STAGES ?= function-bank function-top synth-bank check-placed-bank equivalence-placed-bank early-bank synth-top early-top check-floorplan-bank
+CI_STAGES ?= function-bank function-top synth-bank check-placed-bank equivalence-placed-bank early-bank synth-top early-top \
+    check-floorplan-bank check-floorplan-bad
 
 ci:
 	scripts/stages.sh $(CI_STAGES)

@@ -129,6 +129,29 @@ check-floorplan:
 	    --lef $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
 	    --lef $(TOP_WORK)/bank/rob_bank.lef
 
+# The floorplan check must fail on the placed bank with its spare clusters
+# broken, and name each fault
+FLOORPLAN_CASE := tests/cases/floorplan_bad_spares
+FLOORPLAN_CASE_OUT := $(CURDIR)/build/cases/floorplan_bad_spares
+FLOORPLAN_CASE_FAILS := "every cluster holds" "every spare cell within" "every spare cell FIXED" \
+    "every spare input tied low"
+
+.PHONY: check-floorplan-bad
+check-floorplan-bad: place-bank
+	@mkdir -p $(FLOORPLAN_CASE_OUT)
+	$(PYTHON) $(FLOORPLAN_CASE)/plant.py $(BANK_RESULTS)/3_5_place_dp.def $(FLOORPLAN_CASE_OUT)/layout.def
+	@if $(PYTHON) scripts/check_floorplan.py --level bank \
+	    --def $(FLOORPLAN_CASE_OUT)/layout.def --config flow/rob_bank/config.mk \
+	    --limits signoff/rob_bank.limits.toml --chains $(BANK_WORK)/scan_chains.txt \
+	    $(foreach lef,$(CHECK_CELL_LEFS) $(CHECK_MACRO_LEFS),--lef $(lef)) > $(FLOORPLAN_CASE_OUT)/check.log; then \
+	  cat $(FLOORPLAN_CASE_OUT)/check.log; echo "check-floorplan-bad: FAIL, the check passed the broken clusters"; exit 1; fi
+	@grep -v "^pass" $(FLOORPLAN_CASE_OUT)/check.log
+	@for fault in $(FLOORPLAN_CASE_FAILS); do \
+	  grep -q "^FAIL  $$fault" $(FLOORPLAN_CASE_OUT)/check.log || \
+	    { echo "check-floorplan-bad: FAIL, no failure '$$fault'"; exit 1; }; \
+	done
+	@echo "check-floorplan-bad: the check failed on each planted fault, as it must"
+
 # Feed points of both levels for the sign-off IR check, written into the
 # sign-off configuration from the final layouts
 .PHONY: power-sources power-sources-check

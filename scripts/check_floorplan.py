@@ -2,18 +2,25 @@
 """Floorplan and scan check of a placed level."""
 
 import argparse
+import math
 import re
 import sys
 import tomllib
+
+# A cluster's cells lie this close to its node, in um, measured from each cell's centre
+SPARE_RADIUS = 3.0
 
 
 def read_settings(path):
     settings = {}
     with open(path) as handle:
-        for line in handle:
-            match = re.match(r"\s*export\s+(\w+)\s*\??=\s*(.*?)\s*$", line)
-            if match:
-                settings[match.group(1)] = match.group(2)
+        text = re.sub(r"\\\n", " ", handle.read())
+    for line in text.splitlines():
+        match = re.match(r"\s*export\s+(\w+)\s*\??=\s*(.*?)\s*$", line)
+        if match:
+            settings[match.group(1)] = re.sub(r"\s+", " ", match.group(2))
+    for name, value in settings.items():
+        settings[name] = re.sub(r"\$\((\w+)\)", lambda match: settings.get(match.group(1), match.group(0)), value)
     return settings
 
 
@@ -34,6 +41,51 @@ def read_lef_sizes(paths):
                 elif name and words[:2] == ["END", name]:
                     name = None
     return sizes
+
+
+def read_directions(paths):
+    directions = {}
+    for path in paths:
+        master = None
+        pin = None
+        with open(path) as handle:
+            for line in handle:
+                words = line.split()
+                if words[:1] == ["MACRO"]:
+                    master = words[1]
+                elif master and words[:1] == ["PIN"]:
+                    pin = words[1]
+                elif master and pin and words[:1] == ["DIRECTION"]:
+                    directions[(master, pin)] = words[1].rstrip(";")
+                elif words[:1] == ["END"] and len(words) > 1:
+                    if words[1] == pin:
+                        pin = None
+                    elif words[1] == master:
+                        master = None
+    return directions
+
+
+def read_nets(path):
+    with open(path) as handle:
+        text = handle.read()
+    match = re.search(r"^NETS\s+\d+\s*;(.*?)^END NETS", text, re.S | re.M)
+    if not match:
+        raise ValueError(f"no NETS section in {path}")
+    nets = {}
+    pins = {}
+    for item in re.split(r";\s*\n", match.group(1)):
+        item = item.strip()
+        if not item:
+            continue
+        head = re.match(r"-\s+(\S+)(.*?)(?:\s\+\s|$)", item, re.S)
+        if not head:
+            raise ValueError(f"unreadable net in {path}: {item[:80]}")
+        name = unescape(head.group(1))
+        connections = [(unescape(inst), unescape(pin)) for inst, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head.group(2))]
+        nets[name] = connections
+        for connection in connections:
+            pins[connection] = name
+    return nets, pins
 
 
 def sections(text):
@@ -78,9 +130,11 @@ def read_def(path, routed=False):
     die = [float(v) / units for v in re.search(
         r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text).groups()]
     rows = []
-    for match in re.finditer(r"^ROW \S+ \S+ (-?\d+) (-?\d+) \S+ DO (\d+) BY (\d+) STEP (\d+) (\d+)", text, re.M):
-        x, y, count_x, count_y, step_x, step_y = (int(v) for v in match.groups())
+    steps = []
+    for match in re.finditer(r"^ROW \S+ \S+ (-?\d+) (-?\d+) (\S+) DO (\d+) BY (\d+) STEP (\d+) (\d+)", text, re.M):
+        x, y, count_x, count_y, step_x, step_y = (int(v) for v in match.group(1, 2, 4, 5, 6, 7))
         rows.append((x / units, y / units, (x + count_x * step_x) / units))
+        steps.append((match.group(3), step_x / units))
     parts = sections(text)
 
     components = []
@@ -89,7 +143,8 @@ def read_def(path, routed=False):
         place = re.search(r"\+\s+(PLACED|FIXED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", match.group(3))
         component = {"name": unescape(match.group(1)), "master": match.group(2), "placed": bool(place)}
         if place:
-            component.update(x=int(place.group(2)) / units, y=int(place.group(3)) / units, orient=place.group(4))
+            component.update(x=int(place.group(2)) / units, y=int(place.group(3)) / units, orient=place.group(4),
+                             status=place.group(1))
         components.append(component)
 
     pins = []
@@ -106,12 +161,13 @@ def read_def(path, routed=False):
     blockages = []
     for item in parts.get("BLOCKAGES", []):
         kind = re.match(r"-\s+(LAYER\s+\S+|PLACEMENT)", item)
+        soft = bool(re.search(r"\+\s*SOFT\b", item))
         for rect in re.finditer(r"RECT\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", item):
             box = [int(v) / units for v in rect.groups()]
-            blockages.append({"kind": kind.group(1).split()[-1] if kind else "", "box": box})
+            blockages.append({"kind": kind.group(1).split()[-1] if kind else "", "box": box, "soft": soft})
     wires = read_wires(text, units) if routed else []
-    return {"die": die, "rows": rows, "components": components, "pins": pins, "blockages": blockages,
-            "wires": wires}
+    return {"die": die, "rows": rows, "row_steps": steps, "components": components, "pins": pins,
+            "blockages": blockages, "wires": wires, "path": path}
 
 
 def read_chains(path):
@@ -273,7 +329,7 @@ def check_top(checker, layout, settings, sizes, routed=False):
     size = float(settings["KEEPOUT_SIZE"])
     center_x = x1 + width * float(settings["KEEPOUT_X"])
     center_y = y1 + height * float(settings["KEEPOUT_Y"])
-    placement = [b["box"] for b in layout["blockages"] if b["kind"] == "PLACEMENT"]
+    placement = [b["box"] for b in layout["blockages"] if b["kind"] == "PLACEMENT" and not b["soft"]]
     keepouts = [b for b in placement if abs(b[2] - b[0] - size) < 0.1 and abs(b[3] - b[1] - size) < 0.1
                 and abs((b[0] + b[2]) / 2 - center_x) < 0.5 and abs((b[1] + b[3]) / 2 - center_y) < 0.5]
     checker.check(len(keepouts) == 1, f"{size:g} um keep-out centred at ({center_x:.1f}, {center_y:.1f}) um")
@@ -332,6 +388,176 @@ def check_top(checker, layout, settings, sizes, routed=False):
         checker.check(spine > size, f"spine of {spine:.2f} um between the rows holds the keep-out")
 
 
+def spare_mix(settings):
+    mix = {}
+    for item in settings["SPARE_CELLS"].split():
+        master, _, count = item.partition(":")
+        mix[master] = int(count)
+    return mix
+
+
+def spare_nodes(low, high, center, pitch):
+    first = math.ceil((low - center) / pitch - 0.5)
+    nodes = []
+    k = first
+    while center + (k + 0.5) * pitch < high:
+        node = center + (k + 0.5) * pitch
+        if node > low:
+            nodes.append(node)
+        k += 1
+    return nodes
+
+
+def spare_region(layout, settings, sizes):
+    """Box of the spare region and the grid nodes in it, as the placement script lays them."""
+    rows = layout["rows"]
+    core = (min(r[0] for r in rows), min(r[1] for r in rows), max(r[2] for r in rows), max(r[1] for r in rows) + 0.27)
+    blocks = [box_of(c, sizes) for c in layout["components"]
+              if c["placed"] and sizes[c["master"]]["class"].startswith("BLOCK")]
+    x1, y1, x2, y2 = core
+    middle = (core[1] + core[3]) / 2
+    region = settings["SPARE_REGION"]
+    for box in blocks:
+        if region == "logic":
+            y2 = min(y2, box[1])
+        elif region == "spine" and box[1] > middle:
+            y2 = min(y2, box[1])
+        elif region == "spine":
+            y1 = max(y1, box[3])
+        else:
+            raise ValueError(f"unknown spare region {region}")
+    center_x = (x1 + x2) / 2
+    if "SPARE_CENTER_X" in settings:
+        center_x = float(settings["SPARE_CENTER_X"]) * (layout["die"][2] - layout["die"][0])
+    nodes_x = spare_nodes(x1, x2, center_x, float(settings["SPARE_PITCH_X"]))
+    nodes_y = spare_nodes(y1, y2, (y1 + y2) / 2, float(settings["SPARE_PITCH_Y"]))
+    return (x1, y1, x2, y2), nodes_x, nodes_y
+
+
+def spare_cells(layout, settings):
+    prefix = settings["SPARE_PREFIX"]
+    return [c for c in layout["components"] if c["name"].startswith(prefix)]
+
+
+def check_spares(checker, layout, settings, sizes, directions, connections):
+    """Spare clusters: count, cell mix, grid, region, placement status and tied inputs."""
+    prefix = settings["SPARE_PREFIX"]
+    mix = spare_mix(settings)
+    tie = settings["SPARE_TIE"]
+    fanout = int(settings["SPARE_TIE_FANOUT"])
+    nets, pins = connections
+    spares = spare_cells(layout, settings)
+    region, nodes_x, nodes_y = spare_region(layout, settings, sizes)
+
+    # One cluster at each node, each with the planned mix
+    inputs = sum(count * sum(1 for (master, _), way in directions.items() if master == name and way == "INPUT")
+                 for name, count in mix.items())
+    ties = -(-inputs // fanout)
+    clusters = {}
+    for cell in spares:
+        match = re.match(re.escape(prefix) + r"x(\d+)_y(\d+)_", cell["name"])
+        if not match:
+            raise ValueError(f"spare cell {cell['name']} names no cluster")
+        clusters.setdefault((int(match.group(1)), int(match.group(2))), []).append(cell)
+    expected = {(i, j) for i in range(len(nodes_x)) for j in range(len(nodes_y))}
+    checker.check(expected and set(clusters) == expected,
+                  f"{len(clusters)} spare clusters on the {len(nodes_x)} x {len(nodes_y)} grid of the "
+                  f"{settings['SPARE_REGION']} region ({len(expected - set(clusters))} nodes without one, "
+                  f"{len(set(clusters) - expected)} clusters off the grid)")
+    counts = {}
+    for cell in spares:
+        counts[cell["master"]] = counts.get(cell["master"], 0) + 1
+    if counts:
+        print("info  spare cells: " + ", ".join(f"{count} {master}" for master, count in sorted(counts.items())))
+    wrong_mix = []
+    for key, cells in sorted(clusters.items()):
+        found = {}
+        for cell in cells:
+            found[cell["master"]] = found.get(cell["master"], 0) + 1
+        if found != dict(mix, **{tie: ties}):
+            wrong_mix.append(f"x{key[0]}_y{key[1]}")
+    checker.check(not wrong_mix, f"every cluster holds {sum(mix.values())} cells of the planned mix and {ties} "
+                                 f"{tie} ({len(wrong_mix)} do not, such as {wrong_mix[:3]})")
+
+    # Each cluster at its node, and every cell inside the region, clear of blocks and blockages
+    radius = SPARE_RADIUS
+    far = []
+    for (i, j), cells in clusters.items():
+        if i >= len(nodes_x) or j >= len(nodes_y):
+            continue
+        for cell in cells:
+            box = box_of(cell, sizes)
+            distance = abs((box[0] + box[2]) / 2 - nodes_x[i]) + abs((box[1] + box[3]) / 2 - nodes_y[j])
+            if distance > radius:
+                far.append(cell["name"])
+    checker.check(not far, f"every spare cell within {radius:g} um of its node ({len(far)} farther, such as {far[:3]})")
+    outside = [c["name"] for c in spares if c["placed"] and not (
+        region[0] <= box_of(c, sizes)[0] and box_of(c, sizes)[2] <= region[2]
+        and region[1] <= box_of(c, sizes)[1] and box_of(c, sizes)[3] <= region[3])]
+    where = {"logic": "logic area below the macros", "spine": "spine, out of the channels"}
+    checker.check(not outside, f"every spare cell inside the {where.get(settings['SPARE_REGION'])} "
+                               f"({len(outside)} outside, such as {outside[:3]})")
+    blocks = [box_of(c, sizes) for c in layout["components"]
+              if c["placed"] and sizes[c["master"]]["class"].startswith("BLOCK")]
+    blocked = [b["box"] for b in layout["blockages"] if b["kind"] == "PLACEMENT"]
+    if "KEEPOUT_HALO" in settings:
+        halo = float(settings["KEEPOUT_HALO"])
+        size = float(settings["KEEPOUT_SIZE"])
+        blocked += [[b["box"][0] - halo, b["box"][1] - halo, b["box"][2] + halo, b["box"][3] + halo]
+                    for b in layout["blockages"] if b["kind"] == "PLACEMENT" and not b["soft"]
+                    and abs(b["box"][2] - b["box"][0] - size) < 0.1 and abs(b["box"][3] - b["box"][1] - size) < 0.1]
+    inside = [c["name"] for c in spares if c["placed"]
+              and any(overlaps(box_of(c, sizes), box) for box in blocks + blocked)]
+    checker.check(not inside, f"no spare cell over a macro, a bank or a placement blockage such as the "
+                              f"keep-out and its halo ({len(inside)} found, such as {inside[:3]})")
+
+    # Fixed, on a site of a row of matching orientation
+    loose = [c["name"] for c in spares if c.get("status") != "FIXED"]
+    checker.check(not loose, f"every spare cell FIXED ({len(loose)} not, such as {loose[:3]})")
+    off_site = []
+    for cell in spares:
+        if not cell["placed"]:
+            continue
+        fits = False
+        for (left, bottom, right), (orient, step) in zip(layout["rows"], layout["row_steps"]):
+            offset = (cell["x"] - left) / step
+            if (abs(cell["y"] - bottom) < 1e-6 and left - 1e-6 <= cell["x"] < right
+                    and abs(offset - round(offset)) < 1e-3 and orient == cell["orient"]):
+                fits = True
+                break
+        if not fits:
+            off_site.append(cell["name"])
+    checker.check(not off_site, f"every spare cell on a site of a row of its orientation "
+                                f"({len(off_site)} not, such as {off_site[:3]})")
+
+    # Inputs tied low through the cluster's own tie cells, outputs open
+    masters = {c["name"]: c["master"] for c in layout["components"]}
+    untied = []
+    driven = []
+    crowded = []
+    for cell in spares:
+        cluster = re.match(re.escape(prefix) + r"x\d+_y\d+_", cell["name"]).group(0)
+        for (master, pin), way in directions.items():
+            if master != cell["master"]:
+                continue
+            net = pins.get((cell["name"], pin))
+            if way == "OUTPUT" and net is not None and len(nets[net]) > 1 and master != tie:
+                driven.append(f"{cell['name']}/{pin}")
+            if way != "INPUT":
+                continue
+            drivers = [(inst, other) for inst, other in nets.get(net, [])
+                       if inst != "PIN" and directions.get((masters.get(inst), other)) == "OUTPUT"]
+            if net is None or len(drivers) != 1 or masters[drivers[0][0]] != tie \
+                    or not drivers[0][0].startswith(cluster):
+                untied.append(f"{cell['name']}/{pin}")
+            elif len(nets[net]) - 1 > fanout:
+                crowded.append(net)
+    checker.check(not untied, f"every spare input tied low by a {tie} of its cluster "
+                              f"({len(untied)} not, such as {untied[:3]})")
+    checker.check(not crowded, f"at most {fanout} inputs on a tie cell ({len(set(crowded))} nets with more)")
+    checker.check(not driven, f"every spare output open ({len(driven)} connected, such as {driven[:3]})")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--level", choices=("bank", "top"), required=True)
@@ -357,6 +583,7 @@ def main():
             check_bank(checker, layout, settings, sizes, args.routed)
         else:
             check_top(checker, layout, settings, sizes, args.routed)
+        check_spares(checker, layout, settings, sizes, read_directions(args.lef), read_nets(args.def_file))
     except (OSError, KeyError, ValueError, AttributeError, IndexError, tomllib.TOMLDecodeError) as error:
         print(f"FAIL  check could not run: {error!r}")
         return 1
