@@ -32,13 +32,15 @@ TOP_LAYOUT_DEF := $(if $(filter routed,$(TOP_STAGE)),$(TOP_RESULTS)/6_final.def,
 
 own-checks: layout-figures flat-timing ir-drop
 
-# SLVT share, hold buffers, chains and utilization, and the floorplan targets on the routed DEFs
+# SLVT share, hold buffers, chains, utilization and spare cells, and the floorplan
+# targets on the routed DEFs
 layout-figures:
 	$(PYTHON) scripts/layout_figures.py \
 	    --bank-def $(BANK_RESULTS)/6_final.def --top-def $(TOP_LAYOUT_DEF) $(if $(filter routed,$(TOP_STAGE)),--top-routed) \
 	    --bank-config flow/rob_bank/config.mk --top-config flow/rob_top/config.mk \
 	    --bank-limits signoff/rob_bank.limits.toml --top-limits signoff/rob_top.limits.toml \
 	    --bank-chains $(BANK_WORK)/scan_chains.txt --top-chains $(TOP_WORK)/scan_chains.txt \
+	    --bank-placed-def $(BANK_RESULTS)/3_5_place_dp.def --top-placed-def $(TOP_RESULTS)/3_5_place_dp.def \
 	    $(foreach lef,$(CHECK_CELL_LEFS) $(CHECK_MACRO_LEFS) $(CHECK_BANK_LEF),--lef $(lef))
 
 # Flat timing of the top over the eight banks, every mode at SS and FF
