@@ -8,7 +8,7 @@ import sys
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
-from scan_chains import CELL_SUFFIX, Netlist, cell_outputs, describe  # noqa: E402
+from scan_chains import CELL_SUFFIX, Netlist, cell_outputs, clock_tied, describe  # noqa: E402
 
 BANKS = 8
 BANK_OFFSET = 12
@@ -293,11 +293,15 @@ def trace(args):
             if stitched != [cell[0] for cell in cells]:
                 print(f"chain-defs: NOTE chain {port} differs from the stitch's order in {args.stitched}")
 
-    # Find scan flops that no chain holds
-    loose = sorted(instance for instance, (cell, _) in netlist.instances.items()
-                   if base_cell(cell).startswith("SDF") and instance not in on_chain)
+    # Find scan flops that no chain holds, but for those with a tied clock
+    unstitched = sorted(instance for instance, (cell, _) in netlist.instances.items()
+                        if base_cell(cell).startswith("SDF") and instance not in on_chain)
+    tied = [instance for instance in unstitched if clock_tied(netlist, instance)]
+    loose = [instance for instance in unstitched if instance not in tied]
     if loose:
         problems.append(f"{len(loose)} scan flops on no chain, such as {loose[0]}")
+    if tied:
+        print(f"chain-defs: {len(tied)} scan flops with a tied clock, such as spare flops, on no chain")
     for length in lengths:
         if length > LENGTH_LIMIT:
             problems.append(f"a chain of {length} flops is longer than {LENGTH_LIMIT}")

@@ -229,6 +229,15 @@ class Netlist:
         return ("loop", net), inversions, cells
 
 
+# Tell a flop whose clock pin is tied to a constant, such as a spare flop,
+# which cannot shift and so stands on no chain
+def clock_tied(netlist, instance):
+    source, _, _ = netlist.trace(netlist.pin_net(instance, "CLK"))
+    if source is None or source[0] not in ("constant", "pin"):
+        return False
+    return source[0] == "constant" or CELL_SUFFIX.sub("", netlist.instances[source[1]][0]).startswith("TIE")
+
+
 # Read the output pins of every cell model
 def cell_outputs(model_dir, extra):
     outputs = {}
@@ -319,10 +328,14 @@ def main():
         levels.append(("bank", bank_chains, bank))
     for name, level_chains, level_netlist in levels:
         stitched = {element["instance"] for chain in level_chains.values() for element in chain["elements"]}
-        loose = [instance for instance, (cell, _) in level_netlist.instances.items()
-                 if cell.startswith("SDFH") and instance not in stitched]
+        unstitched = [instance for instance, (cell, _) in level_netlist.instances.items()
+                      if cell.startswith("SDFH") and instance not in stitched]
+        tied = [instance for instance in unstitched if clock_tied(level_netlist, instance)]
+        loose = [instance for instance in unstitched if instance not in tied]
         if loose:
             problem(f"{name}: {len(loose)} scan flops on no chain, such as {loose[0]}")
+        if tied:
+            print(f"scan-chains: {name}: {len(tied)} scan flops with a tied clock, such as spare flops, on no chain")
         others = [instance for instance, (cell, _) in level_netlist.instances.items()
                   if re.match(r"(DFF|DHL|DLL)", cell) and instance not in stitched]
         units = sorted({re.split(r"[.\[]", instance)[0] for instance in others})
