@@ -12,6 +12,7 @@ PICTURE_LEFS := $(PICTURE_LEF_DIR)/asap7_tech_1x_201209.lef \
     $(PICTURE_LEF_DIR)/fakeregfile_64x64.lef $(PICTURE_LEF_DIR)/fakeregfile_32x46.lef
 PICTURE_BANK_LEF ?= $(TOP_WORK)/bank/rob_bank.lef
 PICTURE_CASE := tests/cases/layout_picture_bad
+SPARE_PREFIX ?= spare_
 
 # A level counts as routed once its final DEF is newer than its placement
 picture_def = $(shell test $(1)/6_final.def -nt $(1)/3_5_place_dp.def && echo $(1)/6_final.def || echo $(1)/3_5_place_dp.def)
@@ -25,7 +26,7 @@ pictures: pictures-bank pictures-top
 
 pictures-bank:
 	$(PYTHON) scripts/layout_picture.py --def $(BANK_PICTURE_DEF) $(foreach lef,$(PICTURE_LEFS),--lef $(lef)) \
-	    --title "rob_bank, $(call picture_stage,$(BANK_PICTURE_DEF))" --width 900 \
+	    --title "rob_bank, $(call picture_stage,$(BANK_PICTURE_DEF))" --width 900 --spares $(SPARE_PREFIX) \
 	    --out $(PICTURES)/rob_bank_layout.png
 
 # The banks are drawn from the bank's own DEF, inside the outline of its abstract
@@ -33,7 +34,7 @@ pictures-top:
 	$(PYTHON) scripts/layout_picture.py --def $(TOP_PICTURE_DEF) \
 	    $(foreach lef,$(PICTURE_LEFS) $(PICTURE_BANK_LEF),--lef $(lef)) --inner rob_bank=$(BANK_PICTURE_DEF) \
 	    --title "rob_top, $(call picture_stage,$(TOP_PICTURE_DEF))" --keepout-label "sensor keep-out" --spine \
-	    --width 1100 --out $(PICTURES)/rob_top_layout.png
+	    --spares $(SPARE_PREFIX) --width 1100 --out $(PICTURES)/rob_top_layout.png
 
 # Copy the pictures into the documents
 pictures-docs: pictures

@@ -37,6 +37,7 @@ SPINE_COLOR = 0x9a7d0a
 DIE_COLOR = 0x404040
 TEXT_COLOR = 0x1a1a1a
 MARK_COLOR = 0x1f4fd8
+SPARE_COLOR = 0xc2185b
 
 
 # Advances of the stroke font in text heights, measured from its rendering
@@ -417,6 +418,16 @@ def spine_of(level):
     return db.Box(level.die.left, bottom, level.die.right, top)
 
 
+def spare_clusters(cell_boxes, prefix):
+    """Bounding box of each cluster of spare cells, by the cluster part of their names."""
+    clusters = {}
+    for name, box in cell_boxes.items():
+        match = re.match(re.escape(prefix) + r"(x\d+_y\d+)_", name)
+        if match:
+            clusters[match.group(1)] = clusters.get(match.group(1), db.Box()) + box
+    return clusters
+
+
 def read_inner(item, level, lefs):
     master, _, path = item.partition("=")
     cells = [block[1] for block in level.blocks if block[1].name == master]
@@ -436,7 +447,7 @@ def draw(level, inner, args):
     small = 12
     margin = 20
     tick_length = 14
-    legend_rows = 4 if args.mark else 3
+    legend_rows = 3 + bool(args.mark) + bool(args.spares)
 
     # Size the picture from the die and the text around it
     scale = (args.width - 2 * (margin + tick_length)) / (die.width() * dbu)
@@ -470,6 +481,25 @@ def draw(level, inner, args):
             canvas.add(marked, box.enlarged(px(1), px(1)))
         legend.append(("box", f"{args.mark_label} ({len(names)})", MARK_COLOR, MARK_COLOR))
         say(f"marked {len(names)} cells of {args.mark}")
+
+    # Frame each spare-cell cluster, those inside the hardened blocks too
+    if args.spares:
+        clusters = spare_clusters(level.cell_boxes, args.spares)
+        inner_count = 0
+        for name, master, trans, box in level.blocks:
+            if master.name in inner:
+                inside = spare_clusters(inner[master.name].cell_boxes, args.spares)
+                inner_count += len(inside)
+                clusters.update({f"{name}/{key}": cluster.transformed(trans) for key, cluster in inside.items()})
+        if not clusters:
+            raise PictureError(f"no cell named {args.spares}* in {level.path} or its blocks")
+        spare = canvas.style("keepout", frame=SPARE_COLOR, width=3)
+        for cluster in clusters.values():
+            canvas.add(spare, cluster.enlarged(px(3), px(3)))
+        own = len(clusters) - inner_count
+        text = f"spare-cell cluster ({own}" + (f", {inner_count} in the blocks)" if inner_count else ")")
+        legend.append(("frame", text, None, SPARE_COLOR))
+        say(f"framed {own} spare-cell clusters of {level.top.name} and {inner_count} in its blocks")
 
     # Mark the spine between the rows of blocks
     if args.spine:
@@ -613,7 +643,8 @@ def draw_legend(canvas, legend, die, top, pitch, most):
             canvas.add(canvas.style("pins", fill=fill, frame=fill, width=0),
                        db.Box(box.left + swatch // 3, box.bottom, box.right - swatch // 3, box.top))
         elif kind == "frame":
-            canvas.add(canvas.style("blocks", frame=outline, width=3), box)
+            depth = "keepout" if outline == SPARE_COLOR else "blocks"
+            canvas.add(canvas.style(depth, frame=outline, width=3), box)
         elif kind == "hatch":
             canvas.add(canvas.style("keepout", fill=fill, frame=outline, pattern=5, width=2), box)
         else:
@@ -635,6 +666,7 @@ def main():
     parser.add_argument("--spine", action="store_true", help="mark the band between two rows of blocks")
     parser.add_argument("--mark", help="a file of cell names, one a line, to mark")
     parser.add_argument("--mark-label", default="marked cells")
+    parser.add_argument("--spares", metavar="PREFIX", help="frame the clusters of cells named PREFIXxI_yJ_*")
     parser.add_argument("--width", type=int, default=1000)
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
