@@ -646,6 +646,165 @@ Its two lanes have about 2,000 tracks on M4 and M6 alone, which are about half
 used there before M2 is counted. Top signals use M1 to M7, and M8 and M9 carry
 power.
 
+Spare cells
+===========
+
+Both levels carry spare cells, so that the next change of the block can be
+made in metal alone. They stand in clusters at the nodes of a regular grid,
+are placed in layout after the scan stitch, and are not part of the
+synthesized netlist.
+
+Cluster
+-------
+
+Every cluster holds the same ASAP7 RVT cells.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 10 12 54
+
+   * - Cell
+     - Count
+     - Inputs
+     - Use
+   * - ``SDFHx1``
+     - 4
+     - 4
+     - Register, with its scan input
+   * - ``ICGx1``
+     - 1
+     - 3
+     - Clock gate for new registers
+   * - ``INVx2``
+     - 4
+     - 1
+     - Inversion, and the select of a multiplexer
+   * - ``BUFx2``, ``BUFx4``
+     - 2, 1
+     - 1
+     - Buffering, ``BUFx4`` for a long new wire
+   * - ``NAND2x1``, ``NOR2x1``
+     - 3, 3
+     - 2
+     - Gating and decoding
+   * - ``AOI22x1``, ``OAI22x1``
+     - 2, 2
+     - 4
+     - Compound gates
+   * - ``XOR2x1``
+     - 1
+     - 2
+     - Compare and parity
+   * - ``AO22x1``
+     - 2
+     - 4
+     - A 2:1 multiplexer together with an inverter, because the kit has no
+       MUX2 cell
+   * - ``TIELOx1``
+     - 8
+     - 0
+     - Holds the cluster's 64 inputs low, at most 8 on each
+
+A cluster thus has four flops, twenty gates and a clock gate, with its tie
+cells 33 cells and 4.10 um2.
+
+Reach and grid
+--------------
+
+A metal-only change routes new wire from the logic that it changes to a spare
+cell and back. The reach is set as the wire that an x1 spare gate drives in
+5% of the 1,111 ps cycle at SS. With the platform's wire estimate of 32.3 ohm
+and 0.173 fF per um and a drive of about 6.4 kohm (``NAND2x1`` rising at SS),
+L um of wire take 1.107 L + 0.0028 L\ :sup:`2` ps, which is 55 ps at
+L = 45 um. Every row of a level's spare region must therefore lie within
+45 um of a cluster, counted along x and y. The farthest point of a grid cell
+lies (px + py) / 2 from its node, so each level keeps (px + py) / 2 at or
+below 45 um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 18 13 13 9 9
+
+   * - Level
+     - Region
+     - Grid
+     - Pitch (um)
+     - Farthest point (um)
+     - Clusters
+     - Cells
+   * - bank
+     - Logic area from the pin edge to the macros, 91.21 by 54.66 um
+     - 2 by 2, centred on the area
+     - 45.6 by 27.3
+     - 36.5
+     - 4
+     - 132
+   * - top
+     - Spine between the bank rows, 405.11 by 81.00 um
+     - 10 by 2, centred on the keep-out in x
+     - 42.0 by 39.4
+     - 40.7
+     - 20
+     - 660
+
+In the bank, two columns and two rows of clusters cover the logic area (y =
+0.54 to 55.20 um). One row of three would reach 42.5 um, and would leave the
+rows in the channels between the macros farther still. Those rows lie outside
+the region, up to 28 um above it, and beyond the reach of a cluster. A change
+there drives its new wire from a ``BUFx4`` of the cluster.
+
+At the top, the spine's rows run from y = 90.99 to 169.83 um, and two rows of
+clusters 39.4 um apart leave 19.7 um in y to every spine row. That leaves
+2 x 45 - 39.4 = 50.6 um for the pitch in x. The columns are centred on the
+keep-out (x = 166.88 um), so that it falls between two of them, which stand
+5.5 um clear of its 3 um halo. A pitch of 42 um then puts the end columns
+13.8 and 13.3 um inside the ends of the spine, where a pitch of 45 um would
+leave the east end 42 um beyond the last column. The register port is placed
+at the mouth of the central channel (x = 189 to 218 um). The clusters at x =
+187.9 and 229.9 um, y = 150.1 um hold ``u_csr`` within 28 um and 160 of the
+177 ``u_cfg_port`` cells within 45 um. The other 17 stand in the channel,
+near their pins on the north edge, up to 97 um from a cluster. The response
+merge ``u_rsp_merge`` lies along the west half of the spine, within 35 um of
+a cluster.
+
+No spare cell stands over a macro or a bank, in a channel between banks, in
+the keep-out or its halo, or on any placement blockage, hard or soft. Every
+cell sits on a site of a row of its own orientation.
+
+Use in a change
+---------------
+
+Every input of a spare cell is tied low through a ``TIELOx1`` of its
+cluster, and every output is left open. A change cuts an input from its tie
+net and connects it to the new logic, and connects the output to its load,
+in metal alone.
+
+A spare flop has its ``CLK``, ``D``, ``SE`` and ``SI`` pins tied low, so it is
+no sink of any clock tree. A flop that a change uses takes its clock from the
+nearest leaf net of its clock's tree and its ``D`` from the change. Its ``SE``
+either stays tied low, so that it captures ``D`` in func, bist, shift and
+capture alike, or goes to the level's ``scan_en`` net with ``SI`` on the
+element before it, where the change stitches it into a chain. A spare clock
+gate takes its ``CLK`` from a leaf net in the same way and its ``SE`` from
+``scan_en``, so that its registers shift.
+
+Spare flops do not join the scan chains. An unclocked flop cannot shift, so a
+chain through one would stop there. A change that uses a spare flop may
+stitch it into the nearest chain in metal, and the chain definitions and
+patterns are then written again. The chain lengths of section Scan count no
+spare flop.
+
+Every spare cell is placed FIXED and marked dont_touch, which keeps it out of
+timing repair and sizing and keeps it through every later stage (clock tree,
+repair at global route, the ECO and fill) in master, place and connections.
+The spare flops have their clock pins tied, so the tree builder does not meet
+them.
+
+Spare cells count in utilization. The bank's 16.4 um2 of spare cells add 0.2
+points to its routed utilization. The outlines and the die-area goals of
+section Floorplan stay, and the synthesized netlists and the cell counts of
+section Sizing do not change.
+
 Clocking
 ========
 
