@@ -624,6 +624,63 @@ Hand-off contents
 ``make handoff`` runs both hand-off targets, ``handoff-views`` and
 ``handoff-test``, on the layouts that ``make gds`` has built.
 
+Spare cells and metal-only changes
+==================================
+
+Both levels carry clusters of spare cells, so that a later change of the
+logic can be made in metal alone. Each bank holds 4 clusters and the top 20,
+each with four ``SDFHx1`` flops, twenty gates, an ``ICGx1`` clock gate and
+eight ``TIELOx1`` tie cells, on the grids that the Raven-ROB specification
+gives in section Spare cells. They lie inside the macro, so its outline, pins
+and views are the same with them.
+
+Every spare cell is named ``spare_xI_yJ_KIND_N``, where ``xI_yJ`` is the
+cluster's column and row counted from the south-west, and each tie net
+``spare_xI_yJ_tieN``. In a flat view the banks' cells carry the bank's name
+in front (``u_bank3/spare_x1_y0_nand2x1_0``). Match the prefix from the start
+of the name, for example ``get_cells spare_x*`` in the timing analyzer or
+``string match spare_x*`` on each instance of the database, because the
+request steering has a register of its own named ``spare_id``. A spare cell
+is free while every input is still on a tie net of its cluster.
+
+To make a change in metal on the final database of a level:
+
+#. Find the cluster nearest the logic that changes, and free cells of the
+   kinds that the new logic needs.
+#. Clear dont_touch on the cells that you use and on their tie nets, since
+   the database refuses a new connection to a dont_touch cell or net.
+#. Cut each input that you use from its tie net and connect it to its new
+   driver, and connect each output to its loads.
+#. Connect the ``CLK`` pin of a spare flop or clock gate to the nearest leaf
+   net of its clock's tree, a net driven by a clock buffer near the cluster.
+   Leave the flop's ``SE`` and ``SI`` tied low, and it captures ``D`` in every
+   mode. Where you want it on a chain, connect ``SE`` to the level's
+   ``scan_en`` net and ``SI`` to the element before it in the nearest chain,
+   and the element after it to its ``QN``. A clock gate's ``SE`` goes to
+   ``scan_en`` in every case.
+#. Set dont_touch again on the cells that you used.
+#. Route the touched nets alone: ``global_route -start_incremental``,
+   ``odb::dbWire_destroy`` on the wire of each net whose pins changed,
+   ``global_route -end_incremental`` and ``detailed_route``, then fill and the
+   level's final report.
+
+No cell moves or changes its master, so the placement, the outline and the
+pins stay as they were. Then rerun, on the changed level:
+
+- the equivalence check of the new netlist against the changed RTL,
+- ``make scan-shift`` and ``make handoff-test``, which write the chain
+  definitions and patterns again when a spare flop joined a chain,
+- the views of the changed level (``make views-bank`` after a bank change)
+  and ``make handoff-views``. Note that ``make place-top`` builds the top
+  again from its floorplan when a bank view changes, which a change in metal
+  must avoid, so time the top's database with the new views instead,
+- ``make layout-figures`` and ``make flat-timing``,
+- the whole sign-off run of the level, and of the top after a bank change.
+
+The spare checks of ``make check-floorplan`` and ``make layout-figures`` hold
+an untouched layout, so after a change they fail on the cells that you used,
+naming each of them. Record that list with the change.
+
 Release 1.1
 ===========
 
