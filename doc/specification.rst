@@ -771,6 +771,12 @@ No spare cell stands over a macro or a bank, in a channel between banks, in
 the keep-out or its halo, or on any placement blockage, hard or soft. Every
 cell sits on a site of a row of its own orientation.
 
+.. figure:: images/rob_top_layout.png
+   :width: 100%
+
+   The routed top with its 20 clusters along the spine and the 4 clusters of
+   each bank framed (``make pictures``).
+
 Use in a change
 ---------------
 
