@@ -401,3 +401,23 @@ give.
      - 0
      - SIGNOFF PASS, 31 checks, frozen 7 of 7, goals 8 of 8, IR 1.395%, 108,815 um2
      - signoff_runs.rst, eco1.rst
+   * - spare clusters, 2 x 2 grid
+     - bank
+     - detailed route and ECO
+     - +74.5
+     - 0
+     - +14.1
+     - 0
+     - 0
+     - 132 spare cells, 16.4 um2; 53.86% (53.78% in the same build without spares)
+     - spare_cells.rst
+   * - spare clusters, 10 x 2 grid centred on the keep-out
+     - top
+     - detailed route and ECO
+     - +21.5
+     - 0
+     - +15.8
+     - 0
+     - 0
+     - 660 spare cells, 81.9 um2; +59.5 ps setup in the same build without spares
+     - spare_cells.rst
