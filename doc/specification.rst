@@ -705,8 +705,8 @@ Every cluster holds the same ASAP7 RVT cells.
      - 0
      - Holds the cluster's 64 inputs low, at most 8 on each
 
-A cluster thus has four flops, twenty gates and a clock gate, with its tie
-cells 33 cells and 4.10 um2.
+A cluster thus holds four flops, twenty gates and a clock gate, which come to
+33 cells and 4.10 um2 with the tie cells.
 
 Reach and grid
 --------------
@@ -729,7 +729,7 @@ below 45 um.
      - Region
      - Grid
      - Pitch (um)
-     - Farthest point (um)
+     - Farthest row site (um)
      - Clusters
      - Cells
    * - bank
