@@ -653,11 +653,10 @@ To make a change in metal on the final database of a level:
    driver, and connect each output to its loads.
 #. Connect the ``CLK`` pin of a spare flop or clock gate to the nearest leaf
    net of its clock's tree, a net driven by a clock buffer near the cluster.
-   Leave the flop's ``SE`` and ``SI`` tied low, and it captures ``D`` in every
-   mode. Where you want it on a chain, connect ``SE`` to the level's
-   ``scan_en`` net and ``SI`` to the element before it in the nearest chain,
-   and the element after it to its ``QN``. A clock gate's ``SE`` goes to
-   ``scan_en`` in every case.
+   Stitch every flop that you clock into the nearest chain: connect ``SE`` to
+   the level's ``scan_en`` net, ``SI`` to the element before it in the chain,
+   and the element after it to its ``QN``. The chain checks refuse a clocked
+   scan flop that is on no chain. A clock gate's ``SE`` goes to ``scan_en``.
 #. Set dont_touch again on the cells that you used.
 #. Route the touched nets alone: ``global_route -start_incremental``,
    ``odb::dbWire_destroy`` on the wire of each net whose pins changed,
@@ -669,7 +668,7 @@ pins stay as they were. Then rerun, on the changed level:
 
 - the equivalence check of the new netlist against the changed RTL,
 - ``make scan-shift`` and ``make handoff-test``, which write the chain
-  definitions and patterns again when a spare flop joined a chain,
+  definitions and patterns again,
 - the views of the changed level (``make views-bank`` after a bank change)
   and ``make handoff-views``. Note that ``make place-top`` builds the top
   again from its floorplan when a bank view changes, which a change in metal

@@ -787,18 +787,18 @@ in metal alone.
 
 A spare flop has its ``CLK``, ``D``, ``SE`` and ``SI`` pins tied low, so it is
 no sink of any clock tree. A flop that a change uses takes its clock from the
-nearest leaf net of its clock's tree and its ``D`` from the change. Its ``SE``
-either stays tied low, so that it captures ``D`` in func, bist, shift and
-capture alike, or goes to the level's ``scan_en`` net with ``SI`` on the
-element before it, where the change stitches it into a chain. A spare clock
-gate takes its ``CLK`` from a leaf net in the same way and its ``SE`` from
-``scan_en``, so that its registers shift.
+nearest leaf net of its clock's tree and its ``D`` from the change, and it
+joins the nearest chain: its ``SE`` goes to the level's ``scan_en`` net, its
+``SI`` to the element before it in the chain, and its ``QN`` to the element
+after it. Every clocked flop of the clk and cfg_clk domains is on a chain, as
+for the function's own flops, so the chain checks and the patterns keep
+holding. A spare clock gate takes its ``CLK`` from a leaf net in the same way
+and its ``SE`` from ``scan_en``, so that its registers shift.
 
-Spare flops do not join the scan chains. An unclocked flop cannot shift, so a
-chain through one would stop there. A change that uses a spare flop may
-stitch it into the nearest chain in metal, and the chain definitions and
-patterns are then written again. The chain lengths of section Scan count no
-spare flop.
+Unused spare flops do not join the scan chains. An unclocked flop cannot
+shift, so a chain through one would stop there. The chain definitions and
+patterns are written again after a change that stitches a spare flop in. The
+chain lengths of section Scan count no spare flop.
 
 Every spare cell is placed FIXED and marked dont_touch, which keeps it out of
 timing repair and sizing and keeps it through every later stage (clock tree,
