@@ -112,10 +112,36 @@ handoff_each = status=0; running=0; pids=""; \
     for pid in $$pids; do wait $$pid || status=1; done; \
     exit $$status
 
-.PHONY: handoff-views handoff-views-bank handoff-views-top handoff-readback handoff-views-bad
+.PHONY: handoff-views handoff-views-bank handoff-views-top handoff-readback handoff-views-bad \
+    handoff-lef-release handoff-lef-release-bad
 
 handoff-views: handoff-views-bank handoff-views-top
 	$(MAKE) --no-print-directory -f $(CURDIR)/flow/handoff_views.mk handoff-readback
+	$(MAKE) --no-print-directory -f $(CURDIR)/flow/handoff_views.mk handoff-lef-release
+
+# Hold each level's abstract to release 1.1's, so that the chip's floorplan
+# does not change. Every difference must be named, with its reason, in the
+# level's list, and every named difference must be seen.
+HANDOFF_LEF_RELEASE := $(CURDIR)/tests/cases/release_1_1_abstracts
+
+handoff-lef-release:
+	@for level in rob_bank rob_top; do \
+	  echo "handoff views: $$level abstract against release 1.1"; \
+	  $(PYTHON) scripts/lef_compare.py --reference $(HANDOFF_LEF_RELEASE)/$$level.summary \
+	    --candidate $(HANDOFF_VIEWS)/$$level/$$level.lef --expected $(HANDOFF_LEF_RELEASE)/$$level.named || exit 1; \
+	done
+
+# The comparison must fail on an abstract with a pin moved and an
+# obstruction grown, and on a named difference that is not seen
+handoff-lef-release-bad:
+	@echo "handoff views: release comparison on a changed abstract"
+	@! $(PYTHON) scripts/lef_compare.py --reference $(CURDIR)/tests/cases/handoff_lef_changed/release.lef \
+	    --candidate $(CURDIR)/tests/cases/handoff_lef_changed/changed.lef
+	@echo "handoff views: release comparison with a named difference that is not there"
+	@! $(PYTHON) scripts/lef_compare.py --reference $(CURDIR)/tests/cases/handoff_lef_changed/release.lef \
+	    --candidate $(CURDIR)/tests/cases/handoff_lef_changed/reordered.lef \
+	    --expected $(CURDIR)/tests/cases/handoff_lef_changed/named_not_seen.named
+	@echo "handoff views: the release comparison failed on both bad inputs"
 
 # Bank: the abstract and timing views that the top was built with, and the
 # rest written here
