@@ -421,3 +421,33 @@ give.
      - 0
      - 660 spare cells, 81.9 um2; +59.5 ps setup in the same build without spares
      - spare_cells.rst
+   * - release 2.0 RTL, release clock scripts
+     - top
+     - detailed route and ECO
+     - +82.8
+     - 0
+     - +15.7
+     - \-
+     - 0
+     - 3,767 hold buffers, 10.4% of the top's cell area
+     - clock_balance.rst
+   * - cfg_clk delayed to the core's tree at CTS
+     - top
+     - detailed route and ECO
+     - +86.1
+     - 0
+     - +15.5
+     - \-
+     - 0
+     - 2,183 hold buffers, 6.0%; 1,119 added at global route
+     - clock_balance.rst
+   * - and hold padded at global route only beyond 30 ps
+     - top
+     - detailed route and ECO
+     - +95.4
+     - 0
+     - +12.7
+     - \-
+     - 0
+     - 1,248 hold buffers, 3.5%
+     - clock_balance.rst
