@@ -14,7 +14,9 @@ R3-3. The performance counters of release 1.1 and the plan of their ECO on the
 released layout were reviewed by a reviewer who had not seen the change, and
 its findings are listed as R4-1 to R4-8. The testbench of release 1.1, written
 from the interface by an engineer who had not seen the RTL, found R4-9 in the
-register port of release 1.0.
+register port of release 1.0. The changes of release 2.0 (the spare cells,
+the delayed register-port clock tree and the fix of R4-9) were reviewed by a
+reviewer who had not seen them, and its findings are listed as R5-1 to R5-4.
 
 The last column names the testbench runs, the Murphi models, the sign-off
 checks (with their mode and level) or the project's own scripts that cover
@@ -309,12 +311,62 @@ each case.
        back, so the next access is acknowledged with the dropped access's
        read data, or its write is lost. The interface allowed two cycles.
      - medium
-     - The register port of release 1.0 is frozen, so the interface now
-       requires ``cfg_rst_n`` low for at least four ``cfg_clk`` cycles,
-       which the testbench found safe in every case it tried. It is not
-       proved, and the register port keeps the hazard for shorter resets.
-     - Run reset_cfg (six resets of four cycles and more in mid-access and
-       mid-count, an access in the first cycle after each)
+     - Release 1.1 required ``cfg_rst_n`` low for four cycles. Release 2.0
+       fixes the port: after its reset it waits three cycles before it
+       raises a request, so that the core's acknowledge of the dropped
+       access has come and gone (see also R5-1 and R5-2).
+     - RUN_RESET_WIDTHS
+   * - R5-1
+     - A one-cycle ``cfg_rst_n`` falls while the request or the acknowledge
+       of an access is crossing. The port's reset comes three edges after
+       the pin is sampled low, and in those edges the port acknowledges the
+       dropped access to the host's next access, which it raised as the pin
+       rose. The host takes the old read data, and its write is never made.
+       Resets of two and three cycles fail alike, and the drain state of
+       R4-9 does not help.
+     - high
+     - The register port's synchronizer asserts the reset from its second
+       stage, two edges after the pin is sampled low, and the port
+       acknowledges only while its registered copy of ``cfg_req`` is high.
+       The host holds ``cfg_req`` low while ``cfg_rst_n`` is low, as the
+       interface now states.
+     - RUN_RESET_WIDTHS; a bench of the port and its synchronizer alone
+       (600 cases of resets of 1 to 4 cycles at ten points of an access,
+       five clock phases and three start gaps), run once and recorded in
+       runs/reset_widths.rst
+   * - R5-2
+     - The port is idle, and a write is started in the first cycle after a
+       one-cycle ``cfg_rst_n``. The port raises the request before its own
+       reset arrives, the core makes the write, and after the reset and the
+       drain the port raises it again, so the write is made twice. A
+       STATUS clear then loses a stale return set between the two writes,
+       and a BIST start is issued twice.
+     - medium
+     - The same fix: the port's reset now acts before a request raised as
+       the pin rises reaches the port's state machine.
+     - As for R5-1, counting the core's writes of each access
+   * - R5-3
+     - A metal-only change clocks a spare flop from a leaf net and leaves its
+       ``SE`` and ``SI`` tied, as the plan allowed. The flop is then a
+       clocked scan flop on no chain, which the chain tracer refuses, so the
+       scan shift and hand-off checks that the integration guide asks for
+       after the change fail, and the patterns do not model the flop.
+     - medium
+     - The plan and the integration guide require a spare flop that a
+       change clocks to join the nearest chain.
+     - ``make scan-shift`` and ``make handoff-test`` after a change
+       (the tracer refuses a clocked scan flop on no chain)
+   * - R5-4
+     - The delay chain at the root of ``cfg_clk`` raises its insertion delay
+       from about 160 ps to 470 ps at SS, but the integration guide told the
+       chip's tree to balance only ``clk`` against the macro's views. A chip
+       that leaves ``cfg_clk`` as before sees the register port's outputs
+       300 ps later and must hold its inputs 160 ps longer at FF.
+     - low
+     - The integration guide names both clocks, gives the new insertion
+       delays and says what changed since release 1.1.
+     - ``make handoff-views`` (the timing views carry each tree's insertion
+       delay)
 
 The reviewers found the following sound: the same-ID loop (a gap of two cycles
 against five), back-to-back same-ID links within one bank and across banks,
@@ -329,3 +381,14 @@ set at edge E and cleared at edge D, a count loaded near the top while
 counting, a read while counting, each reset alone in mid-count, the new ID
 and the error on the next address, and the reviewer found that the netlist
 holds exactly 99 new flops and two changed register groups.
+For release 2.0 the reviewer found sound: hold in shift and capture at FF
+across the two clocks after the change (+92.5 ps from ``cfg_clk`` to ``clk``
+and +39.1 ps the other way on the extracted top, with OCV and the spread
+inside each tree), the delay chain's ratio between the corners, the
+register port's budgets, which count from its own registers' mean arrival,
+the hold margin at global route, the spare flops as unclocked and untimed
+pins in every mode, their equivalence (the placed bank with its spare
+registers proved equal to the RTL), the cluster mix and tie fanout, the reach
+of the grids, the clusters beside the keep-out and at the ends of the spine,
+their legality and routing, and the core's access data, which never changed
+while the core made an access.
