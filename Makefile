@@ -41,7 +41,7 @@ signoff-top:
 # the views' readback compare with those reports, so they come last.
 LAYOUT_STAGES ?= gds views-bank power-sources-check
 SIGNOFF_STAGES ?= signoff-bank signoff-top ir-drop handoff-views
-OWN_STAGES ?= layout-figures flat-timing reset-xcheck scan-shift bist-netlist handoff-test bench-invariants
+OWN_STAGES ?= layout-figures flat-timing reset-xcheck cfg-reset-widths scan-shift bist-netlist handoff-test bench-invariants
 STAGE_LOGS := build/signoff_stages
 
 signoff:
@@ -75,3 +75,4 @@ ci:
 -include flow/handoff_views.mk
 -include flow/images.mk
 -include tools/bench_invariants.mk
+-include tools/cfg_reset_widths.mk
