@@ -315,7 +315,7 @@ each case.
        fixes the port: after its reset it waits three cycles before it
        raises a request, so that the core's acknowledge of the dropped
        access has come and gone (see also R5-1 and R5-2).
-     - RUN_RESET_WIDTHS
+     - ``make cfg-reset-widths``
    * - R5-1
      - A one-cycle ``cfg_rst_n`` falls while the request or the acknowledge
        of an access is crossing. The port's reset comes three edges after
@@ -330,10 +330,10 @@ each case.
        acknowledges only while its registered copy of ``cfg_req`` is high.
        The host holds ``cfg_req`` low while ``cfg_rst_n`` is low, as the
        interface now states.
-     - RUN_RESET_WIDTHS; a bench of the port and its synchronizer alone
-       (600 cases of resets of 1 to 4 cycles at ten points of an access,
-       five clock phases and three start gaps), run once and recorded in
-       runs/reset_widths.rst
+     - ``make cfg-reset-widths``: the port and its synchronizer in 600
+       cases of resets of 1 to 4 cycles at ten points of an access, five
+       clock phases and three start gaps, each followed by a write and a
+       read in the first cycle after the reset
    * - R5-2
      - The port is idle, and a write is started in the first cycle after a
        one-cycle ``cfg_rst_n``. The port raises the request before its own
