@@ -23,6 +23,8 @@ export FLOORPLAN_RING = 6
 export FLOORPLAN_CHANNEL = 12
 export FLOORPLAN_MIN_SPINE = 60
 export IO_CONSTRAINTS = $(FLOW_SCRIPTS)/top_pins.tcl
+# Pin positions of release 1.1's abstract, which the chip's floorplan has
+export TOP_PIN_POSITIONS = $(dir $(DESIGN_CONFIG))pin_positions.tsv
 export PRE_IO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/top_pins.tcl
 export IO_PLACER_H = M4
 export IO_PLACER_V = M5
