@@ -683,38 +683,13 @@ naming each of them. Record that list with the change.
 Release 1.1
 ===========
 
-Release 1.1 adds the performance counters and moves the ID register to
-revision 2 (0x524F_4202), as given in the Raven-ROB interface, section
-Register map. It was made as an ECO on the routed top of release 1.0, so for
-the chip's floorplan it is the same macro.
-
-- The top's LEF is equal to that of release 1.0: the same outline (417.204 by
-  260.820 um), the same 969 pins in the same places and the same obstructions.
-  ``make handoff-lef-eco1`` compares the two abstracts and finds them equal
-  apart from the order of pins and shapes and the format of numbers.
-- The banks are the release 1.0 banks, with the same GDS, LEF, Liberty,
-  netlist and SPEF.
-- The ports, their budgets, the clocks, resets, supplies, bumps and the
-  constraints by mode are unchanged. The register port's reset must now be
-  held for four ``cfg_clk`` cycles in both releases (see section Resets).
-- The top's GDS, Liberty views, netlist and SPEF are new, and ``make
-  handoff-views-eco1`` writes and reads them back into
-  ``build/handoff/views_eco1/`` as for release 1.0. Their port timing differs
-  from release 1.0 only by the top's own repair.
-- The top's 12 chains hold 231 to 232 flops (release 1.0: 223 to 224), with
-  the same ``scan_in`` and ``scan_out`` ports and no new lockup latch, so a
-  full shift still takes 293 cycles, set by the bank chains. Use the chain
-  definitions of release 1.1 (``build/handoff/eco1/rob_top.chains``). The
-  bank chains are unchanged.
-- The BIST register table of release 1.1 expects the new ID. The BIST vector
-  file of the TAP and the TAP pattern set are the same as in release 1.0.
-  ``make handoff-test-eco1`` writes all of them into ``build/handoff/eco1/``
-  and replays each on the final netlists of release 1.1.
-- The power of the macro rises by about 0.2 mW (140.57 mW in the sustained
-  workload against 140.35 mW), an estimate like that of release 1.0.
-
-Release 1.0 is still built by the same ``make`` and keeps its own hand-off in
-``build/handoff/`` and ``build/handoff/views/``.
+Release 1.1 added the performance counters and moved the ID register to
+revision 2 (0x524F_4202). It was made as an ECO on the routed top of release
+1.0, so for the chip's floorplan it was the same macro: the top's LEF was
+equal to release 1.0's apart from the order of pins and shapes and the
+format of numbers, and the banks were release 1.0's. Its top chains held 231
+to 232 flops, and its BIST register table expected the new ID. ``make
+handoff`` in a checkout of commit 096d1b5 writes its hand-off again.
 
 What the macro does not cover
 =============================
