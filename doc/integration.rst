@@ -680,6 +680,37 @@ The spare checks of ``make check-floorplan`` and ``make layout-figures`` hold
 an untouched layout, so after a change they fail on the cells that you used,
 naming each of them. Record that list with the change.
 
+Release 2.0
+===========
+
+Release 2.0 is a new base-layer revision of the macro, built from the RTL at
+both levels. For the chip's floorplan it is the same macro as release 1.1.
+
+- Both abstracts equal release 1.1's apart from the order of pins and shapes
+  and the format of numbers: the same outlines (92.286 by 83.700 um and
+  417.204 by 260.820 um), the same pins in the same places on the same
+  layers, and the same obstructions. The top's pins are placed from a table
+  taken from release 1.1's abstract, and ``make handoff-views`` compares each
+  new abstract with release 1.1's and fails on any difference that is not
+  named.
+- The ports, their budgets, the clocks, supplies and bumps are unchanged.
+  The register map is revision 2, as in release 1.1, and ID reads
+  0x524F_4203.
+- The register port's reset needs only one ``cfg_clk`` cycle, and you can
+  start an access in the first cycle after it ends, but you must hold
+  ``cfg_req`` low while ``cfg_rst_n`` is low (see the Raven-ROB interface,
+  section Resets). Release 1.1 required four cycles.
+- ``cfg_clk`` now reaches the register port's registers about as late as
+  ``clk`` reaches the core's, so balance it at the macro pin against the
+  insertion delay that the views give, as section Clocks says.
+- Both levels carry spare cells for metal-only changes (section Spare cells
+  and metal-only changes).
+  They add 16.4 um2 to each bank and 81.9 um2 to the top, inside the same
+  outlines.
+- Every view, the GDS, netlists and SPEF are new, at both levels, and the
+  chain definitions and pattern sets are written again. The chains keep
+  their ports and lockup latches.
+
 Release 1.1
 ===========
 
