@@ -44,7 +44,7 @@ command -v python3 >/dev/null 2>&1 || fail "python3 not found (it reads $DESIGN)
 [ -n "${FLOW_HOME:-}" ] || fail "FLOW_HOME is not set, so the kit's cell models cannot be found"
 CELL_DIR=$FLOW_HOME/platforms/asap7/verilog/stdcell
 CELL_MODELS=
-for cell in ICGx1_ASAP7_75t_R INVx1_ASAP7_75t_R AO22x1_ASAP7_75t_R; do
+for cell in ICGx1_ASAP7_75t_R INVx1_ASAP7_75t_R AO22x1_ASAP7_75t_R AND2x2_ASAP7_75t_R; do
   model=$(grep -l "^module $cell " "$CELL_DIR"/*.v 2>/dev/null | head -1)
   [ -n "$model" ] || fail "no model of $cell in $CELL_DIR"
   case " $CELL_MODELS " in
