@@ -185,6 +185,11 @@ module rob_tb;
   int          core_reset_left = 24;
   int          reset_age = 0;
 
+  // Edge times and core reset ages
+  longint      clk_rise_ps = 0;
+  longint      core_up_edges = 0;
+  longint      core_low_edges = 0;
+
   // Tag pipeline model
   localparam longint HOLD = 64'h0FFF_FFFF_FFFF_FFFF;
 
@@ -451,14 +456,25 @@ module rob_tb;
     stall_total.push_back(stall_total[$] + longint'(req_valid === 1'b1 && req_ready === 1'b0));
   endfunction
 
+  // Take $realtime into a variable first, because Verilator rounds it to the
+  // time unit inside an expression
+  function automatic longint now_ps();
+    realtime at;
+    at = $realtime;
+    return longint'($rtoi(at * 1000.0 + 0.5));
+  endfunction
+
   always @(posedge clk) begin
     bit next_reset;
     cyc = cyc + 1;
+    clk_rise_ps = now_ps();
     count_port_events();
 
     // Follow the core reset
     if (rst_n === 1'b0) begin
       reset_age = reset_age + 1;
+      core_up_edges = 0;
+      core_low_edges++;
       perf_core_reset();
       reference.flush();
       pending_q.delete();
@@ -469,6 +485,7 @@ module rob_tb;
         quiet_in_reset();
     end else begin
       reset_age = 0;
+      core_up_edges++;
       if (bench_started) begin
         if ($isunknown({req_ready, rsp_valid, dn_valid}))
           bench_error($sformatf("unknown control output: req_ready %b rsp_valid %b dn_valid %b", req_ready, rsp_valid, dn_valid));
@@ -669,6 +686,83 @@ module rob_tb;
   longint      cfg_last_edge = 0;
   int unsigned side_state = 32'h2545_F491;
 
+  // Edge E of the last access, when the interface's rule fixes it
+  localparam longint CFG_PERIOD_PS = 5000;
+  localparam longint EDGE_MARGIN_PS = 20;
+  bit          cfg_timed = 0;
+  longint      cfg_edge = 0;
+  longint      cfg_c2_phase_ps = 0;
+  longint      cfg_closest_ps = 0;
+  bit          cfg_start_clear = 0;
+  int          cfg_low_edges = 0;
+  int          cfg_up_edges = 0;
+  int          cfg_high_edges = 0;
+  bit          cfg_idle_at_c1 = 0;
+  longint      cfg_resets_at_c1 = 0;
+  longint      cfg_c2_cycle = 0;
+
+  function automatic longint clk_period_ps();
+    return longint'($rtoi((clk_high + clk_low) * 1000.0 + 0.5));
+  endfunction
+
+  // Time since the last rising edge of clk at or before a time
+  function automatic longint clk_phase_ps(longint at_ps);
+    longint phase;
+    phase = (at_ps - clk_rise_ps) % clk_period_ps();
+    return phase < 0 ? phase + clk_period_ps() : phase;
+  endfunction
+
+  function automatic longint clk_distance_ps(longint at_ps);
+    longint phase;
+    phase = clk_phase_ps(at_ps);
+    return phase < clk_period_ps() - phase ? phase : clk_period_ps() - phase;
+  endfunction
+
+  // Follow C1, C2 and the gaps to clk of every access
+  always @(posedge cfg_clk) begin
+    longint at_ps;
+    at_ps = now_ps();
+    if (cfg_req === 1'b1) begin
+      cfg_high_edges++;
+      if (cfg_high_edges == 1) begin
+        cfg_idle_at_c1 = cfg_low_edges >= 4 && cfg_up_edges >= 8 && core_up_edges >= 16;
+        cfg_resets_at_c1 = core_low_edges;
+        cfg_closest_ps = CFG_PERIOD_PS;
+      end
+      if (cfg_high_edges == 2) begin
+        cfg_c2_cycle = cyc;
+        cfg_c2_phase_ps = clk_phase_ps(at_ps);
+      end
+      if (clk_distance_ps(at_ps) < cfg_closest_ps)
+        cfg_closest_ps = clk_distance_ps(at_ps);
+      cfg_low_edges = 0;
+    end else begin
+      cfg_high_edges = 0;
+      cfg_low_edges++;
+    end
+    cfg_up_edges = cfg_rst_n === 1'b1 ? cfg_up_edges + 1 : 0;
+
+    // An access raised after this edge would start idle, with its next twelve edges clear of clk
+    cfg_start_clear = cfg_low_edges >= 4 && cfg_up_edges >= 8 && core_up_edges >= 16;
+    for (int n = 1; n <= 12; n++)
+      if (clk_distance_ps(at_ps + n * CFG_PERIOD_PS) < EDGE_MARGIN_PS)
+        cfg_start_clear = 0;
+  end
+
+  task automatic cfg_wait_timed_start();
+    do begin
+      @(posedge cfg_clk);
+      #(cfg_skew);
+    end while (!cfg_start_clear);
+  endtask
+
+  // E is the third clk edge after C2 of an access started with the port idle
+  function automatic void note_access_edge();
+    cfg_edge = cfg_c2_cycle + 3;
+    cfg_timed = cfg_idle_at_c1 && core_low_edges == cfg_resets_at_c1 && cfg_c2_phase_ps >= EDGE_MARGIN_PS &&
+                cfg_c2_phase_ps <= clk_period_ps() - EDGE_MARGIN_PS;
+  endfunction
+
   // Counter accesses draw their idle values from a stream of their own, so
   // that the traffic of the release 1.0 runs stays as it was
   function automatic int unsigned side_random();
@@ -680,12 +774,15 @@ module rob_tb;
 
   task automatic cfg_access(input bit write, input logic [15:0] address, input logic [31:0] wdata,
                             output logic [31:0] rdata, output bit error, output bit aborted,
-                            input bit at_once = 0, input bit side_stream = 0);
+                            input bit at_once = 0, input bit side_stream = 0, input bit timed = 0);
     int waited;
     aborted = 0;
     rdata = '0;
     error = 1;
-    if (!at_once) begin
+    cfg_timed = 0;
+    if (timed && !at_once) begin
+      cfg_wait_timed_start();
+    end else if (!at_once) begin
       @(posedge cfg_clk);
       #(cfg_skew);
     end
@@ -720,16 +817,20 @@ module rob_tb;
     cfg_accesses++;
     #(cfg_skew);
     cfg_req = 0;
+    note_access_edge();
+    if (timed && !at_once && !cfg_timed)
+      bench_error($sformatf("register access to %h was meant to start with the port idle and C2 clear of clk", address));
     cfg_write = (side_stream ? side_random() : random32()) % 2;
     cfg_addr = 16'(side_stream ? side_random() : random32());
     cfg_wdata = side_stream ? side_random() : random32();
     @(posedge cfg_clk);
   endtask
 
-  task automatic cfg_write_reg(logic [15:0] address, logic [31:0] data, bit at_once = 0, bit side_stream = 0);
+  task automatic cfg_write_reg(logic [15:0] address, logic [31:0] data, bit at_once = 0, bit side_stream = 0,
+                               bit timed = 0);
     logic [31:0] rdata;
     bit error, aborted;
-    cfg_access(1, address, data, rdata, error, aborted, at_once, side_stream);
+    cfg_access(1, address, data, rdata, error, aborted, at_once, side_stream, timed);
     if (error != !registers.mapped(address))
       bench_error($sformatf("write to %h: cfg_error %0d, expected %0d", address, error, !registers.mapped(address)));
     registers.write(address, data);
@@ -755,8 +856,8 @@ module rob_tb;
 
   // Performance counters as the host expects them
   // A register write acts at one clk edge between the rise of cfg_req and
-  // cfg_ack, so each count is known as a range. The range closes to one value
-  // when no event falls near the edges of the accesses.
+  // cfg_ack, so each count is known as a range. A write started with the port
+  // idle acts at its edge E, and the range then closes to one value.
   localparam int RESPONSES = 0;
   localparam int STALLS = 1;
   localparam int CYCLES = 2;
@@ -807,32 +908,38 @@ module rob_tb;
     end
   endfunction
 
-  task automatic perf_control(bit clear, bit enable, logic [29:0] upper = '0);
-    longint low, high;
-    cfg_write_reg(REG_PERF_CTRL, {upper, clear, enable}, 0, 1);
+  // Edges at which the last write may have acted
+  function automatic void write_edges(output longint first_edge, output longint last_edge);
+    first_edge = cfg_timed ? cfg_edge : cfg_first_edge;
+    last_edge = cfg_timed ? cfg_edge : cfg_last_edge;
+  endfunction
+
+  task automatic perf_control(bit clear, bit enable, logic [29:0] upper = '0, bit timed = 1);
+    longint low, high, first_edge, last_edge;
+    cfg_write_reg(REG_PERF_CTRL, {upper, clear, enable}, 0, 1, timed);
+    write_edges(first_edge, last_edge);
     for (int k = 0; k < 3; k++) begin
       if (clear) begin
         perf_low[k] = 0;
         perf_high[k] = 0;
       end else if (perf_enable && !enable) begin
-        count_range(k, cfg_first_edge, cfg_last_edge, low, high);
+        count_range(k, first_edge, last_edge, low, high);
         perf_low[k] = low;
         perf_high[k] = high;
       end
       if (clear || !perf_enable) begin
-        perf_from_first[k] = cfg_first_edge;
-        perf_from_last[k] = cfg_last_edge;
+        perf_from_first[k] = first_edge;
+        perf_from_last[k] = last_edge;
       end
     end
     perf_enable = enable;
   endtask
 
   task automatic perf_load(int counter, logic [31:0] value, bit at_once = 0);
-    cfg_write_reg(count_address(counter), value, at_once, 1);
+    cfg_write_reg(count_address(counter), value, at_once, 1, 1);
     perf_low[counter] = longint'(value);
     perf_high[counter] = longint'(value);
-    perf_from_first[counter] = cfg_first_edge;
-    perf_from_last[counter] = cfg_last_edge;
+    write_edges(perf_from_first[counter], perf_from_last[counter]);
   endtask
 
   // Read a count and compare it with its range; exact asks for a single value
@@ -1976,7 +2083,7 @@ module rob_tb;
     core_reset_left = reset_length(1);
     wait (rst_n === 1'b0);
     @(posedge rst_n);
-    perf_control(0, 1);
+    perf_control(0, 1, '0, 0);
     perf_check_control("reset_core: first access after the core reset");
     gen_on = 1;
     cycles(600);
