@@ -158,6 +158,12 @@ module rob_tb;
     reference.fail(cyc, text);
   endfunction
 
+  // Count the failure with the others, and raise it as an assertion too
+  function automatic void check_failed(string text);
+    bench_error(text);
+    $error("%s", text);
+  endfunction
+
   // Interconnect request side
   typedef struct {
     int          handle;
@@ -2727,7 +2733,51 @@ module rob_tb;
     perf_control(0, 0);
   endtask
 
+  // CYCLE_COUNT against edges E and D of the enable and disable writes
+  // Both writes start with the port idle and with every cfg_clk edge of the
+  // access clear of clk, so each edge is the third clk edge after its C2.
+  task automatic perf_cycle_edges(string what);
+    int gaps [] = '{0, 1, 2, 3, 6, 11, 25, 64};
+    logic [31:0] base, value;
+    longint enable_edge, disable_edge, enable_phase, closest;
+    bit clear;
+    string start;
+    $display("[%0d] perf: CYCLE_COUNT against edges E and D, %s", cyc, what);
+    foreach (gaps[i]) begin
+      clear = i % 2 == 1;
+      start = "enable alone";
+      if (clear)
+        start = "clear and enable in one write";
+      base = 0;
+      if (!clear) begin
+        base = random32() >> 2;
+        perf_load(CYCLES, base);
+      end
+      perf_control(clear, 1);
+      enable_edge = cfg_edge;
+      enable_phase = cfg_c2_phase_ps;
+      closest = cfg_closest_ps;
+      repeat (gaps[i]) @(posedge cfg_clk);
+      perf_control(0, 0);
+      disable_edge = cfg_edge;
+      if (cfg_closest_ps < closest)
+        closest = cfg_closest_ps;
+      if (closest < EDGE_MARGIN_PS)
+        check_failed($sformatf("perf: a cfg_clk edge of the enable or disable write came %0d ps from a clk edge", closest));
+      cfg_read_reg(REG_CYCLE_COUNT, value, 0, 1);
+      if (longint'(value) != longint'(base) + disable_edge - enable_edge)
+        check_failed($sformatf("perf: CYCLE_COUNT reads %0d, expected %0d + D - E = %0d (E edge %0d, D edge %0d, %s)",
+                               value, base, longint'(base) + disable_edge - enable_edge, enable_edge, disable_edge,
+                               start));
+      perf_check_all($sformatf("perf: enable and disable %0d clk edges apart, %s", disable_edge - enable_edge, what), 1);
+      $display("[%0d] perf: E at edge %0d (C2 %0d ps after clk), D at edge %0d (C2 %0d ps after clk), CYCLE_COUNT %0d from %0d",
+               cyc, enable_edge, enable_phase, disable_edge, cfg_c2_phase_ps, value, base);
+    end
+  endtask
+
   task automatic run_perf();
+    perf_cycle_edges("ports idle");
+
     $display("[%0d] perf: clear and enable in one write, reads while counting", cyc);
     for (int k = 0; k < 3; k++)
       perf_load(k, random32());
@@ -2776,6 +2826,15 @@ module rob_tb;
     perf_control(0, 0);
     perf_check_all("perf: counted with dn_ready low in stretches", 1);
     perf_expect_some(STALLS, 1000, "perf: dn_ready low in stretches");
+
+    // Responses and stalls at the write edges count exactly too
+    traffic_defaults();
+    gen_write_pct = 20;
+    dn_pct = 50;
+    gen_on = 1;
+    cycles(200);
+    perf_cycle_edges("during traffic");
+    drain("perf edges in traffic");
 
     $display("[%0d] perf: count writes while counting", cyc);
     perf_control(0, 1);
