@@ -190,11 +190,15 @@ module rob_tb;
 
   int          core_reset_left = 24;
   int          reset_age = 0;
+  bit          hold_valid_in_reset = 0;
 
-  // Edge times and core reset ages
+  // Edge times and the state of the request port after a core reset
   longint      clk_rise_ps = 0;
   longint      core_up_edges = 0;
   longint      core_low_edges = 0;
+  longint      ready_after_reset = 0;
+  longint      accept_after_reset = 0;
+  int unsigned serial_after_reset = 0;
 
   // Tag pipeline model
   localparam longint HOLD = 64'h0FFF_FFFF_FFFF_FFFF;
@@ -262,6 +266,10 @@ module rob_tb;
     if (!(req_valid && req_ready === 1'b1))
       return;
     serial = reference.accept(cyc, req_id, req_addr[39:6], req_write);
+    if (accept_after_reset == 0) begin
+      accept_after_reset = cyc;
+      serial_after_reset = serial;
+    end
     if (presented_planned) begin
       plan_accept_edge[presented.handle] = cyc;
       plan_serial[presented.handle] = serial;
@@ -348,7 +356,7 @@ module rob_tb;
   endfunction
 
   function automatic void drive_request(bit next_reset);
-    if (next_reset) begin
+    if (next_reset && !hold_valid_in_reset) begin
       presenting = 0;
     end else if (!presenting) begin
       if (plan_q.size() > 0 && plan_q[0].at_edge <= cyc + 1) begin
@@ -481,6 +489,9 @@ module rob_tb;
       reset_age = reset_age + 1;
       core_up_edges = 0;
       core_low_edges++;
+      ready_after_reset = 0;
+      accept_after_reset = 0;
+      serial_after_reset = 0;
       perf_core_reset();
       reference.flush();
       pending_q.delete();
@@ -492,6 +503,8 @@ module rob_tb;
     end else begin
       reset_age = 0;
       core_up_edges++;
+      if (ready_after_reset == 0 && req_ready === 1'b1)
+        ready_after_reset = cyc;
       if (bench_started) begin
         if ($isunknown({req_ready, rsp_valid, dn_valid}))
           bench_error($sformatf("unknown control output: req_ready %b rsp_valid %b dn_valid %b", req_ready, rsp_valid, dn_valid));
@@ -2097,6 +2110,100 @@ module rob_tb;
     perf_control(0, 0);
     perf_check_all("reset_core: counted after the first access", 1);
     perf_expect_some(RESPONSES, 50, "reset_core: after the first access");
+    stall_across_reset();
+  endtask
+
+  // req_valid held high through a core reset, with the counters enabled by a
+  // write that the reset holds back until just after it ends
+  // E is not fixed for such a write, so it is taken from CYCLE_COUNT, which
+  // rises by D - E, and the other two counts must then match edges E to D.
+  task automatic stall_across_reset();
+    int starts [] = '{-4, -3, -2, -1, 0, 1, -4, -2, 0};
+    logic [31:0] counts [3];
+    longint rise_edge, raised_edge, acked_edge, enable_edge, disable_edge, stalls, responses, stalls_low;
+    int length, waited, landed_low;
+    $display("[%0d] reset_core: req_valid held high through a core reset", cyc);
+    landed_low = 0;
+    foreach (starts[i]) begin
+
+      // Stall the port on a full bank 0 with the counters running
+      traffic_defaults();
+      dn_mode = 2;
+      gen_bank = 0;
+      gen_write_pct = 20;
+      hold_valid_in_reset = 1;
+      perf_control(1, 1);
+      gen_on = 1;
+      waited = 0;
+      while (!(req_valid === 1'b1 && req_ready === 1'b0) && waited < 400) begin
+        cycles(1);
+        waited++;
+      end
+      cycles(8);
+      if (!(req_valid === 1'b1 && req_ready === 1'b0))
+        check_failed("reset_core: bank 0 never stalled the request port");
+
+      // Reset, and raise the enable write around the rise of rst_n
+      length = reset_length(i < 6 ? 0 : 6);
+      core_reset_left = length;
+      rise_edge = cyc + length + 1;
+      cycles(length + 1 + (starts[i] * 9) / 2);
+      raised_edge = cyc;
+      cfg_write_reg(REG_PERF_CTRL, 32'h1, 0, 1);
+      acked_edge = cfg_last_edge;
+      dn_mode = 1;
+      gen_bank = -1;
+      cycles(150);
+      gen_on = 0;
+      drain("stall across reset");
+      hold_valid_in_reset = 0;
+
+      // Stop with the port idle, so that D is exact
+      perf_control(0, 0);
+      disable_edge = cfg_edge;
+      if (!cfg_timed)
+        check_failed("reset_core: the disable write did not start with the port idle");
+      cfg_read_reg(REG_RESPONSE_COUNT, counts[RESPONSES], 0, 1);
+      cfg_read_reg(REG_STALL_COUNT, counts[STALLS], 0, 1);
+      cfg_read_reg(REG_CYCLE_COUNT, counts[CYCLES], 0, 1);
+      enable_edge = disable_edge - longint'(counts[CYCLES]);
+      stalls = port_events(STALLS, disable_edge - 1) - port_events(STALLS, enable_edge - 1);
+      responses = port_events(RESPONSES, disable_edge - 1) - port_events(RESPONSES, enable_edge - 1);
+      stalls_low = 0;
+      if (enable_edge < ready_after_reset)
+        stalls_low = port_events(STALLS, ready_after_reset - 1) - port_events(STALLS, enable_edge - 1);
+      if (stalls_low > 0)
+        landed_low++;
+      $display("[%0d] reset_core: enable raised at edge %0d, rst_n up after edge %0d: E at %0d, req_ready up at %0d, first request taken at %0d; %0d stalls (%0d with req_ready low after the reset), %0d responses",
+               cyc, raised_edge, rise_edge, enable_edge, ready_after_reset, accept_after_reset, counts[STALLS], stalls_low,
+               counts[RESPONSES]);
+
+      // Check the counts against edges E to D
+      if (enable_edge <= rise_edge || enable_edge > acked_edge)
+        check_failed($sformatf("reset_core: CYCLE_COUNT %0d puts the enable at edge %0d, outside edges %0d to %0d after the reset",
+                               counts[CYCLES], enable_edge, rise_edge + 1, acked_edge));
+      if (longint'(counts[STALLS]) != stalls)
+        check_failed($sformatf("reset_core: STALL_COUNT %0d, expected %0d cycles with req_valid high and req_ready low from edge %0d to %0d",
+                               counts[STALLS], stalls, enable_edge, disable_edge - 1));
+      if (longint'(counts[RESPONSES]) != responses)
+        check_failed($sformatf("reset_core: RESPONSE_COUNT %0d, expected %0d responses from edge %0d to %0d",
+                               counts[RESPONSES], responses, enable_edge, disable_edge - 1));
+
+      // The request held through the reset goes first and is answered
+      if (ready_after_reset == 0 || accept_after_reset != ready_after_reset)
+        check_failed($sformatf("reset_core: req_ready rose at edge %0d, the held request was taken at edge %0d",
+                               ready_after_reset, accept_after_reset));
+      else if (!reference.last_beat_at.exists(serial_after_reset))
+        check_failed($sformatf("reset_core: the request held through the reset (request %0d) was never answered",
+                               serial_after_reset));
+      for (int k = 0; k < 3; k++) begin
+        perf_low[k] = longint'(counts[k]);
+        perf_high[k] = longint'(counts[k]);
+      end
+      registers.reset();
+    end
+    if (landed_low == 0)
+      check_failed("reset_core: no enable write landed while req_ready was still low after the reset");
   endtask
 
   task automatic run_reset_cfg();
