@@ -2111,6 +2111,7 @@ module rob_tb;
     perf_check_all("reset_core: counted after the first access", 1);
     perf_expect_some(RESPONSES, 50, "reset_core: after the first access");
     stall_across_reset();
+    count_write_across_reset();
   endtask
 
   // req_valid held high through a core reset, with the counters enabled by a
@@ -2204,6 +2205,73 @@ module rob_tb;
     end
     if (landed_low == 0)
       check_failed("reset_core: no enable write landed while req_ready was still low after the reset");
+  endtask
+
+  // Count writes in flight when rst_n falls, the fall swept over every clk cycle of the access
+  // The reset clears a write that acted before it and enable with it, so the
+  // count must read 0 or the written value, and the other counts 0.
+  task automatic count_write_across_reset();
+    logic [31:0] value, data;
+    logic [31:0] counts [3];
+    bit error, aborted;
+    longint raised_edge, fall_edge, acked_edge;
+    int counter, cleared, kept;
+    string outcome;
+    $display("[%0d] reset_core: count writes in flight when rst_n falls", cyc);
+    traffic_defaults();
+    gen_write_pct = 20;
+    dn_pct = 50;
+    gen_on = 1;
+    cleared = 0;
+    kept = 0;
+    for (int offset = 0; offset <= 28; offset++) begin
+      counter = offset % 3;
+      value = random32() | 32'h8000_0000;
+      perf_control(0, 1);
+      cycles(20);
+      raised_edge = 0;
+      fall_edge = 0;
+      fork
+        cfg_access(1, count_address(counter), value, data, error, aborted, 0, 1);
+        begin
+          wait (cfg_waiting);
+          raised_edge = cyc;
+          while (cyc < raised_edge + offset)
+            cycles(1);
+          core_reset_left = reset_length(0);
+          fall_edge = cyc + 1;
+        end
+      join
+      acked_edge = cfg_last_edge;
+      if (aborted || error)
+        check_failed($sformatf("reset_core: write of %s across the reset ended with error %0d", count_name[counter], error));
+      wait (core_reset_left == 0);
+      cycles(20);
+      registers.reset();
+      perf_check_control("reset_core: PERF_CTRL after a count write across the reset");
+      for (int k = 0; k < 3; k++)
+        cfg_read_reg(count_address(k), counts[k], 0, 1);
+      outcome = "cleared by the reset";
+      if (counts[counter] === value) begin
+        kept++;
+        outcome = "written after the reset";
+      end else if (counts[counter] === 0) begin
+        cleared++;
+      end else
+        check_failed($sformatf("reset_core: %s reads %h after a write of %h that rst_n met %0d cycles after cfg_req rose, expected 0 or %h",
+                               count_name[counter], counts[counter], value, fall_edge - raised_edge, value));
+      for (int k = 0; k < 3; k++)
+        if (k != counter && counts[k] !== 0)
+          check_failed($sformatf("reset_core: %s reads %h after the core reset, expected 0", count_name[k], counts[k]));
+      $display("[%0d] reset_core: rst_n fell %0d cycles after cfg_req rose, acknowledged after %0d: %s reads %h, %s",
+               cyc, fall_edge - raised_edge, acked_edge - raised_edge, count_name[counter], counts[counter], outcome);
+      perf_low[counter] = longint'(counts[counter]);
+      perf_high[counter] = longint'(counts[counter]);
+    end
+    drain("count write across reset");
+    $display("[%0d] reset_core: %0d count writes acted after the reset, %0d were cleared by it", cyc, kept, cleared);
+    if (kept == 0 || cleared == 0)
+      check_failed("reset_core: the sweep never reached both outcomes of a count write across the reset");
   endtask
 
   task automatic run_reset_cfg();
