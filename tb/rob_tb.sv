@@ -2911,9 +2911,13 @@ module rob_tb;
   // CYCLE_COUNT against edges E and D of the enable and disable writes
   // Both writes start with the port idle and with every cfg_clk edge of the
   // access clear of clk, so each edge is the third clk edge after its C2.
+  // CYCLE_COUNT fixes only D - E, and the responses and stalls at the two
+  // edges fix where E and D lie.
   task automatic perf_cycle_edges(string what);
     int gaps [] = '{0, 1, 2, 3, 6, 11, 25, 64};
-    logic [31:0] base, value;
+    logic [31:0] counts [3];
+    longint start_count [3];
+    longint expected [3];
     longint enable_edge, disable_edge, enable_phase, closest;
     bit clear;
     string start;
@@ -2923,11 +2927,12 @@ module rob_tb;
       start = "enable alone";
       if (clear)
         start = "clear and enable in one write";
-      base = 0;
-      if (!clear) begin
-        base = random32() >> 2;
-        perf_load(CYCLES, base);
-      end
+      if (!clear)
+        perf_load(CYCLES, random32() >> 2);
+      for (int k = 0; k < 3; k++)
+        start_count[k] = clear ? 0 : perf_low[k];
+
+      // Count from E to D
       perf_control(clear, 1);
       enable_edge = cfg_edge;
       enable_phase = cfg_c2_phase_ps;
@@ -2939,15 +2944,22 @@ module rob_tb;
         closest = cfg_closest_ps;
       if (closest < EDGE_MARGIN_PS)
         check_failed($sformatf("perf: a cfg_clk edge of the enable or disable write came %0d ps from a clk edge", closest));
-      cfg_read_reg(REG_CYCLE_COUNT, value, 0, 1);
-      if (longint'(value) != longint'(base) + disable_edge - enable_edge)
-        check_failed($sformatf("perf: CYCLE_COUNT reads %0d, expected %0d + D - E = %0d (E edge %0d, D edge %0d, %s)",
-                               value, base, longint'(base) + disable_edge - enable_edge, enable_edge, disable_edge,
-                               start));
-      perf_check_all($sformatf("perf: enable and disable %0d clk edges apart, %s", disable_edge - enable_edge, what), 1);
-      $display("[%0d] perf: E at edge %0d (C2 %0d ps after clk), D at edge %0d (C2 %0d ps after clk), CYCLE_COUNT %0d from %0d",
-               cyc, enable_edge, enable_phase, disable_edge, cfg_c2_phase_ps, value, base);
+
+      // Compare each count with the events of the cycles that end at edges E to D - 1
+      for (int k = 0; k < 3; k++) begin
+        cfg_read_reg(count_address(k), counts[k], 0, 1);
+        expected[k] = start_count[k] + port_events(k, disable_edge - 1) - port_events(k, enable_edge - 1);
+        if (longint'(counts[k]) != expected[k])
+          check_failed($sformatf("perf: %s reads %0d, expected %0d + %0d from edge E %0d to D %0d (%s, %s)",
+                                 count_name[k], counts[k], start_count[k], expected[k] - start_count[k], enable_edge,
+                                 disable_edge, start, what));
+        perf_seen[k] = counts[k];
+      end
+      $display("[%0d] perf: E at edge %0d (C2 %0d ps after clk), D at edge %0d (C2 %0d ps after clk): %0d cycles, %0d responses, %0d stalls counted",
+               cyc, enable_edge, enable_phase, disable_edge, cfg_c2_phase_ps, counts[CYCLES] - start_count[CYCLES],
+               counts[RESPONSES] - start_count[RESPONSES], counts[STALLS] - start_count[STALLS]);
     end
+    perf_check_control($sformatf("perf: after the edge pairs, %s", what));
   endtask
 
   task automatic run_perf();
