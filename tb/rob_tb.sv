@@ -1033,9 +1033,11 @@ module rob_tb;
     #(cfg_skew);
     cfg_rst_n = 0;
     cfg_req = 0;
+
+    // Keep the abort up to the rise, which a one-cycle reset would otherwise race
     repeat (length) @(posedge cfg_clk);
-    cfg_abort = 0;
     #(cfg_skew);
+    cfg_abort = 0;
     cfg_rst_n = 1;
   endtask
 
@@ -2289,7 +2291,7 @@ module rob_tb;
         cfg_access(0, 16'h0040, '0, data, error, aborted);
         begin
           repeat (point) @(posedge cfg_clk);
-          cfg_reset(3 + point % 3);
+          cfg_reset(1 + point % 4);
         end
       join
       cfg_access(0, REG_SCRATCH, '0, data, error, aborted, 1);
@@ -2318,6 +2320,7 @@ module rob_tb;
     cfg_check_reg(REG_SCRATCH);
     cfg_check_reg(REG_ID);
     perf_cfg_resets();
+    cfg_short_resets();
   endtask
 
   // Register port resets in mid-count, each followed at once by a counter access
@@ -2330,15 +2333,13 @@ module rob_tb;
     perf_control(1, 1);
     gen_on = 1;
 
-    // Hold each reset four cycles or more. A reset of two or three cycles that
-    // falls two or three cycles into an access loses the next access.
     for (int point = 0; point < 6; point++) begin
       cycles(250);
       fork
         cfg_access(0, count_address(point % 3), '0, data, error, aborted, 0, 1);
         begin
           repeat (point) @(posedge cfg_clk);
-          cfg_reset(4 + point % 2);
+          cfg_reset(1 + point % 4);
         end
       join
       if (point % 2 == 0)
@@ -2360,6 +2361,175 @@ module rob_tb;
     cycles(50);
     perf_check_all("reset_cfg: written in the first cycle", 1);
     perf_control(0, 0);
+  endtask
+
+  // Register port host driven edge by edge, for resets placed on a given edge
+  localparam logic [15:0] UNMAPPED [4] = '{16'h0024, 16'h0006, 16'h1018, 16'hFFFC};
+
+  task automatic cfg_raise(bit write, logic [15:0] address, logic [31:0] wdata);
+    cfg_req = 1;
+    cfg_write = write;
+    cfg_addr = address;
+    cfg_wdata = wdata;
+    cfg_waiting = 1;
+  endtask
+
+  // Wait for the acknowledge of a raised access, counting edges from C1
+  task automatic cfg_collect(output bit acked, output logic [31:0] rdata, output bit error, output int edges);
+    acked = 0;
+    edges = 0;
+    while (!acked && edges < 200) begin
+      @(posedge cfg_clk);
+      edges++;
+      acked = cfg_ack === 1'b1;
+    end
+    rdata = cfg_rdata;
+    error = cfg_error === 1'b1;
+    cfg_waiting = 0;
+    cfg_accesses++;
+    #(cfg_skew);
+    cfg_req = 0;
+  endtask
+
+  function automatic logic [31:0] new_scratch(logic [31:0] other);
+    logic [31:0] value;
+    do
+      value = random32() | 32'h0000_0100;
+    while (value == other || value == registers.scratch || value == ID_VALUE);
+    return value;
+  endfunction
+
+  // One access cut by a cfg_rst_n pulse that falls just after edge fall of
+  // the access (C1 is edge 1), then a first access raised as the pulse ends
+  task automatic cfg_short_reset(bit write, int fall, int length, int kind, output bit completed,
+                                 output int acks_in_reset);
+    logic [31:0] previous, dropped_data, value, rdata, seen;
+    logic [15:0] dropped_address, address;
+    bit acked, error, first_write, maybe_written;
+    int edges;
+    realtime fell_at;
+    string access, label;
+    access = "read";
+    if (write)
+      access = "write";
+    previous = registers.scratch;
+    dropped_data = new_scratch(previous);
+    dropped_address = write ? REG_SCRATCH : (kind == 2 || fall % 2 == 0) ? REG_ID : UNMAPPED[fall % 4];
+
+    // Start the access with the port idle
+    repeat (4) @(posedge cfg_clk);
+    #(cfg_skew);
+    cfg_raise(write, dropped_address, dropped_data);
+    completed = 0;
+    for (int edge_number = 1; edge_number <= fall; edge_number++) begin
+      @(posedge cfg_clk);
+      if (cfg_ack === 1'b1 && cfg_waiting) begin
+        completed = 1;
+        cfg_waiting = 0;
+        cfg_accesses++;
+        if ((cfg_error === 1'b1) != !registers.mapped(dropped_address) ||
+            (!write && cfg_rdata !== registers.expected(dropped_address)))
+          check_failed($sformatf("reset_cfg: %s of %h acknowledged at edge %0d with rdata %h error %b", access,
+                                 dropped_address, edge_number, cfg_rdata, cfg_error));
+        if (edge_number < fall) begin
+          #(cfg_skew);
+          cfg_req = 0;
+        end
+      end
+    end
+    if (completed && write)
+      previous = dropped_data;
+    maybe_written = write && !completed;
+
+    // Pulse cfg_rst_n from cfg_clk
+    #(cfg_skew);
+    fell_at = $realtime;
+    label = $sformatf("reset_cfg: %0d-cycle cfg_rst_n at %0.3f ns, after edge %0d of a %s", length, fell_at, fall, access);
+    cfg_rst_n = 0;
+    cfg_req = 0;
+    cfg_waiting = 0;
+    acks_in_reset = 0;
+    repeat (length) begin
+      @(posedge cfg_clk);
+      if (cfg_ack === 1'b1)
+        acks_in_reset++;
+    end
+    #(cfg_skew);
+    cfg_rst_n = 1;
+
+    // Raise the first access with the rise of cfg_rst_n
+    first_write = kind == 1 || (kind == 2 && fall % 2 == 1);
+    address = kind == 2 ? UNMAPPED[(fall + length) % 4] : REG_SCRATCH;
+    value = new_scratch(dropped_data);
+    cfg_raise(first_write, address, value);
+    cfg_collect(acked, rdata, error, edges);
+
+    // The port passes the access on no earlier than three cycles after its reset
+    if (!acked)
+      check_failed($sformatf("%s: first access after the reset never acknowledged", label));
+    else if (edges <= 3)
+      check_failed($sformatf("%s: first access acknowledged at edge %0d from C1, before the port could pass it on (rdata %h error %0d)",
+                             label, edges, rdata, error));
+    else if (kind == 2 && (!error || rdata !== '0))
+      check_failed($sformatf("%s: first access, to unmapped %h, ended with error %0d rdata %h, expected error 1 rdata 0",
+                             label, address, error, rdata));
+    else if (kind != 2 && error)
+      check_failed($sformatf("%s: first access, to SCRATCH, ended with error 1", label));
+    else if (kind == 0 && rdata !== previous && !(maybe_written && rdata === dropped_data))
+      check_failed($sformatf("%s: first read of SCRATCH returned %h, expected %h%s", label, rdata, previous,
+                             maybe_written ? $sformatf(" or the dropped write's %h", dropped_data) : ""));
+
+    // Read SCRATCH back
+    cfg_read_reg(REG_SCRATCH, seen);
+    if (kind == 1 && seen !== value)
+      check_failed($sformatf("%s: SCRATCH reads %h after the first write of %h", label, seen, value));
+    else if (kind == 0 && acked && seen !== rdata)
+      check_failed($sformatf("%s: SCRATCH reads %h, the first read returned %h", label, seen, rdata));
+    else if (kind == 2 && seen !== previous && !(maybe_written && seen === dropped_data))
+      check_failed($sformatf("%s: SCRATCH reads %h after an unmapped access, expected %h%s", label, seen, previous,
+                             maybe_written ? $sformatf(" or the dropped write's %h", dropped_data) : ""));
+    registers.scratch = seen;
+  endtask
+
+  // Every reset length from one to four cycles, falling after each edge of an access
+  task automatic cfg_short_resets();
+    logic [31:0] rdata;
+    bit acked, error, completed;
+    int span, edges, kind, acks, completed_count, acks_total;
+    string accesses;
+    $display("[%0d] reset_cfg: cfg_rst_n of 1 to 4 cycles in every cycle of an access", cyc);
+    cfg_write_reg(REG_SCRATCH, new_scratch(0));
+
+    // Time an undisturbed access in both phases of cfg_clk against clk
+    span = 0;
+    for (int i = 0; i < 3; i++) begin
+      repeat (4 + i) @(posedge cfg_clk);
+      #(cfg_skew);
+      cfg_raise(0, REG_ID, '0);
+      cfg_collect(acked, rdata, error, edges);
+      if (!acked || error || rdata !== ID_VALUE)
+        check_failed($sformatf("reset_cfg: ID read ended with ack %0d error %0d rdata %h", acked, error, rdata));
+      if (edges > span)
+        span = edges;
+    end
+    $display("[%0d] reset_cfg: an access is acknowledged at cfg_clk edge %0d from C1 at the latest", cyc, span);
+
+    for (int write = 0; write < 2; write++)
+      for (int length = 1; length <= 4; length++) begin
+        accesses = "reads";
+        if (write)
+          accesses = "writes";
+        completed_count = 0;
+        acks_total = 0;
+        for (int fall = 1; fall <= span; fall++) begin
+          kind = (fall + length + write) % 3;
+          cfg_short_reset(write, fall, length, kind, completed, acks);
+          completed_count += completed;
+          acks_total += acks;
+        end
+        $display("[%0d] reset_cfg: %0d-cycle resets after edges 1 to %0d of %0d %s: %0d after the acknowledge, %0d acknowledges seen in the reset",
+                 cyc, length, span, span, accesses, completed_count, acks_total);
+      end
   endtask
 
   // A tap_trst_n pulse that starts and ends within one low phase of tap_tck
