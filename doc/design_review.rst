@@ -301,9 +301,9 @@ each case.
      - low
      - The document states that these cycles count as stalls, as the
        definition of STALL_COUNT says.
-     - Not covered by a run: run reset_core drops ``req_valid`` during the
-       reset and checks the counts after it, so the case rests on the
-       definition alone
+     - Run reset_core (nine core resets with ``req_valid`` held high
+       through them and the enable write acting in the first edges after
+       each, three of them while ``req_ready`` is still low)
    * - R4-9
      - ``cfg_rst_n`` is held low for two or three ``cfg_clk`` cycles, two or
        three cycles into an access. The register port returns to idle
@@ -315,7 +315,9 @@ each case.
        fixes the port: after its reset it waits three cycles before it
        raises a request, so that the core's acknowledge of the dropped
        access has come and gone (see also R5-1 and R5-2).
-     - ``make cfg-reset-widths``
+     - Run reset_cfg (48 resets of one to four cycles after each
+       ``cfg_clk`` edge of a read and of a write, an access in the first
+       cycle after each), and ``make cfg-reset-widths``
    * - R5-1
      - A one-cycle ``cfg_rst_n`` falls while the request or the acknowledge
        of an access is crossing. The port's reset comes three edges after
@@ -330,7 +332,7 @@ each case.
        acknowledges only while its registered copy of ``cfg_req`` is high.
        The host holds ``cfg_req`` low while ``cfg_rst_n`` is low, as the
        interface now states.
-     - ``make cfg-reset-widths``: the port and its synchronizer in 600
+     - Run reset_cfg, and ``make cfg-reset-widths``: the port and its synchronizer in 600
        cases of resets of 1 to 4 cycles at ten points of an access, five
        clock phases and three start gaps, each followed by a write and a
        read in the first cycle after the reset
