@@ -47,12 +47,19 @@ set block [ord::get_db_block]
 set cell_area 0.0
 set hold_area 0.0
 set hold_cells 0
+set spare_cells 0
+set spare_area 0.0
 set cells 0
 set slvt 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock] || [$master isFiller] || [$master getType] in {CORE_WELLTAP CORE_SPACER}
       || [string match *DECAP* [$master getName]] || [string match TAPCELL* [$master getName]]} {
+    continue
+  }
+  if {[string match spare_* [$inst getName]]} {
+    set spare_area [expr {$spare_area + [$master getWidth] * [$master getHeight] / 1e6}]
+    incr spare_cells
     continue
   }
   set area [expr {[$master getWidth] * [$master getHeight] / 1e6}]
@@ -68,6 +75,7 @@ foreach inst [$block getInsts] {
 }
 lappend lines [format "%-8s cells %d, area %.1f um2, %d hold buffers of %.1f um2 (%.1f%%), %d SLVT cells (%.2f%%)" \
   $stage $cells $cell_area $hold_cells $hold_area [expr {100 * $hold_area / $cell_area}] $slvt [expr {100.0 * $slvt / $cells}]]
+lappend lines [format "%-8s spare cells %d of %.1f um2 apart from the cells above" $stage $spare_cells $spare_area]
 
 # Walk the BIST select's buffer tree down to its loads
 set select [get_cells -hierarchical {*u_bist?sel?_*DFF*}]

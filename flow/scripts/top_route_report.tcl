@@ -79,6 +79,8 @@ set cell_area 0.0
 set hold_area 0.0
 set macro_area 0.0
 set hold_cells 0
+set spare_cells 0
+set spare_area 0.0
 set cells 0
 set slvt 0
 foreach inst [$block getInsts] {
@@ -90,6 +92,11 @@ foreach inst [$block getInsts] {
   }
   if {[$master isFiller] || [$master getType] in {CORE_WELLTAP CORE_SPACER}
       || [string match *DECAP* [$master getName]] || [string match TAPCELL* [$master getName]]} {
+    continue
+  }
+  if {[string match spare_* [$inst getName]]} {
+    set spare_area [expr {$spare_area + [$master getWidth] * [$master getHeight] / 1e6}]
+    incr spare_cells
     continue
   }
   set cell_area [expr {$cell_area + $area}]
@@ -106,8 +113,10 @@ set core [$block getCoreArea]
 set core_area [expr {[$core dx] * [$core dy] / 1e6}]
 lappend lines [format "%-8s cells %d, area %.1f um2, %d hold buffers of %.1f um2 (%.1f%%), %d SLVT cells (%.2f%%)" \
   $stage $cells $cell_area $hold_cells $hold_area [expr {100 * $hold_area / $cell_area}] $slvt [expr {100.0 * $slvt / $cells}]]
-lappend lines [format "%-8s utilization %.1f%% (cells and banks over the core), %.1f%% of the core outside the banks" \
-  $stage [expr {100 * ($cell_area + $macro_area) / $core_area}] [expr {100 * $cell_area / ($core_area - $macro_area)}]]
+lappend lines [format "%-8s spare cells %d of %.1f um2 apart from the cells above" $stage $spare_cells $spare_area]
+lappend lines [format "%-8s utilization %.1f%% (cells, spare cells and banks over the core), %.1f%% of the core outside the banks" \
+  $stage [expr {100 * ($cell_area + $spare_area + $macro_area) / $core_area}] \
+  [expr {100 * ($cell_area + $spare_area) / ($core_area - $macro_area)}]]
 
 # Walk the scan enable's buffer tree down to its loads
 set front [get_nets -of_objects [get_ports scan_en]]
