@@ -171,7 +171,7 @@ name = "cell_in_keepout"
 build = "python3 tests/cases/layout_figures_bad/plant_keepout.py build/rob_top/flow/results/asap7/rob_top/base/6_final.def flow/rob_top/config.mk"
 command = "make layout-figures"
 says = "FAIL  no cell inside the keep-out (1 found"
-needs = ["build/rob_bank/flow/results/asap7/rob_bank/base/6_final.def", "build/rob_top/flow/results/asap7/rob_top/base/6_final.def", "build/rob_top/flow/results/asap7/rob_top/base/3_5_place_dp.def"]
+needs = ["build/rob_bank/flow/results/asap7/rob_bank/base/6_final.def", "build/rob_bank/flow/results/asap7/rob_bank/base/3_5_place_dp.def", "build/rob_top/flow/results/asap7/rob_top/base/6_final.def", "build/rob_top/flow/results/asap7/rob_top/base/3_5_place_dp.def"]
 
 [[fault]]
 name = "flat_setup_uncertainty"
