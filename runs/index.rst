@@ -451,3 +451,33 @@ give.
      - 0
      - 1,248 hold buffers, 3.5%
      - clock_balance.rst
+   * - register port drain state, one-cycle resets swept
+     - top (port)
+     - RTL simulation
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - stale acknowledge and doubled write after 1 to 3 cycle resets; run reset_cfg fails
+     - register_port_reset.rst
+   * - port reset from the second synchronizer stage, acknowledge masked
+     - top (port)
+     - RTL simulation
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 600 of 600 sweep cases and run reset_cfg pass
+     - register_port_reset.rst
+   * - release 2.0 before the release run, whole sign-off on the working build
+     - both
+     - sign-off
+     - +146.7 (top), +101.9 (bank)
+     - 0
+     - +13.2 (top), +14.3 (bank)
+     - 1
+     - 0
+     - bank SIGNOFF PASS; top 29 passed, faults (keep-out fault's copy lacked the bank's placed DEF) and record (release 1.0's figures) failed
+     - signoff_runs.rst
