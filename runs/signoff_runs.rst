@@ -469,3 +469,38 @@ and the same sign-off report, into a folder of its own, then passed::
 
 CI (``make ci``) ran in another clean checkout of commit 096d1b5 beside this
 run and passed 10 of 10 stages.
+
+Release 2.0 on the working build
+--------------------------------
+
+Before the release run, ``make signoff`` ran on the working build of the
+release 2.0 flow (spare cells, the delayed ``cfg_clk`` tree and the register
+port's reset fix, with the top's pins still placed by the placer). The bank
+signed off::
+
+   SIGNOFF PASS rob_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   figures: ... power_mw=15.261 setup_slack_ns=0.10193 hold_slack_ns=0.014327 ...
+
+The top passed 29 checks, with setup +146.7 ps and hold +13.2 ps, and failed
+two::
+
+   ERROR faults       8 of 9 items passed, 667 s
+         error cell_in_keepout: the command fails without the fault: make[2]: *** [flow/checks.mk:38: layout-figures] Error 1
+   FAIL  record       ...
+         fail setup_slack_ns: 0.14673, recorded as 0.10448 (within 0.0222)
+
+The layout figures now hold the spare cells of the bank's placed DEF
+against its final one, and the copy of the project that the keep-out fault
+plants into lacked that DEF (over 1 MB, so copied only when named). The
+fault now names it, and ``signoff run --only faults`` passed 9 of 9. The
+record still held release 1.0's top. ``signoff run --record --only`` on
+the checks that give the figures renewed runs/signoff.csv on the layouts
+that the flow of commit f9944e8 builds, with the top's pins placed as in
+release 1.1.
+
+Of the own scripts, layout figures, flat timing (+113.0 ps, +9.5 ps), the
+register port's reset-width sweep, scan shift, the BIST replay and the
+hand-off tests passed. The reset check and the invariant runs stopped at
+elaboration, because their list of the kit's cell models lacked the new
+AND2x2 of the register port's reset synchronizer. With it (commit 3c2ea5d)
+both passed on the same build.
