@@ -110,6 +110,25 @@ def warnings_between(log, section):
     return found
 
 
+def unclocked_pins(log):
+    """Pins that check_setup lists after its warning on unclocked register
+    pins, or None where it gives no such warning."""
+    inside = False
+    listing = None
+    for line in log.splitlines():
+        if line == "readback begin check":
+            inside = True
+        elif line == "readback end check":
+            break
+        elif inside and re.match(r"Warning: There are \d+ unclocked register/latch pins\.", line):
+            listing = []
+        elif inside and listing is not None and line.startswith("  ") and line.strip():
+            listing.append(line.strip())
+        elif inside and listing is not None:
+            break
+    return listing
+
+
 class Readback:
     def __init__(self, args):
         self.args = args
@@ -338,7 +357,21 @@ class Readback:
         read = warnings_between(text, "read")
         if read:
             problems.append("%d warnings while reading, such as %s" % (len(read), read[0]))
+        # The spare flops have their clock pins tied low by plan, so their
+        # clock pins may stand unclocked; any other unclocked pin is a fault
         checked = warnings_between(text, "check")
+        spares = 0
+        unclocked = unclocked_pins(text)
+        if unclocked is not None:
+            stated = re.search(r"There are (\d+) unclocked", " ".join(checked))
+            others = [pin for pin in unclocked if not re.match(r"spare_\S+/CLK$", pin)]
+            if not stated or int(stated.group(1)) != len(unclocked) or others or not unclocked:
+                problems.append("check_setup: %d unclocked register pins listed against %s stated, such as %s"
+                                % (len(unclocked), stated.group(1) if stated else "none",
+                                   (others or unclocked or ["none"])[0]))
+            else:
+                spares = len(unclocked)
+                checked = [line for line in checked if "unclocked register/latch pins" not in line]
         if checked:
             problems.append("check_setup: %s" % checked[0])
         with open(view) as handle:
@@ -350,7 +383,9 @@ class Readback:
             self.judge(level, name, log, problems, "")
             return None
         self.judge(level, name, log, problems,
-                   "%s clocks, worst setup %s ps, hold %s ps" % (found["clocks"], found["setup"], found["hold"]))
+                   "%s clocks, worst setup %s ps, hold %s ps%s"
+                   % (found["clocks"], found["setup"], found["hold"],
+                      ", %d spare flops' clock pins tied and unclocked" % spares if spares else ""))
         return float(found["setup"]), float(found["hold"])
 
     def signoff(self, level, slacks):
