@@ -197,3 +197,26 @@ The three survivors are equivalent under these assertions, which no run broke:
 - survivor 100, rob_retire.sv:218, ``~bist_sel`` stuck at 1 in
   ``second_edge`` (drawn in bank 4): equivalent under ``bist_sel_quiet``,
   checked in all eight banks.
+
+Release 2.0
+-----------
+
+The release run of commit 4224fb0 drew 30 mutants at the top and caught 28
+(93.3%, at least 85), and 18 of 20 in control logic (90%, at least 70).
+Lines 930 of 930 and branches 420 of 421 were covered. Two of the three
+known survivors were drawn again (4 and 94) and survived as before. One
+survivor is new::
+
+   24,all,survived,,rtl/rob_reset_sync.sv:32: u_cfg_rst_sync.held stuck at 1 at pin B of u_cfg_rst_sync.early.u_active
+
+With ``held`` stuck at 1 the register port's reset still asserts from the
+synchronizer's second stage but ends one edge earlier, so the first access
+after a reset is acknowledged one cycle sooner. The interface states when
+the port's reset ends and the wait after it, but not the latency of the
+handshake itself, and the testbench checks only that the first acknowledge
+comes no earlier than the fourth edge of the access. A check of the exact
+edge, which the port gives at the eleventh edge after the first edge that
+samples the pin low, plus the pulse's length, would catch it; it is not
+written yet and stays open. The branch not covered is the drain state's
+wait for a late acknowledge (rob_cfg_port.sv:93), which no run reaches
+because the drain outlasts the core's acknowledge in every case.
