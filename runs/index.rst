@@ -481,3 +481,13 @@ give.
      - 0
      - bank SIGNOFF PASS; top 29 passed, faults (keep-out fault's copy lacked the bank's placed DEF) and record (release 1.0's figures) failed
      - signoff_runs.rst
+   * - release 2.0, make signoff --release in a clean checkout of 4224fb0
+     - both
+     - sign-off
+     - +146.0 (top), +101.9 (bank)
+     - 0
+     - +7.9 (top), +14.3 (bank)
+     - 1
+     - 0
+     - SIGNOFF PASS at both levels, every own script passed; 108,815 and 7,724 um2; 140.02 mW
+     - signoff_runs.rst

@@ -438,6 +438,26 @@ levels at 1.25 times the sustained workload (VDD), against 1.755% for
 release 1.0, with the same calibration (+6.9% and +2.0% at the top, +0.6% and
 +0.2% in the bank). The ECO leaves the grid and the feed points as they were.
 
+Release 2.0
+-----------
+
+The release run of commit 4224fb0 ran the estimate on release 2.0's layouts,
+whose top carries the spare cells and the delay chain of ``cfg_clk``. Its
+calibration reproduced the sign-off command's drop within 10% at both
+levels (top VDD +4.2%, VSS +4.7%; bank VDD +1.7%, VSS +0.8%), and at 1.25
+times the worst workload it read::
+
+   workload rail  bank mW   top mW  bank %   top %  feed %   sum %  both %  sum at
+   workload VDD     19.23   176.75   0.248   2.124   1.275   1.506   2.124  u_bank7
+   bist     VDD     13.28   124.71   0.233   1.813   0.892   1.110   1.813  u_bank7
+   shift    VDD      2.47    26.84   0.049   0.509   0.174   0.221   0.509  u_bank7
+   ir_drop: PASS, worst 2.124% of 0.70 V over both levels (workload VDD) with bumps at 50 um, an estimate on the stated register file power
+
+The worst node is a leaf buffer of the core's tree at (181.3, 121.5) um,
+beside the keep-out's east edge, where the top's sign-off drop is also
+worst (1.66% against release 1.1's 1.395%). The estimate rose from 1.757%
+to 2.124%, within the 3% limit.
+
 Not checked
 -----------
 

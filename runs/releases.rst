@@ -4,7 +4,8 @@ Releases
 Raven-ROB is built as eight copies of the bank partition ``rob_bank`` under
 the top ``rob_top``. Release 1.0 built both levels from the RTL to GDS.
 Release 1.1 added performance counters as an all-layer ECO on the routed top
-of release 1.0 and kept its banks. Only SIGNOFF PASS of the sign-off command
+of release 1.0 and kept its banks. Release 2.0 built both levels from the RTL
+again, with the counters, spare cells and a fixed register-port reset. Only SIGNOFF PASS of the sign-off command
 is signed off, and you rebuild each release with ``make signoff
 SIGNOFF_FLAGS=--release`` in a clean checkout of the commit named in its
 section.
@@ -54,6 +55,11 @@ tables.
      - ``make ci`` in another clean checkout, beside the run of both releases
      - Release 1.1: the counter ECO on the released top (runs/eco1.rst),
        section Landing checks
+   * - release run of 2.0
+     - 4224fb0
+     - ``make signoff SIGNOFF_FLAGS=--release`` in a clean checkout, 1 hour
+       44 minutes
+     - Whole sign-off runs (runs/signoff_runs.rst), section Release 2.0
 
 Release 1.0
 -----------
@@ -419,3 +425,78 @@ banks and base layout it keeps:
   at which edge a register write takes effect.
 * No run holds ``req_valid`` through a core reset (Raven-ROB design review,
   R4-8) or writes a count while a reset falls.
+
+Release 2.0
+-----------
+
+Release 2.0 is a new base-layer revision, built from the RTL at both levels.
+It contains:
+
+* the counters of release 1.1 in the RTL, with register map revision 2 and
+  the ID at 0x524F_4203
+* the register port's reset asserted from the synchronizer's second stage,
+  its acknowledge held to the registered request and a drain of three cycles
+  after its reset, so that a ``cfg_rst_n`` of one cycle leaves the next
+  access correct (Raven-ROB design review, R4-9, R5-1 and R5-2)
+* spare-cell clusters in both levels (4 in each bank, 20 over the top's
+  spine), fixed, tied and kept through every stage
+* a delay chain at the root of the ``cfg_clk`` tree, which keeps the two
+  trees level for the scan modes, and hold padded at global route only
+  beyond 30 ps
+* the top's pins placed where release 1.1's abstract has them, so that both
+  abstracts equal release 1.1's
+
+One ``make signoff SIGNOFF_FLAGS=--release`` in a clean checkout of commit
+4224fb0 gave SIGNOFF PASS at both levels and passed every own script (Whole
+sign-off runs (runs/signoff_runs.rst), section Release 2.0). The same command
+in a checkout of that commit rebuilds it.
+
+.. list-table:: Figures of release 2.0
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Figure
+     - rob_bank
+     - rob_top
+     - Run
+   * - Setup slack, SS
+     - +101.9 ps
+     - +146.0 ps (release 1.1: +31.1 ps)
+     - release run
+   * - Hold slack, FF
+     - +14.3 ps
+     - +7.9 ps
+     - release run
+   * - Flat timing
+     - \-
+     - setup +113.0 ps, hold +14.1 ps
+     - release run
+   * - Hold buffers, share of the function's cell area
+     - 2.87%
+     - 4.13% (release 1.1: 8.8%); 3.01% over the block
+     - release run
+   * - IR drop at the workload, VDD and VSS
+     - 0.19% and 0.24%
+     - 1.66% and 1.44%
+     - release run
+   * - IR estimate at 1.25 times, both levels
+     - \-
+     - 2.124%
+     - release run
+   * - Spare cells
+     - 132 in 4 clusters
+     - 660 in 20 clusters
+     - release run
+   * - Chains
+     - 292 to 293 (0.3%)
+     - 231 to 232 (0.4%)
+     - release run
+   * - Power, sustained workload
+     - 15.26 mW
+     - 140.02 mW
+     - release run
+
+Release 2.0 left open the items that the README lists: the one-track
+overflow of the top's global route, the new mutant survivor, the top's thin
+hold margin on the request port's input registers, the rows in the channels
+beyond the spare clusters' reach, and the drop estimate's limits.

@@ -503,4 +503,82 @@ register port's reset-width sweep, scan shift, the BIST replay and the
 hand-off tests passed. The reset check and the invariant runs stopped at
 elaboration, because their list of the kit's cell models lacked the new
 AND2x2 of the register port's reset synchronizer. With it (commit 3c2ea5d)
-both passed on the same build.
+both passed on the same build. The drop estimate passed. The read-back of
+the views failed 24 of its 44 items, every SDC read-back, on the timing
+analyzer's setup check::
+
+   handoff readback: FAIL rob_top sdc_capture_fast: check_setup: Warning: There are 80 unclocked register/latch pins.
+
+The pins are the spare flops' clock pins (80 at the top, 16 in each bank),
+tied low by plan. Commit 4224fb0 accepts the warning only when its count
+matches the pins listed and every one is a spare flop's ``CLK``, and the
+read-back then passed 44 of 44 on the same views. The abstract comparison
+with release 1.1 was not run here, since this top still had its pins where
+the placer put them.
+
+Release 2.0
+-----------
+
+``make signoff SIGNOFF_FLAGS=--release`` ran in a clean checkout of commit
+4224fb0 with an empty build folder, from 19:42 to 21:27 UTC. It synthesized
+both levels and built them to GDS with their spare cells, the delayed
+``cfg_clk`` tree and the top's pins at release 1.1's places (10 minutes), and
+then ran both sign-off runs and every own script::
+
+   SIGNOFF PASS rob_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS rob_top: 31 passed; not applicable: frozen, antenna, rebuilt
+
+The bank's run took 15 minutes and the top's 45, 15 of them in DRC. The
+top's faults check planted all nine faults of the own checks (9 of 9), and
+its record check held 17 figures to runs/signoff.csv, which the record runs
+on the layouts of commit f9944e8 had renewed; the layouts of the release run
+are the same.
+
+=========================  ==============  ==============  ==============
+Figure                     rob_bank        rob_top         limit
+=========================  ==============  ==============  ==============
+Setup slack, SS            +101.9 ps       +146.0 ps       0
+Hold slack, FF             +14.3 ps        +7.9 ps         0
+Power, workload            15.26 mW        140.02 mW
+IR drop, VDD / VSS         0.19% / 0.24%   1.66% / 1.44%   0.4%, 2.0%
+Die area                   7,724 um2       108,815 um2     7,730, 109,000
+Cells (synthesis)          17,342          11,862
+Mutants, all / control     30/30, 20/20    28/30, 18/20    85%, 70%
+Coverage, lines            412 of 412      930 of 930      90%
+Coverage, branches         149 of 149      420 of 421      90%
+Clock skew at the top                      26.4 ps
+Clock pin slew at TT                       29.1 ps         60 ps
+=========================  ==============  ==============  ==============
+
+==================  ======  ==========================================================
+Stage               Result  Line
+==================  ======  ==========================================================
+layout-figures      pass    SLVT 0.92%, hold buffers 3.01% of the function's cell
+                            area over the block and 4.13% at the top, chains 292 to
+                            293 (0.3%) in the bank and 231 to 232 (0.4%) at the top,
+                            132 and 660 spare cells, every one as placed
+flat-timing         pass    worst setup 113.0 ps, worst hold 14.1 ps in func, bist,
+                            shift and capture at SS and FF, 1,337 of 198,929 nets
+                            without parasitics (the spare cells' open outputs and
+                            the nets of release 1.0's listing)
+reset-xcheck        pass    no control output unknown after each reset
+cfg-reset-widths    pass    600 of 600 register-port resets of 1 to 4 cycles
+scan-shift          pass    12 bank chains and 108 top chains, every scan flop
+bist-netlist        pass    the register and TAP pattern sets on the final netlists
+handoff-test        pass    chain files, BIST and TAP pattern sets read back
+bench-invariants    pass    every bench run in both simulators, no assertion fired
+ir-drop             pass    2.124% over both levels at 1.25 times the sustained
+                            workload (VDD); calibration +4.2% and +4.7% at the top,
+                            +1.7% and +0.8% in the bank
+handoff-views       pass    44 read-backs, the top's slack from its own views within
+                            1 ps of sign-off in all 24 figures, both abstracts equal
+                            to release 1.1's (722 and 969 pins)
+==================  ======  ==========================================================
+
+The whole run took 1 hour 44 minutes. Before it, a first release run of
+commit f115dc5 was stopped after its bank had signed off, because the
+read-back of the views would have failed on the 96 spare flops' clock pins,
+which the timing analyzer reports as unclocked (section Release 2.0 on the
+working build). Commit 4224fb0 lets the read-back accept exactly
+those pins, and the release run above started again from an empty build
+folder.
