@@ -2401,6 +2401,8 @@ module rob_tb;
 
   // One access cut by a cfg_rst_n pulse that falls just after edge fall of
   // the access (C1 is edge 1), then a first access raised as the pulse ends
+  int cfg_fastest;
+
   task automatic cfg_short_reset(bit write, int fall, int length, int kind, output bit completed,
                                  output int acks_in_reset);
     logic [31:0] previous, dropped_data, value, rdata, seen;
@@ -2464,12 +2466,14 @@ module rob_tb;
     cfg_raise(first_write, address, value);
     cfg_collect(acked, rdata, error, edges);
 
-    // The port passes the access on no earlier than three cycles after its reset
+    // The port's reset ends three edges after the pin is seen high, and the
+    // port waits three more cycles, so the first access comes six cycles
+    // later than an undisturbed one
     if (!acked)
       check_failed($sformatf("%s: first access after the reset never acknowledged", label));
-    else if (edges <= 3)
-      check_failed($sformatf("%s: first access acknowledged at edge %0d from C1, before the port could pass it on (rdata %h error %0d)",
-                             label, edges, rdata, error));
+    else if (edges < cfg_fastest + 6)
+      check_failed($sformatf("%s: first access acknowledged at edge %0d from C1, before the port's reset and wait allow (edge %0d) (rdata %h error %0d)",
+                             label, edges, cfg_fastest + 6, rdata, error));
     else if (kind == 2 && (!error || rdata !== '0))
       check_failed($sformatf("%s: first access, to unmapped %h, ended with error %0d rdata %h, expected error 1 rdata 0",
                              label, address, error, rdata));
@@ -2502,6 +2506,7 @@ module rob_tb;
 
     // Time an undisturbed access in both phases of cfg_clk against clk
     span = 0;
+    cfg_fastest = 1000;
     for (int i = 0; i < 3; i++) begin
       repeat (4 + i) @(posedge cfg_clk);
       #(cfg_skew);
@@ -2511,6 +2516,8 @@ module rob_tb;
         check_failed($sformatf("reset_cfg: ID read ended with ack %0d error %0d rdata %h", acked, error, rdata));
       if (edges > span)
         span = edges;
+      if (edges < cfg_fastest)
+        cfg_fastest = edges;
     end
     $display("[%0d] reset_cfg: an access is acknowledged at cfg_clk edge %0d from C1 at the latest", cyc, span);
 
