@@ -252,6 +252,9 @@ the changed nets on every layer. It contains:
 * the interface's requirement of four ``cfg_clk`` cycles of register-port
   reset, to avoid the short-reset hazard (Raven-ROB design review, R4-9)
 
+The picture of its routed top, with the cells that the ECO added, is
+doc/images/rob_top_eco1_layout.png.
+
 Release 1.1 was signed off together with release 1.0 in the run of both
 releases, in a clean checkout of commit 096d1b5. That run rebuilt release
 1.0 with the figures of its own section, ran the ECO on it and gave SIGNOFF
