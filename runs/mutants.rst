@@ -214,9 +214,17 @@ synchronizer's second stage but ends one edge earlier, so the first access
 after a reset is acknowledged one cycle sooner. The interface states when
 the port's reset ends and the wait after it, but not the latency of the
 handshake itself, and the testbench checks only that the first acknowledge
-comes no earlier than the fourth edge of the access. A check of the exact
-edge, which the port gives at the eleventh edge after the first edge that
-samples the pin low, plus the pulse's length, would catch it; it is not
-written yet and stays open. The branch not covered is the drain state's
+comes no earlier than the fourth edge of the access. Commit f91231f, after
+the release run, checks that the first access after a reset comes six
+cycles later than the fastest undisturbed access, as the interface's two
+rules give. ``signoff run signoff/rob_top.toml --only
+lock,design,bench,coverage,mutants`` with it drew the same 30 mutants and
+caught 29 (96.7%) and 18 of 20 in control logic, with the same coverage::
+
+   24,all,caught,test=reset_cfg,rtl/rob_reset_sync.sv:32: u_cfg_rst_sync.held stuck at 1 at pin B of u_cfg_rst_sync.early.u_active
+
+The survivors are then the three known ones (4, 94 and 101), equivalent
+under the invariant assertions as above. No whole sign-off run has been made
+with this bench; release 2.0's run stands with the survivor open. The branch not covered is the drain state's
 wait for a late acknowledge (rob_cfg_port.sv:93), which no run reaches
 because the drain outlasts the core's acknowledge in every case.

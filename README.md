@@ -67,12 +67,12 @@ on the stated register-file power, so they are estimates.
   and 125 um from a spare cluster, beyond the plan's 45 um reach.
 - A `cfg_rst_n` pulse that is not timed to `cfg_clk` is not simulated; the
   interface asks for such a pulse to be longer than one cycle.
-- One new mutant survives at the top: the register port's reset released
-  one edge early, which the testbench does not check to the edge
-  (runs/mutants.rst). The two older survivors that were drawn are
-  equivalent only under the assertions of `make bench-invariants`, not
-  proved. One branch, the drain state's wait for a late acknowledge, is
-  never reached.
+- In the release run a new top mutant survived (the register port's reset
+  released one edge early). The bench of commit f91231f catches it, but no
+  whole sign-off run has used that bench yet (runs/mutants.rst). The older
+  survivors are equivalent only under the assertions of
+  `make bench-invariants`, not proved, and the drain state's wait for a
+  late acknowledge is never reached.
 - The drop estimate takes the busiest bank's activity for all eight, has no
   scan-shift run, and leaves out glitches and electromigration.
 
@@ -92,4 +92,5 @@ The project needs the sign-off command `signoff` with the open tools that it
 runs, the ASAP7 platform, KLayout's Python module for pictures, rumur for the
 protocol models, and the team's synthesis, router, simulator and equivalence
 checker. [tools/README.rst](tools/README.rst) names the tool and version of
-each step. The figures above are those of commit 4224fb0; the commits after it change records and documents only.
+each step. The figures above are those of commit 4224fb0; the commits after it
+change records, documents and one testbench check (f91231f).
