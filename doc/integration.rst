@@ -126,8 +126,8 @@ while the core is in reset.
 
 #. Hold ``rst_n`` low for at least 20 ns (four ``cfg_clk`` cycles), so that a
    register access in flight settles.
-#. Hold ``cfg_rst_n`` low for at least four ``cfg_clk`` cycles (see the
-   Raven-ROB interface, section Resets).
+#. Hold ``cfg_rst_n`` low for at least one ``cfg_clk`` cycle, driven from
+   ``cfg_clk`` (see the Raven-ROB interface, section Resets).
 #. Release ``tap_trst_n`` while ``tap_tck`` is low, at least 5 ns before the
    next rising edge.
 #. Reset the tag pipeline and the interconnect's response side together
@@ -143,7 +143,9 @@ capture, ``test_mode`` bypasses both reset synchronizers and the tester drives
 Port timing
 ===========
 
-Every port is registered at the macro's edge. The budgets below are the part
+Every port is registered at the macro's edge, except ``cfg_ack``, the AND of
+two ``cfg_clk`` flops (the acknowledge pulse and the registered ``cfg_req``).
+The budgets below are the part
 of the clock period that belongs to your side of the port, counted from the
 mean clock arrival at the port registers. For an input it is the latest time
 at which your logic delivers the signal, and for an output the time that your
@@ -409,7 +411,8 @@ From the register port
    bit (bits 23 to 16) and its ``go`` bit (bits 15 to 8) are both 1.
    ``run`` (bits 7 to 0) and ``wait`` (bits 31 to 24) are then 0.
 
-A start while ``busy`` is 1, or with a zero mask, does nothing. ``done`` and
+A start while ``busy`` is 1, or with a zero mask, starts nothing, and the
+write still sets ``mask`` and ``serial``. ``done`` and
 ``go`` hold until the bank's next start or a core reset.
 
 From the TAP

@@ -11,7 +11,8 @@ at those ports and registers. How the design meets it is given in the
 Raven-ROB specification.
 
 Every port is registered at its edge. Inputs go into a flop first, and outputs
-come from a flop. All signals are active high unless their name ends in
+come from a flop, except ``cfg_ack``, the AND of two ``cfg_clk`` flops (the
+acknowledge pulse and the registered ``cfg_req``). All signals are active high unless their name ends in
 ``_n``.
 
 Clocks and resets
@@ -268,7 +269,7 @@ which gives the bounds below at the ports.
      - By design
    * - Same-ID gap (cycles)
      - at most 5
-     - 2
+     - 2 after a read, 3 after a write completion
    * - Line rate in the sustained workload (percent of one line per two
        cycles)
      - at least 95
@@ -413,11 +414,13 @@ release 1.1 and 0x03 release 2.0.
    * - BIST_CTRL
      - [7:0]
      - RW
-     - ``mask``, bit b selects bank b
+     - ``mask``, bit b selects bank b. After a start from the TAP it still
+       reads the register port's last write.
    * - BIST_CTRL
      - [8]
      - RW
-     - ``serial``, 1 to run the banks one after another
+     - ``serial``, 1 to run the banks one after another. After a start from
+       the TAP it still reads the register port's last write.
    * - BIST_CTRL
      - [16]
      - WO
@@ -490,13 +493,13 @@ other register, and their contents afterwards are meaningless.
 A count stops at 0xFFFF_FFFF and holds there until a clear, a write of the
 count or a core reset. A write of a count register sets the count to the
 written value, and counting goes on from there if ``enable`` is 1. A read
-returns the count as it stood just before one ``clk`` edge during the access,
+returns the count as it stood just before edge E of the access (below),
 without that edge's count, and does not disturb counting. So the usual sequence is a write of PERF_CTRL with
 ``clear`` and ``enable`` both 1, the traffic, a write of PERF_CTRL with
 ``enable`` 0, and three reads.
 
-Every write takes effect at one rising edge of ``clk`` during the access,
-here called edge E. Take an access that you start with the port idle, that
+Every access is performed, and every write takes effect, at one rising edge
+of ``clk``, here called edge E. Take an access that you start with the port idle, that
 is, with ``cfg_req`` low for at least four ``cfg_clk`` cycles before it and
 with the core out of reset. Call C1 the first rising edge of ``cfg_clk`` at
 which ``cfg_req`` is high, and C2 the next one, at which the port raises its
@@ -526,7 +529,7 @@ follows.
 
 The counts and ``enable`` reset to 0 with ``rst_n``, so nothing is counted
 during a core reset or after it until ``enable`` is written again. Note that
-``req_ready`` stays low for a cycle or two after the reset ends. If a write
+``req_ready`` rises some cycles after the reset ends (see section Resets). If a write
 that sets ``enable`` completes in those cycles while ``req_valid`` is high,
 they count as stalls, as the definition above says. A reset of
 the register port alone (``cfg_rst_n``) or of the TAP leaves the counts and
@@ -653,12 +656,14 @@ BIST
 You start BIST from the register port by writing BIST_CTRL with ``start`` 1,
 or from the TAP by a rising edge of the sequencer segment's ``start`` bit. The
 mask and serial bits come from the same source as the start. A start while
-``busy`` is 1, or with a zero mask, does nothing. With ``serial`` 0 every bank
+``busy`` is 1, or with a zero mask, starts nothing, and the write still sets
+``mask`` and ``serial``. With ``serial`` 0 every bank
 of the mask starts in the same cycle. With ``serial`` 1 the banks of the mask
 run one after another in ascending order.
 
-From the start, requests for a bank of the mask are held at the request port
-(see section BIST against traffic). Each bank then reports its state.
+From its own start (with ``serial`` 1, once the bank before it has finished),
+requests for a bank of the mask are held at the request port (see section
+BIST against traffic). Each bank then reports its state.
 
 .. list-table::
    :header-rows: 1
@@ -765,7 +770,9 @@ While a domain is in reset, its ports accept nothing.
 
 ``rst_n`` passes two synchronizer flops and a register at the top and one more
 register in each bank, and the ports follow it a few ``clk`` cycles late, on
-entry and on exit. Hold ``rst_n`` low for at least 20 ns (four ``cfg_clk``
+entry and on exit. ``req_ready`` rises at the fourth rising edge of ``clk``
+after ``rst_n`` rises, or at the fifth when that first edge falls within the
+synchronizer's setup and hold window. Hold ``rst_n`` low for at least 20 ns (four ``cfg_clk``
 cycles) so that a register access in flight settles (see section Register
 access during a reset).
 
@@ -832,9 +839,9 @@ Same slot
   it sets the bank's ``stale_return`` bit in STATUS. This includes returns
   that reach a bank during its BIST.
 * A second return of the same beat to a slot that is still allocated is not
-  detected. The line still leaves once, and it carries the data, source and
-  code of either of the two returns, which one being free. The tag pipeline
-  must not do this.
+  detected. The line still leaves once. Its data, and its source and code,
+  each come from one of the two returns, not necessarily the same one. The
+  tag pipeline must not do this.
 * After its response has left, a slot is freed and can take a new request.
   A return of the old request that arrives after that is taken as the new
   request's return, because the tag has no generation. A request that was
@@ -860,7 +867,8 @@ the two never meet on one word.
 BIST against traffic
 --------------------
 
-* From the start, requests for a bank under test wait at the request port and
+* From its own start (with ``serial`` 1, once the bank before it has
+  finished), requests for a bank under test wait at the request port and
   stall the port as in section Same bank. Requests already in the bank are
   answered normally.
 * The bank starts its run only when no slot of it is allocated, and its

@@ -241,9 +241,12 @@ Ordering protocol
 Steering and slot tokens
 ------------------------
 
-Each bank hands free slots to the top as tokens. A bank keeps at most four
-tokens out (offered and not yet come back as an allocation), and the top keeps
-a four-entry token FIFO per bank. After a core reset every slot is free and
+Each bank hands free slots to the top as tokens. A bank offers one token a
+cycle, its lowest slot that is neither allocated nor out (offered and not yet
+come back as an allocation), while fewer than four are out. An allocation
+that arrives in that cycle counts as back. An idle bank therefore keeps four
+tokens out, or every free slot if fewer are free. The top keeps a four-entry
+token FIFO per bank. After a core reset every slot is free and
 the FIFOs are empty.
 
 The request port register (``rob_req_steer``, with a skid, ``req_ready`` from
@@ -321,7 +324,7 @@ the common fields to every bank, buffered but without a further top register.
 The bank's input register takes the beat at r+1, the macros are written at
 r+2, and the slot's returned flag for that beat is set at r+2 at the latest. A
 slot keeps one flag per beat. A return to a slot that is not allocated changes
-no slot state and pulses ``rtn_stale``, which sets the bank's sticky bit in
+no slot state and pulses ``rtn_stale`` for one cycle at r+2, which sets the bank's sticky bit in
 the STATUS register. Its data write into the free slot's words is harmless.
 
 Retirement and response
@@ -422,8 +425,10 @@ both lines returned and no contention, follows this path.
      - port
      - First beat of B
 
-B's first beat leaves two cycles after A's last beat, against a limit of five,
-which leaves a margin of three cycles. The grant at g+3 also respects the mask
+B's first beat leaves two cycles after A's last beat when A is a read line,
+and three cycles after it when A is a write completion, whose one beat leaves
+at g+5. Against the limit of five that leaves a margin of at least two cycles.
+The grant at g+3 also respects the mask
 when B sits in A's bank. The loop takes no added stage all the same, because
 each stage in it slows every single-bank stream and every same-ID stream by
 one cycle per line (a stream of one ID now retires one line every three

@@ -49,7 +49,7 @@ on the stated register-file power, so they are estimates.
 | chains | 12 a level, at most 350 flops, within 5% | bank 292 to 293 (0.3%), top 231 to 232 (0.4%) | `layout-figures` |
 | shift, BIST, reset check | every chain, done with go high, no unknown output | pass | `scan-shift`, `bist-netlist`, `reset-xcheck` |
 | resets of 1 to 4 `cfg_clk` cycles | next access correct | 600 of 600 cases | `cfg-reset-widths`, bench |
-| line rate, same-ID gap | at least 95%, at most 5 cycles | 99.5%, 3 cycles | sign-off goals |
+| line rate, same-ID gap | at least 95%, at most 5 cycles | 99.5%, 3 cycles (2 after a read, 3 after a write completion) | sign-off goals |
 | die | at most 7,730 um2 bank, 109,000 um2 top | 7,724 um2, 108,815 um2 | sign-off goals |
 | spare cells, utilization with (without) | on the plan's grid | bank 132 in 4 clusters, 53.86% (53.64%); top 660 in 20, 64.57% (64.49%) | `layout-figures` |
 | abstracts | equal to release 1.1 | equal apart from order and number format | `handoff-views` |
