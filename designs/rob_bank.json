@@ -41,6 +41,7 @@
    "rtl/rob_cfg_port.sv",
    "rtl/rob_csr.sv",
    "rtl/rob_sib_net.sv",
+   "rtl/rob_sync_bus.sv",
    "rtl/rob_tap.sv",
    "rtl/rob_bist_seq.sv",
    "rtl/rob_top.sv",

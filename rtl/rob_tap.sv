@@ -1,6 +1,7 @@
 // Test access port
 
 module rob_tap (
+  input  logic       clk,
   input  logic       tap_tck,
   input  logic       tap_trst_n,
   input  logic       tap_tms,
@@ -142,14 +143,17 @@ module rob_tap (
     end
   end
 
-  // Synchronize the bank status
-  // These flops have no reset, like every other synchronizer.
-  rob_sync #(
+  // Copy the status of every bank from one clk edge
+  // Each bank changes run, go and done at one edge, so bits that crossed one
+  // by one could mix the states before and after it.
+  rob_sync_bus #(
     .WIDTH(24)
   ) u_status_sync (
-    .clk(tap_tck),
-    .d({bist_run, bist_go, bist_done}),
-    .q({run_synced, go_synced, done_synced})
+    .source_clk(clk),
+    .source_data({bist_run, bist_go, bist_done}),
+    .dest_clk(tap_tck),
+    .dest_rst_n(tap_trst_n),
+    .dest_data({run_synced, go_synced, done_synced})
   );
 
   rob_sib_net u_sib_net (

@@ -388,6 +388,7 @@ module rob_top (
 
   // test access port
   rob_tap u_tap (
+    .clk             (clk),
     .tap_tck         (tap_tck),
     .tap_trst_n      (tap_trst_n),
     .tap_tms         (tap_tms),

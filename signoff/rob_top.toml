@@ -93,8 +93,21 @@ reason = "the last flop of top chain 11 is a register-port flop of cfg_clk that 
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_bank*.bist_done", "u_bank*.bist_go", "u_bank*.bist_run"]
-reason = "each bank's BIST status, read by the TAP through two-flop synchronizers on tap_tck"
+from = ["u_tap_u_status_sync_request_*"]
+to = ["u_tap_u_status_sync_u_request_sync_meta_*"]
+reason = "request level of the TAP's copy of the BIST status, toggled by tap_tck once for each copy and synchronized into clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_tap_u_status_sync_acknowledge_*"]
+to = ["u_tap_u_status_sync_u_acknowledge_sync_meta_*"]
+reason = "acknowledge level of the BIST status copy, which follows the synchronized request in clk, synchronized into tap_tck"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_tap_u_status_sync_held_*"]
+to = ["u_tap_u_status_sync_dest_data_*"]
+reason = "run, go and done of every bank, copied in clk at one edge with the acknowledge and held until the next request; the TAP loads the copy only after the synchronized acknowledge, so each capture shows the status of one clk edge"
 
 [[crossing]]
 scheme = "synchroniser"

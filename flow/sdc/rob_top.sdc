@@ -84,12 +84,12 @@ if {$at_speed} {
   # Drop hold from clk to cfg_clk, since the two clocks have no phase relation
   set_false_path -hold -from [get_clocks clk] -to [get_clocks cfg_clk]
 
-  # Bound the BIST start, mask and serial bits from tap_tck to clk
+  # Bound the BIST start, mask and serial bits and the status copy's request from tap_tck to clk
   set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks tap_tck] -to [get_clocks clk]
   # Drop hold from tap_tck to clk, since the two clocks have no phase relation
   set_false_path -hold -from [get_clocks tap_tck] -to [get_clocks clk]
 
-  # Bound the BIST run, go and done bits from clk to tap_tck
+  # Bound the BIST status copy and its acknowledge from clk to tap_tck
   set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk] -to [get_clocks tap_tck]
   # Drop hold from clk to tap_tck, since the two clocks have no phase relation
   set_false_path -hold -from [get_clocks clk] -to [get_clocks tap_tck]
