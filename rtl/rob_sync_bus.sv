@@ -7,6 +7,7 @@ module rob_sync_bus #(
   input  logic [WIDTH-1:0] source_data,
   input  logic             dest_clk,
   input  logic             dest_rst_n,
+  input  logic             dest_clear,
   output logic [WIDTH-1:0] dest_data
 );
 
@@ -35,8 +36,8 @@ module rob_sync_bus #(
   end
 
   // Load the acknowledged copy and request the next
-  // The first answer after a reset may belong to a request that the reset
-  // cut short, while the copy is still changing, so it is dropped.
+  // The first answer after a reset or a clear may belong to a request that
+  // was cut short, while the copy is still changing, so it is dropped.
   rob_sync u_acknowledge_sync (
     .clk(dest_clk),
     .d(acknowledge),
@@ -48,6 +49,9 @@ module rob_sync_bus #(
       request <= 1'b0;
       primed <= 1'b0;
       dest_data <= '0;
+    end else if (dest_clear) begin
+      request <= 1'b0;
+      primed <= 1'b0;
     end else if (acknowledge_seen == request) begin
       request <= !request;
       primed <= 1'b1;

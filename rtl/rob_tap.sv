@@ -153,6 +153,7 @@ module rob_tap (
     .source_data({bist_run, bist_go, bist_done}),
     .dest_clk(tap_tck),
     .dest_rst_n(tap_trst_n),
+    .dest_clear(reset_state),
     .dest_data({run_synced, go_synced, done_synced})
   );
 
