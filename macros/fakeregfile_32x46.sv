@@ -17,21 +17,16 @@ module fakeregfile_32x46 (
   logic [45:0] mem [32];
 
   // Force the selected bit when injection is on
-  function automatic logic [45:0] observed(input logic [45:0] stored, input logic [4:0] address);
+  function automatic logic [45:0] observed(input logic [45:0] stored, input logic [4:0] address,
+                                             input int unsigned read_number);
     logic [45:0] word;
     word = stored;
-    if (fault_on_32x46 && (32'(address) == fault_word) && (fault_bit >= 0) && (fault_bit < 46)) begin
+    if (fault_on_32x46 && (32'(address) == fault_word) && (fault_bit >= 0) && (fault_bit < 46) &&
+        ((fault_read == 0) || (read_number == fault_read))) begin
       word[fault_bit] = fault_value;
     end
     return word;
   endfunction
-
-  // Read the old word on a same-edge write
-  always_ff @(posedge rclk) begin
-    if (ren_in) begin
-      rdata_out <= observed(mem[raddr_in], raddr_in);
-    end
-  end
 
   // Write the bits whose mask is set
   always_ff @(posedge wclk) begin
@@ -47,9 +42,11 @@ module fakeregfile_32x46 (
 
   initial instance_name = $sformatf("%m");
 
+  // Read the old word on a same-edge write, and count the read
   always @(posedge rclk) begin
     if (ren_in) begin
       reads_32x46[instance_name] = reads_32x46.exists(instance_name) ? reads_32x46[instance_name] + 1 : 1;
+      rdata_out <= observed(mem[raddr_in], raddr_in, reads_32x46[instance_name]);
     end else if (clock_check_on) begin
       clock_errors = clock_errors + 1;
       $error("rclk pulsed with ren_in low");

@@ -17,21 +17,16 @@ module fakeregfile_64x64 (
   logic [63:0] mem [64];
 
   // Force the selected bit when injection is on
-  function automatic logic [63:0] observed(input logic [63:0] stored, input logic [5:0] address);
+  function automatic logic [63:0] observed(input logic [63:0] stored, input logic [5:0] address,
+                                             input int unsigned read_number);
     logic [63:0] word;
     word = stored;
-    if (fault_on_64x64 && (32'(address) == fault_word) && (fault_bit >= 0) && (fault_bit < 64)) begin
+    if (fault_on_64x64 && (32'(address) == fault_word) && (fault_bit >= 0) && (fault_bit < 64) &&
+        ((fault_read == 0) || (read_number == fault_read))) begin
       word[fault_bit] = fault_value;
     end
     return word;
   endfunction
-
-  // Read the old word on a same-edge write
-  always_ff @(posedge rclk) begin
-    if (ren_in) begin
-      rdata_out <= observed(mem[raddr_in], raddr_in);
-    end
-  end
 
   // Write the bits whose mask is set
   always_ff @(posedge wclk) begin
@@ -47,9 +42,11 @@ module fakeregfile_64x64 (
 
   initial instance_name = $sformatf("%m");
 
+  // Read the old word on a same-edge write, and count the read
   always @(posedge rclk) begin
     if (ren_in) begin
       reads_64x64[instance_name] = reads_64x64.exists(instance_name) ? reads_64x64[instance_name] + 1 : 1;
+      rdata_out <= observed(mem[raddr_in], raddr_in, reads_64x64[instance_name]);
     end else if (clock_check_on) begin
       clock_errors = clock_errors + 1;
       $error("rclk pulsed with ren_in low");

@@ -8,6 +8,10 @@ package rob_macro_fault_pkg;
   int fault_bit = 0;
   bit fault_value = 1'b0;
 
+  // Read of each macro, counted from its last clear, that sees the fault
+  // (0 for every read)
+  int unsigned fault_read = 0;
+
   // Clock pulse checks, off unless a testbench turns them on
   // A scan shift pulses the gated clocks with the enables low, so users such
   // as a scan simulation leave this bit clear.

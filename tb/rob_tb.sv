@@ -1304,12 +1304,16 @@ module rob_tb;
   endtask
 
   // Run BIST through the TAP; poll the bank segments, and busy until it falls
-  task automatic bist_by_tap(logic [7:0] mask, bit serial, output bit [2:0] bank_seen [8]);
+  // A bank of failing must never be captured with done and go both high.
+  task automatic bist_by_tap(logic [7:0] mask, bit serial, output bit [2:0] bank_seen [8],
+                             input logic [7:0] failing = '0);
     bit [9:0] sequencer_seen;
     bit ok, finished, busy_seen;
     int polls, last_bank;
     logic [31:0] control;
     tap_mbist_scan({1'b1, serial, mask}, 9'h1FF, sequencer_seen, bank_seen, ok);
+    // Let the start reach the banks and their new status come back
+    tap_idle(8);
     polls = 0;
     last_bank = -1;
     finished = 0;
@@ -1318,6 +1322,9 @@ module rob_tb;
       tap_mbist_scan({1'b1, serial, mask}, 9'h1FF, sequencer_seen, bank_seen, ok);
       if (sequencer_seen != {1'b1, serial, mask})
         bench_error($sformatf("sequencer segment captured %b, expected %b", sequencer_seen, {1'b1, serial, mask}));
+      for (int b = 0; b < 8; b++)
+        if (failing[b] && bank_seen[b][0] && bank_seen[b][1])
+          bench_error($sformatf("TAP captured done and go for bank %0d, whose BIST fails (segment %b)", b, bank_seen[b]));
       for (int b = 0; b < 8; b++)
         if (bank_seen[b][2]) begin
           if (serial && b < last_bank)
@@ -3010,6 +3017,29 @@ module rob_tb;
     rob_macro_fault_pkg::fault_on_64x64 = 0;
     bist_by_register(8'hFF, 0, status);
     expect_bist_pass(status, 8'hFF, "after the data fault");
+
+    // The last read's compare falls in the cycle in which the run ends
+    $display("[%0d] bist_fault: data macro bit flipped on the last March C- read alone, polled through the TAP", cyc);
+    rob_macro_fault_pkg::fault_word = 0;
+    rob_macro_fault_pkg::fault_bit = 9;
+    rob_macro_fault_pkg::fault_value = 1;
+    rob_macro_fault_pkg::fault_read = MARCH_READS * DATA_WORDS;
+    rob_macro_fault_pkg::clear_counts();
+    rob_macro_fault_pkg::fault_on_64x64 = 1;
+    tap_mbist_scan('0, 9'h1FF, sequencer_seen, bank_seen, ok);
+    bist_by_tap(8'hFF, 0, bank_seen, 8'hFF);
+    for (int b = 0; b < 8; b++)
+      if (bank_seen[b] != 3'b001)
+        bench_error($sformatf("last-read fault: bank %0d segment %b, expected done without go", b, bank_seen[b]));
+    cfg_read_reg(REG_BIST_STATUS, status);
+    if (status != 32'h00FF_0000)
+      bench_error($sformatf("last-read fault: BIST_STATUS %h, expected done FF and go 00", status));
+    rob_macro_fault_pkg::fault_on_64x64 = 0;
+    rob_macro_fault_pkg::fault_read = 0;
+    bist_by_tap(8'hFF, 0, bank_seen);
+    for (int b = 0; b < 8; b++)
+      if (bank_seen[b] != 3'b011)
+        bench_error($sformatf("after the last-read fault: bank %0d segment %b, expected go and done", b, bank_seen[b]));
 
     $display("[%0d] bist_fault: header macro bit stuck at 0", cyc);
     rob_macro_fault_pkg::fault_word = 30;
