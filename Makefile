@@ -41,7 +41,7 @@ signoff-top:
 # the views' readback compare with those reports, so they come last.
 LAYOUT_STAGES ?= gds views-bank power-sources-check
 SIGNOFF_STAGES ?= signoff-bank signoff-top ir-drop handoff-views
-OWN_STAGES ?= layout-figures flat-timing reset-xcheck cfg-reset-widths scan-shift bist-netlist handoff-test bench-invariants
+OWN_STAGES ?= layout-figures flat-timing reset-xcheck cfg-reset-widths bist-status scan-shift bist-netlist handoff-test bench-invariants
 STAGE_LOGS := build/signoff_stages
 
 signoff:
@@ -59,7 +59,7 @@ handoff: handoff-test handoff-views
 
 # Landing checks
 CI_STAGES ?= function-bank function-top synth-bank check-placed-bank equivalence-placed-bank early-bank synth-top early-top \
-    check-floorplan-bank check-floorplan-bad
+    check-floorplan-bank check-floorplan-bad bist-status bist-status-bad
 
 ci:
 	scripts/stages.sh $(CI_STAGES)
@@ -76,3 +76,4 @@ ci:
 -include flow/images.mk
 -include tools/bench_invariants.mk
 -include tools/cfg_reset_widths.mk
+-include tools/bist_status.mk

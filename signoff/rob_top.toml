@@ -194,6 +194,12 @@ says = "(setup in func at SS)"
 needs = ["build/rob_bank/flow/results/asap7/rob_bank/base/6_final.v", "build/rob_bank/flow/results/asap7/rob_bank/base/6_final.spef", "build/rob_top/flow/results/asap7/rob_top/base/6_final.v", "build/rob_top/flow/results/asap7/rob_top/base/6_final.spef", "build/rob_top/flow/results/asap7/rob_top/base/3_5_place_dp.def", "build/rob_top/flow/results/asap7/rob_top/base/6_final.def", "build/rob_top/flow/bank/rob_bank_slow.lib"]
 
 [[fault]]
+name = "bist_status_bit_by_bit"
+patch = "tests/cases/bist_status_bit_by_bit/rob_tap.patch"
+command = "make bist-status"
+says = "BIST STATUS FAIL"
+
+[[fault]]
 name = "tap_serial_one_stage_late"
 patch = "tests/cases/invariant_tap_serial/rtl.patch"
 command = "make bench-invariants-one BENCH_INVARIANTS_RUNS=tap"
