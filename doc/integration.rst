@@ -433,16 +433,23 @@ nearest ``tap_tdo``, and the first bit that you shift in ends nearest
 #. Shift 19 bits again with eight 1s first and the same sequencer bits, and
    update, which opens SIB1 to SIB8 without a new start.
 #. Wait for the run, then shift 43 bits. Capture-DR loads each bank's
-   ``done``, ``go`` and ``run``, synchronized to ``tap_tck``, and they leave
+   ``done``, ``go`` and ``run`` from a copy of every bank's status taken at
+   one ``clk`` edge, three to six ``tap_tck`` cycles earlier, and they leave
    ``tap_tdo`` first for bank 7: ``done``, ``go``, ``run`` and its SIB bit,
    then bank 6, and so on to bank 0, followed by the ten sequencer bits and
    SIB0. Shift in the same bits that you expect out, so that the update
    changes nothing.
 
 A bank of the mask has passed when its ``done`` and ``go`` are 1 and its
-``run`` is 0. The pattern set ``bist_tap.vec`` (section Scan) holds a tested
+``run`` is 0. Every capture shows a state that each bank had, but a bank
+shows the new run only from its own start. With ``serial`` 1 a later bank of
+the mask still shows the previous run's ``done`` and ``go`` while the banks
+before it run, so from the TAP alone run the banks together, or read the
+result once BIST_CTRL's ``busy`` is 0. The pattern set ``bist_tap.vec`` (section Scan) holds a tested
 run from the TAP. To start again, shift the sequencer segment with ``start`` 0 and
-then with ``start`` 1. If a register start and a TAP start reach the
+then with ``start`` 1, and let at least eight ``tap_tck`` cycles pass after
+that update before the next Capture-DR, so that the captured copy no longer
+shows the previous run. If a register start and a TAP start reach the
 sequencer in the same cycle, one of them is taken and the other is ignored as
 a start while busy.
 

@@ -626,7 +626,8 @@ shift in ends nearest ``tap_tdo``, and the last one ends in SIB0.
    * - Bank k (SIB k+1)
      - [0]
      - ``done``
-     - Captured from bank k, synchronized to ``tap_tck``. Update does
+     - Captured from a copy of every bank's status taken at one ``clk``
+       edge, three to six ``tap_tck`` cycles before Capture-DR. Update does
        nothing.
    * - Bank k (SIB k+1)
      - [1]

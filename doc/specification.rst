@@ -96,6 +96,10 @@ Units
    * - top
      - ``rob_reset_sync``
      - Reset synchronizer with its test-mode bypass
+   * - top
+     - ``rob_sync_bus``
+     - Word synchronizer by handshake, which gives the TAP every bank's BIST
+       status from one ``clk`` edge
 
 Sizing
 ======
@@ -143,6 +147,23 @@ The three clocks are asynchronous to each other. Every crossing goes through
 ``set_max_delay -ignore_clock_latency`` and ``set_false_path -hold``, never
 with clock groups. These exceptions apply in func and bist only. There is no
 divided or generated clock.
+
+Bits that are read together cross as one word. The TAP reads 24 BIST status
+bits (run, go and done of eight banks), and a bank changes several of them at
+one edge, for example go and done at the end of a run that fails on its last
+read. Bit by bit they could mix the states before and after that edge.
+``rob_sync_bus`` therefore copies the 24 bits in ``clk`` when a request level
+from ``tap_tck`` arrives through ``rob_sync``, and raises an acknowledge level
+that returns through ``rob_sync``. The copy changes only together with the
+acknowledge, and the TAP loads it only after seeing the acknowledge, so every
+Capture-DR shows the status of one ``clk`` edge. A round takes three
+``tap_tck`` cycles, and the copy that Capture-DR loads was taken three to six
+``tap_tck`` cycles earlier. The handshake starts again after ``tap_trst_n``
+and in Test-Logic-Reset, and drops its first answer, because that answer can
+belong to a request that the reset cut short. The register
+port's access and reply are held under its four-phase handshake, and the TAP's
+mask and serial bits are taken only at the synchronized start edge, so no
+other crossing mixes words.
 
 ``rst_n`` passes the reset synchronizer wrapper ``rob_reset_sync``: a
 two-flop ``rob_sync``, one more register, and a bypass that selects the pin
