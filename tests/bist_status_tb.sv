@@ -5,8 +5,6 @@
 module bist_status_tb;
 
   localparam int BANKS = 8;
-  localparam longint CLK_HIGH_PS = 556;
-  localparam longint CLK_LOW_PS = 555;
   localparam int ARRIVAL_MAX_PS = 1000;
   localparam int TRST_PULSES = 3;
   localparam int PROGRESS_EVERY = 50;
@@ -40,6 +38,7 @@ module bist_status_tb;
   int     scans;
   int     window_tck;
   longint tck_period;
+  longint clk_period;
   longint tck_low;
   longint window_ps;
   longint keep_ps;
@@ -65,12 +64,18 @@ module bist_status_tb;
   // unconnected, so one instance serves both designs.
   rob_tap u_tap (.*);
 
-  // Core clock, 900 MHz
+  // Time the copy inside the word synchronizer, where the design has one
+`ifdef COPY_MONITOR
+  bist_status_monitor u_monitor ();
+`endif
+
+  // Core clock, 900 MHz unless a run asks for a slower one
   initial begin
     clk = 1'b0;
+    if (!$value$plusargs("clk_ps=%d", clk_period)) clk_period = 1111;
     forever begin
-      #(CLK_LOW_PS) clk = 1'b1;
-      #(CLK_HIGH_PS) clk = 1'b0;
+      #(clk_period - clk_period / 2) clk = 1'b1;
+      #(clk_period / 2) clk = 1'b0;
     end
   end
 
@@ -409,13 +414,14 @@ module bist_status_tb;
     if (!$value$plusargs("scans=%d", scans)) scans = 300;
     if (!$value$plusargs("window_tck=%d", window_tck)) window_tck = 6;
     if (!$value$plusargs("tck_ps=%d", tck_period)) tck_period = 20037;
+    if (!$value$plusargs("clk_ps=%d", clk_period)) clk_period = 1111;
     void'($urandom(seed));
     tck_low = tck_period - tck_period / 2;
     window_ps = window_tck * tck_period;
     keep_ps = 100 * tck_period;
     start_ps = $urandom_range(0, tck_period - 1);
-    $display("bist status: seed %0d, %0d scans, tap_tck period %0d ps from %0d ps, window %0d TCK",
-             seed, scans, tck_period, start_ps, window_tck);
+    $display("bist status: seed %0d, %0d scans, tap_tck period %0d ps from %0d ps, clk period %0d ps, window %0d TCK",
+             seed, scans, tck_period, start_ps, clk_period, window_tck);
 
     fork
       run_tck(start_ps);
