@@ -4,7 +4,7 @@
 set -uo pipefail
 
 usage() {
-  echo "usage: tools/bist_status.sh [--seeds \"1 2 3\"] [--jobs N] [--out DIR] [--patch DIR]" >&2
+  echo "usage: tools/bist_status.sh [--seeds \"1 2 3\"] [--jobs N] [--out DIR] [--patch DIR] [--clk-ps N]" >&2
   exit 2
 }
 
@@ -14,12 +14,14 @@ JOBS=${BIST_STATUS_JOBS:-3}
 RUN_TIMEOUT=${BIST_STATUS_TIMEOUT:-600}
 OUT=build/bist_status
 PATCH_DIR=""
+CLK_PS=1111
 while [ $# -gt 0 ]; do
   case "$1" in
     --seeds) SEEDS=${2:-}; shift 2 || usage ;;
     --jobs) JOBS=${2:-}; shift 2 || usage ;;
     --out) OUT=${2:-}; shift 2 || usage ;;
     --patch) PATCH_DIR=${2:-}; shift 2 || usage ;;
+    --clk-ps) CLK_PS=${2:-}; shift 2 || usage ;;
     *) usage ;;
   esac
 done
@@ -39,9 +41,10 @@ cd "$ROOT" || exit 1
 # Check the simulator and the sources
 RTL="rtl/rob_sync.sv rtl/rob_sync_bus.sv rtl/rob_sib_net.sv rtl/rob_tap.sv"
 BENCH=tests/bist_status_tb.sv
+MONITOR=tests/bist_status_monitor.sv
 command -v "$POPPY" >/dev/null 2>&1 || fail "simulator '$POPPY' not found"
 command -v timeout >/dev/null 2>&1 || fail "timeout not found"
-for file in $RTL $BENCH; do
+for file in $RTL $BENCH $MONITOR; do
   [ -f "$file" ] || fail "$file not found"
 done
 
@@ -70,15 +73,20 @@ fi
     echo "$SOURCE/$file"
   done
   echo "$ROOT/$BENCH"
+  # Time the copy where rob_tap uses the word synchronizer
+  if grep -q "rob_sync_bus" "$SOURCE/rtl/rob_tap.sv"; then
+    echo "+define+COPY_MONITOR"
+    echo "$ROOT/$MONITOR"
+  fi
 } > "$OUT/files.f"
-echo "bist-status: $(wc -w <<< "$SEEDS") seeds, $JOBS at a time, logs in $OUT/runs"
+echo "bist-status: $(wc -w <<< "$SEEDS") seeds, clk period $CLK_PS ps, $JOBS at a time, logs in $OUT/runs"
 
 # Run one seed and print its result line
 run_seed() {
   local seed=$1
   local log=$OUT/runs/seed_$seed.log
   local status result
-  timeout "$RUN_TIMEOUT" "$POPPY" sim -f "$OUT/files.f" --top bist_status_tb +seed="$seed" > "$log" 2>&1
+  timeout "$RUN_TIMEOUT" "$POPPY" sim -f "$OUT/files.f" --top bist_status_tb +seed="$seed" +clk_ps="$CLK_PS" > "$log" 2>&1
   status=$?
   echo "$status" > "$OUT/runs/seed_$seed.status"
   result=$(grep -m 1 "^BIST STATUS" "$log")
