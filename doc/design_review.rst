@@ -17,6 +17,9 @@ from the interface by an engineer who had not seen the RTL, found R4-9 in the
 register port of release 1.0. The changes of release 2.0 (the spare cells,
 the delayed register-port clock tree and the fix of R4-9) were reviewed by a
 reviewer who had not seen them, and its findings are listed as R5-1 to R5-4.
+After release 2.0 the TAP's reading of the BIST status was found to mix the
+bits of two states (R6-1). Its fix, a word synchronizer, was reviewed by a
+reviewer who had not seen it, and its findings are listed as R6-2 to R6-6.
 
 The last column names the testbench runs, the Murphi models, the sign-off
 checks (with their mode and level) or the project's own scripts that cover
@@ -369,6 +372,70 @@ each case.
        delays and says what changed since release 1.1.
      - ``make handoff-views`` (the timing views carry each tree's insertion
        delay)
+   * - R6-1
+     - A bank's last March C- read fails, so ``go`` falls in the ``clk`` edge
+       in which ``done`` rises and ``run`` falls. Each status bit crossed to
+       ``tap_tck`` through its own synchronizer, on paths bounded to 1,111 ps
+       with clock latency ignored. A ``tap_tck`` edge between the arrivals of
+       ``done`` and ``go`` loads ``done`` 1 with the old ``go`` 1, and
+       Capture-DR shows the pass pattern for a failing bank.
+     - high
+     - ``rob_sync_bus`` copies the 24 status bits at one ``clk`` edge under a
+       request and acknowledge, and the TAP loads the copy only after the
+       synchronized acknowledge. The crossing entry lists the copy as
+       qualified.
+     - ``make bist-status`` and its bad case ``bist_status_bit_by_bit``, run
+       bist_fault (a fault on the last read, polled through the TAP),
+       sign-off crossings at the top
+   * - R6-2
+     - A tester runs BIST from the TAP a second time and polls at once, as
+       the interface described. The copy is up to six ``tap_tck`` cycles old,
+       so the first capture, 80 ns after the start, still shows the previous
+       run's pass while the new run fails.
+     - medium
+     - The interface and the integration guide state that a capture shows
+       the new run only from the eighth rising edge of ``tap_tck`` after the
+       update that starts it.
+     - ``make bist-status`` (the copy at most six ``tap_tck`` cycles old over
+       100 seeds, runs/bist_status.rst), the TAP runs of the bench, which
+       idle eight cycles after a start
+   * - R6-3
+     - The integration guide said to take a serial run's result from the TAP
+       once BIST_CTRL's ``busy`` reads 0. A capture made at once after that
+       read can predate the last bank's ``done`` and shows it as not passed.
+     - medium
+     - The guide says to read BIST_STATUS through the register port once
+       ``busy`` is 0.
+     - Document only
+   * - R6-4
+     - With ``clk`` at 7 ns or slower, the ``clk`` side answers a request
+       more than a ``tap_tck`` cycle late. After a ``tap_trst_n`` pulse the
+       TAP can then load a copy that is still being rewritten, and the copy
+       can be older than six ``tap_tck`` cycles.
+     - medium
+     - The specification and the interface bound ``clk`` to a period of at
+       most 5 ns while the TAP reads BIST status, as in func and bist.
+     - ``make bist-status`` at 5,000 ps passes 100 seeds, and at 7,000 and
+       10,000 ps fails 83 and 100 (runs/bist_status.rst)
+   * - R6-5
+     - The documents still put every ``rob_tap`` flop in ``tap_tck``, reset
+       by ``tap_trst_n`` and off the chains, gave the copy's age against
+       Capture-DR loosely, and said that the status segments capture zeros at
+       once under ``rst_n``.
+     - low
+     - The specification names the ``clk`` flops of ``rob_sync_bus`` as chain
+       flops without reset, the age counts to the edge that leaves
+       Capture-DR, and the reset tables give the six-cycle lag.
+     - Document only
+   * - R6-6
+     - The status bench delays only the banks' bits, so it cannot see the TAP
+       load a copy while the copy changes, the fault that the handshake is
+       there to prevent.
+     - low
+     - A monitor in the bench fails a run on any load within 1,111 ps of a
+       change of the copy.
+     - ``make bist-status-bad`` (case ``bist_status_copy_every_clk``). A
+       mutant that loads the first answer after a reset still passes.
 
 The reviewers found the following sound: the same-ID loop (a gap of two cycles
 against five), back-to-back same-ID links within one bank and across banks,
@@ -394,3 +461,12 @@ registers proved equal to the RTL), the cluster mix and tie fanout, the reach
 of the grids, the clusters beside the keep-out and at the ends of the spine,
 their legality and routing, and the core's access data, which never changed
 while the core made an access.
+For the word synchronizer the reviewer found sound: the rounds at 900 MHz
+(the acknowledge returns 2 to 5.5 ns after each request edge, and the copy is
+steady about 40 ns before it is loaded), the clock latency that the crossing
+bound ignores (about 0.3 ns on the routed top), ``tap_trst_n`` at any time
+while ``clk`` runs at speed (the first edge after its release is a
+Test-Logic-Reset edge, which loads nothing), metastability resolving either
+way, a core reset in any part of a round, four-state power-up with either TAP
+reset, a stopped ``clk``, the sign-off crossing entries on the routed netlist,
+and the scan chains.

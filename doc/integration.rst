@@ -102,7 +102,8 @@ to its own domain, to the other two and to the blocks around the macro.
        stop, and the registers return to their reset values.
      - The register port keeps its state, and an access waits until the core
        reset ends. The TAP keeps its state, and its BIST status segments
-       capture zeros.
+       capture zeros from at most six ``tap_tck`` cycles after the reset
+       reaches the banks.
      - The tag pipeline and the interconnect's response side must be reset
        with ``rst_n``, because returns and responses of abandoned requests
        cannot be told from new ones (the tag has no generation).
@@ -444,8 +445,8 @@ A bank of the mask has passed when its ``done`` and ``go`` are 1 and its
 ``run`` is 0. Every capture shows a state that each bank had, but a bank
 shows the new run only from its own start. With ``serial`` 1 a later bank of
 the mask still shows the previous run's ``done`` and ``go`` while the banks
-before it run, so from the TAP alone run the banks together, or read the
-result once BIST_CTRL's ``busy`` is 0. The pattern set ``bist_tap.vec`` (section Scan) holds a tested
+before it run, so from the TAP alone run the banks together, or read
+BIST_STATUS through the register port once BIST_CTRL's ``busy`` is 0. The pattern set ``bist_tap.vec`` (section Scan) holds a tested
 run from the TAP. To start again, shift the sequencer segment with ``start`` 0 and
 then with ``start`` 1, and let at least eight ``tap_tck`` cycles pass after
 that update before the next Capture-DR, so that the captured copy no longer

@@ -627,8 +627,8 @@ shift in ends nearest ``tap_tdo``, and the last one ends in SIB0.
      - [0]
      - ``done``
      - Captured from a copy of every bank's status taken at one ``clk``
-       edge, three to six ``tap_tck`` cycles before Capture-DR. Update does
-       nothing.
+       edge, three to six ``tap_tck`` cycles before the rising edge that
+       leaves Capture-DR. Update does nothing.
    * - Bank k (SIB k+1)
      - [1]
      - ``go``
@@ -649,7 +649,11 @@ reset as follows.
    1 that keeps SIB0 open.
 
 To start again later, shift the same segment with start 0 and then with start
-1.
+1. Because the status copy is up to six ``tap_tck`` cycles old, a capture
+shows the new run only from the eighth rising edge of ``tap_tck`` after the
+update that starts it, and an earlier one can still show the previous run.
+These figures hold while ``clk`` runs with a period of at most 5 ns, as in
+functional and BIST use.
 
 BIST
 ====

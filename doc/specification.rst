@@ -140,7 +140,8 @@ Clocks and resets
      - Register port front end (``rob_cfg_port``)
    * - ``tap_tck``
      - 20 ns (50 MHz)
-     - ``rob_tap``, ``rob_sib_net`` and its test data registers
+     - ``rob_tap``, ``rob_sib_net`` and its test data registers, except the
+       ``clk`` half of ``rob_sync_bus``
 
 The three clocks are asynchronous to each other. Every crossing goes through
 ``rob_sync`` (two flops without reset) and is bounded in the constraints with
@@ -157,10 +158,14 @@ from ``tap_tck`` arrives through ``rob_sync``, and raises an acknowledge level
 that returns through ``rob_sync``. The copy changes only together with the
 acknowledge, and the TAP loads it only after seeing the acknowledge, so every
 Capture-DR shows the status of one ``clk`` edge. A round takes three
-``tap_tck`` cycles, and the copy that Capture-DR loads was taken three to six
-``tap_tck`` cycles earlier. The handshake starts again after ``tap_trst_n``
-and in Test-Logic-Reset, and drops its first answer, because that answer can
-belong to a request that the reset cut short. The register
+``tap_tck`` cycles, and the copy that the rising edge leaving Capture-DR
+loads was taken three to six ``tap_tck`` cycles earlier. The handshake starts
+again after ``tap_trst_n`` and in Test-Logic-Reset, and drops its first
+answer, because that answer can belong to a request that the reset cut short.
+That holds while ``clk`` answers within a ``tap_tck`` cycle, so the TAP reads
+BIST status only while ``clk`` runs with a period of at most 5 ns, as it does
+in func and bist. With a slower ``clk`` a copy that is still being rewritten
+after a TAP reset can be loaded. The register
 port's access and reply are held under its four-phase handshake, and the TAP's
 mask and serial bits are taken only at the synchronized start edge, so no
 other crossing mixes words.
@@ -174,7 +179,9 @@ the wrapper. Every ``clk`` flop of the top resets synchronously from it, and
 each bank registers it once more before use. ``cfg_rst_n`` passes a wrapper of
 its own in ``cfg_clk``. ``tap_trst_n`` clears
 every TAP, SIB and test data register flop asynchronously. These flops are off
-the scan chains, and no scan flop has an asynchronous reset. Five TCK cycles
+the scan chains. The ``clk`` flops of ``rob_sync_bus`` (the copy, its
+acknowledge and the request synchronizer) have no reset and are on the
+chains, and no scan flop has an asynchronous reset. Five TCK cycles
 with TMS high also reset the TAP.
 
 The core acts on a BIST start from the TAP only on a rising edge that it sees
@@ -201,7 +208,8 @@ Each domain can be reset alone. The effect on the other two is as follows.
        stop, and the registers return to their reset values.
      - The register port front end keeps its state, and an access waits until
        the core reset ends. The TAP keeps its state, and its BIST status
-       segments capture zeros.
+       segments capture zeros from at most six ``tap_tck`` cycles after the
+       reset reaches the banks.
      - The tag pipeline and the interconnect's response side must be reset
        with ``rst_n``, because returns and responses of abandoned requests
        cannot be told from new ones (the tag has no generation).
