@@ -79,12 +79,43 @@ data macro, starts BIST from the TAP and checks that no poll shows ``done``
 and ``go`` together; it passes on both synchronizers, as a zero-delay run
 must.
 
+Review and the copy monitor
+---------------------------
+
+The change was reviewed (doc/design_review.rst, R6-2 to R6-6). Two of the
+findings changed the bench. The bench ran the synchronizer without delays
+inside it, so it could not see the TAP load a copy while the copy changed. A
+monitor (``tests/bist_status_monitor.sv``) now fails a run on any load within
+1,111 ps of a change of the copy. A mutant that copies the word at every
+``clk`` edge passed seeds 1 to 40 before the monitor and fails every seed
+with it (case ``bist_status_copy_every_clk``). The bench also takes the
+``clk`` period, and the documents' figures hold only up to 5 ns.
+
+.. list-table:: ``tools/bist_status.sh --seeds "1 ... 100" --clk-ps N``
+   :header-rows: 1
+
+   * - ``clk`` period (ps)
+     - Seeds failed
+     - Shortest time the copy was steady before a load
+   * - 1,111
+     - 0 of 100
+     - 56.8 ns
+   * - 5,000
+     - 0 of 100
+     - 45.1 ns
+   * - 7,000
+     - 83 of 100 (copy older than six TCK)
+     - 40.1 ns
+   * - 10,000
+     - 100 of 100 (copy older than six TCK)
+     - 40.1 ns
+
 Not covered
 -----------
 
-The status bench runs at RTL without delays inside ``rob_sync_bus``, and no
-flop goes metastable. A mutant that copies the word at every ``clk`` edge, and
-one that loads the first answer after a reset, each passed seeds 1 to 40 of
-the bench. The crossing check's qualified structure and the argument above
-are what cover them. A mixed word that equals a state the bank held in the last six TCK is
+No flop goes metastable in the bench, and its ``tap_trst_n`` pulses are
+random. A mutant that loads the first answer after a reset passed seeds 1 to
+40; the review found the reset at any time sound while ``clk`` runs at speed,
+and showed a load during a rewrite after a reset only with ``clk`` at 7 ns or
+slower. A mixed word that equals a state the bank held in the last six TCK is
 not flagged.
