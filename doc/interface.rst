@@ -347,10 +347,10 @@ Register map
 
 The registers are 32 bits wide, live in the ``clk`` domain and reset to zero
 with ``rst_n``, except ID. This is revision 2 of the register map, first
-built by release 1.1 and unchanged in release 2.0. Revision 1 (release 1.0)
+built by release 1.1 and unchanged in releases 2.0 and 2.1. Revision 1 (release 1.0)
 ends at BIST_STATUS, so an access to 0x0014 to 0x0020 ends with ``cfg_error``
 there. The low byte of ID tells the releases apart: 0x01 is release 1.0, 0x02
-release 1.1 and 0x03 release 2.0.
+release 1.1, 0x03 release 2.0 and 0x04 release 2.1.
 
 .. list-table::
    :header-rows: 1
@@ -363,7 +363,7 @@ release 1.1 and 0x03 release 2.0.
    * - 0x0000
      - ID
      - RO
-     - 0x524F_4203. The upper three bytes are "ROB" in ASCII, and the low
+     - 0x524F_4204. The upper three bytes are "ROB" in ASCII, and the low
        byte is the revision.
    * - 0x0004
      - SCRATCH

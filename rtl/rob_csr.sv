@@ -34,7 +34,7 @@ module rob_csr (
   output logic [2:0]  perf_load
 );
 
-  localparam logic [31:0] ID_VALUE = 32'h524F_4203;
+  localparam logic [31:0] ID_VALUE = 32'h524F_4204;
 
   logic [31:0] scratch;
   logic [7:0]  stale;

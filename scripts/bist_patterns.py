@@ -12,7 +12,7 @@ from tap_patterns import BANKS, IR_MBIST, Tap, sequencer_value  # noqa: E402
 REG_ID = 0x0000
 REG_BIST_CTRL = 0x000C
 REG_BIST_STATUS = 0x0010
-ID_VALUE = 0x524F4203
+ID_VALUE = 0x524F4204
 
 # One bank's run is about 660 clk cycles of March C- and its drain; waits and
 # poll limits allow twice that at 900 MHz

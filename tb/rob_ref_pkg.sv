@@ -23,7 +23,7 @@ package rob_ref_pkg;
   localparam logic [15:0] REG_STALL_COUNT = 16'h001C;
   localparam logic [15:0] REG_CYCLE_COUNT = 16'h0020;
 
-  localparam logic [31:0] ID_VALUE = 32'h524F_4203;
+  localparam logic [31:0] ID_VALUE = 32'h524F_4204;
   localparam logic [31:0] IDCODE_VALUE = 32'h1B0B_C0DF;
 
   localparam logic [3:0] IR_IDCODE = 4'b0001;
