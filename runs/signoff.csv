@@ -15,16 +15,16 @@ rob_bank,timed_endpoints,34703
 rob_bank,wire_length_um,167550
 rob_top,bench_line_rate_pct,99.5
 rob_top,bench_same_id_gap_cycles,3
-rob_top,cell_area_um2,2981.54
+rob_top,cell_area_um2,3023.72
 rob_top,core_area_um2,100629
 rob_top,die_area_um2,108815
-rob_top,excepted_endpoints,1020
+rob_top,excepted_endpoints,1028
 rob_top,exceptions,17
-rob_top,hold_slack_ns,0.007855
+rob_top,hold_slack_ns,0.014013
 rob_top,max_delays_ns,6.111
 rob_top,period_ns,1.111
-rob_top,power_mw,140.022
-rob_top,setup_slack_ns,0.146041
-rob_top,synth_cells,11862
-rob_top,timed_endpoints,39493
-rob_top,wire_length_um,762985
+rob_top,power_mw,140.162
+rob_top,setup_slack_ns,0.143818
+rob_top,synth_cells,11935
+rob_top,timed_endpoints,39760
+rob_top,wire_length_um,759208
