@@ -691,6 +691,28 @@ The spare checks of ``make check-floorplan`` and ``make layout-figures`` hold
 an untouched layout, so after a change they fail on the cells that you used,
 naming each of them. Record that list with the change.
 
+Release 2.1
+===========
+
+Release 2.1 is a new revision of the top, built from the RTL. The banks are
+release 2.0's, built again from the same sources, and for the chip's
+floorplan it is the same macro as release 1.1.
+
+- The TAP captures each bank's ``done``, ``go`` and ``run`` from a copy of
+  all eight banks' status taken at one ``clk`` edge, so a capture never mixes
+  the states before and after an edge. Release 2.0 could show a bank whose
+  last read failed with ``done`` and ``go`` both 1 for one TCK cycle.
+- The copy is three to six ``tap_tck`` cycles old at capture. After the
+  update that starts BIST, take a capture as the result only from the eighth
+  rising edge of ``tap_tck`` on, and keep ``clk`` at a period of 5 ns or less
+  while the TAP reads the status (section Memory BIST, From the TAP).
+- ID reads 0x524F_4204. The register map, the ports, their budgets, the
+  clocks, supplies and bumps are unchanged, and both abstracts equal release
+  1.1's.
+- The top's views, GDS, netlist and SPEF are new, and its chains hold 234
+  flops each (release 2.0: 231 to 232). The chain definitions and pattern
+  sets are written again.
+
 Release 2.0
 ===========
 

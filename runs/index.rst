@@ -491,3 +491,33 @@ give.
      - 0
      - SIGNOFF PASS at both levels, every own script passed; 108,815 and 7,724 um2; 140.02 mW
      - signoff_runs.rst
+   * - TAP status, one synchronizer a bit against the word synchronizer
+     - top (TAP)
+     - RTL simulation
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - status bench: 99 of 100 seeds capture mixed words on the old synchronizer, 0 of 100 on the new
+     - bist_status.rst
+   * - release 2.1 top, record run on the working build of d9b0e80
+     - top
+     - sign-off (12 checks)
+     - +143.8
+     - 0
+     - +14.0
+     - 1
+     - 0
+     - 11,935 synthesized cells, 3,023.7 um2 of cells, 140.16 mW; figures recorded
+     - signoff_runs.rst
+   * - release 2.1, make signoff --release in a clean checkout of b0fc836
+     - both
+     - sign-off
+     - +143.8 (top), +101.9 (bank)
+     - 0
+     - +14.0 (top), +14.3 (bank)
+     - 1
+     - 0
+     - SIGNOFF PASS at both levels, every own script passed; faults 10 of 10; 140.2 mW
+     - signoff_runs.rst

@@ -458,6 +458,20 @@ beside the keep-out's east edge, where the top's sign-off drop is also
 worst (1.66% against release 1.1's 1.395%). The estimate rose from 1.757%
 to 2.124%, within the 3% limit.
 
+The release run of commit b0fc836 ran the estimate on release 2.1's
+layouts. Its calibration reproduced the sign-off command's drop within 10% at
+both levels (top VDD +7.8%, VSS +2.0%; bank VDD +1.7%, VSS +0.8%), and at
+1.25 times the worst workload it read::
+
+   workload rail  bank mW   top mW  bank %   top %  feed %   sum %  both %  sum at
+   workload VDD     19.23   176.95   0.248   1.914   1.277   1.508   1.914  u_bank7
+   bist     VDD     13.28   125.08   0.233   1.740   0.894   1.112   1.740  u_bank7
+   shift    VDD      2.55    27.41   0.042   0.508   0.178   0.218   0.508  u_bank7
+   ir_drop: PASS, worst 1.914% of 0.70 V over both levels (workload VDD) with bumps at 50 um, an estimate on the stated register file power
+
+The top's worst node moved to a repair buffer at (270.0, 91.3) um, and the
+sign-off command's own drop there is 1.51% (release 2.0: 1.66%).
+
 Not checked
 -----------
 

@@ -228,3 +228,19 @@ under the invariant assertions as above. No whole sign-off run has been made
 with this bench; release 2.0's run stands with the survivor open. The branch not covered is the drain state's
 wait for a late acknowledge (rob_cfg_port.sv:93), which no run reaches
 because the drain outlasts the core's acknowledge in every case.
+
+Release 2.1
+-----------
+
+The release run of commit b0fc836, with the bench of commit f91231f and the
+last-read fault of run bist_fault, drew 30 mutants at the top and caught all
+30, and 18 of 20 in control logic (90%). Lines 947 of 947 and branches 428 of
+429 were covered; the branch not covered is again the drain state's wait for
+a late acknowledge. The two survivors are the known ones (94 and 101),
+equivalent under the invariant assertions. Two of the caught mutants sit in
+the new word synchronizer, both caught by run bist_fault::
+
+   17,all,caught,test=bist_fault,"rtl/rob_sync_bus.sv:34: u_tap.u_status_sync.held[21] inverted in 'held <= source_data;' ..."
+   105,control,caught,test=bist_fault,"rtl/rob_sync_bus.sv:59: u_tap.u_status_sync.primed inverted as the condition of 'dest_data <= held;' ..."
+
+The bank caught 30 of 30 and 20 of 20, as in release 2.0.

@@ -503,3 +503,71 @@ Release 2.0 left open the items that the README lists: the one-track
 overflow of the top's global route, the new mutant survivor, the top's thin
 hold margin on the request port's input registers, the rows in the channels
 beyond the spare clusters' reach, and the drop estimate's limits.
+
+Release 2.1
+-----------
+
+Release 2.1 is a new revision of the top, built from the RTL. The banks are
+release 2.0's, built again from the same sources with the same figures. It
+contains:
+
+* a word synchronizer (``rob_sync_bus``) that hands the TAP every bank's
+  ``run``, ``go`` and ``done`` from one ``clk`` edge, in place of a
+  synchronizer for each bit, so that Capture-DR never mixes the states before
+  and after an edge (Raven-ROB design review, R6-1 to R6-6, and BIST status
+  at the TAP, runs/bist_status.rst)
+* the ID at 0x524F_4204, with register map revision 2 as before
+
+One ``make signoff SIGNOFF_FLAGS=--release`` in a clean checkout of commit
+b0fc836 gave SIGNOFF PASS at both levels and passed every own script (Whole
+sign-off runs (runs/signoff_runs.rst), section Release 2.1). The same command
+in a checkout of that commit rebuilds it.
+
+.. list-table:: Figures of release 2.1
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Figure
+     - rob_bank
+     - rob_top
+     - Run
+   * - Setup slack, SS
+     - +101.9 ps
+     - +143.8 ps (release 2.0: +146.0 ps)
+     - release run
+   * - Hold slack, FF
+     - +14.3 ps
+     - +14.0 ps (release 2.0: +7.9 ps)
+     - release run
+   * - Flat timing
+     - \-
+     - setup +113.0 ps, hold +14.1 ps
+     - release run
+   * - Hold buffers, share of the function's cell area
+     - 2.87%
+     - 4.06%; 3.00% over the block
+     - release run
+   * - IR drop at the workload, VDD and VSS
+     - 0.19% and 0.24%
+     - 1.51% and 1.32%
+     - release run
+   * - IR estimate at 1.25 times, both levels
+     - \-
+     - 1.914%
+     - release run
+   * - Chains
+     - 292 to 293 (0.3%)
+     - 234 (0.0%)
+     - release run
+   * - Synthesized cells
+     - 17,342
+     - 11,935 (release 2.0: 11,862)
+     - release run
+   * - Power, sustained workload
+     - 15.26 mW
+     - 140.2 mW
+     - release run
+
+Release 2.1 leaves open the items that the README lists. Its TAP status is
+three to six TCK old, where release 2.0's was about two, and the documents
+bound ``clk`` to 5 ns while the TAP reads it.

@@ -582,3 +582,63 @@ which the timing analyzer reports as unclocked (section Release 2.0 on the
 working build). Commit 4224fb0 lets the read-back accept exactly
 those pins, and the release run above started again from an empty build
 folder.
+
+Release 2.1
+-----------
+
+``make signoff SIGNOFF_FLAGS=--release`` ran in a clean checkout of commit
+b0fc836 with an empty build folder, from 07:01 to 07:59 UTC. It synthesized
+both levels and built them to GDS (5 minutes), and then ran both sign-off
+runs and every own script::
+
+   SIGNOFF PASS rob_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS rob_top: 31 passed; not applicable: frozen, antenna, rebuilt
+
+The bank's run took 9 minutes and the top's 25, 19 of them in DRC. The
+top's faults check planted all ten faults of the own checks (10 of 10),
+among them the old bit-by-bit status synchronizer, and its record check held
+17 figures to runs/signoff.csv, which ``signoff --record`` on the working
+build of commit d9b0e80 had renewed (commit b0fc836); the release run's
+layouts gave the same figures. The bank's figures equal release 2.0's.
+
+=========================  ==============  ==============  ==============
+Figure                     rob_bank        rob_top         limit
+=========================  ==============  ==============  ==============
+Setup slack, SS            +101.9 ps       +143.8 ps       0
+Hold slack, FF             +14.3 ps        +14.0 ps        0
+Power, workload            15.26 mW        140.2 mW
+IR drop, VDD / VSS         0.19% / 0.24%   1.51% / 1.32%   0.4%, 2.0%
+Die area                   7,724 um2       108,815 um2     7,730, 109,000
+Cells (synthesis)          17,342          11,935
+Mutants, all / control     30/30, 20/20    30/30, 18/20    85%, 70%
+Coverage, lines            412 of 412      947 of 947      90%
+Coverage, branches         149 of 149      428 of 429      90%
+Clock pin slew, worst      26.5 ps         24.2 ps         60 ps
+=========================  ==============  ==============  ==============
+
+==================  ======  ==========================================================
+Stage               Result  Line
+==================  ======  ==========================================================
+layout-figures      pass    SLVT 0.65%, hold buffers 3.00% of the function's cell
+                            area over the block and 4.06% at the top, chains 292 to
+                            293 (0.3%) in the bank and 234 (0.0%) at the top, 132
+                            and 660 spare cells
+flat-timing         pass    worst setup 113.0 ps, worst hold 14.1 ps in func, bist,
+                            shift and capture at SS and FF
+reset-xcheck        pass    no control output unknown after each reset
+cfg-reset-widths    pass    600 of 600 register-port resets of 1 to 4 cycles
+bist-status         pass    12 of 12 seeds, 300 captures each, no mixed word
+scan-shift          pass    12 bank chains and 108 top chains, every scan flop
+bist-netlist        pass    43 register operations and 3,140 TCK cycles of the
+                            pattern sets on the final netlists
+handoff-test        pass    chain files, BIST and TAP pattern sets read back
+bench-invariants    pass    every bench run in both simulators, no assertion fired
+ir-drop             pass    1.914% over both levels at 1.25 times the sustained
+                            workload (VDD); calibration +7.8% and +2.0% at the top,
+                            +1.7% and +0.8% in the bank
+handoff-views       pass    44 read-backs, the top's slack from its own views within
+                            1 ps of sign-off in all 24 figures, both abstracts equal
+                            to release 1.1's (722 and 969 pins)
+==================  ======  ==========================================================
+
+The whole run took 58 minutes.
